@@ -15,6 +15,16 @@ set axi_gate [get_cells -hierarchical -filter "ref_name =~ ICG*" *u_axi_clock_ga
 create_generated_clock -name axi_clk -source [get_ports clk] -edges {1 2 5} \
     [get_pins -of_objects $axi_gate -filter "direction == output"]
 
+# Flow only, after the tree is built. With both corners in one session the
+# timer gives axi_clk the slow corner's source latency at the fast corner too.
+# The flow then times the AXI registers on clk through the gate, and its
+# clock-tree hook adds the two-cycle paths between them and at their ports.
+set axi_on_clk [info exists ::sdm_top_flow_clk_only]
+if {$axi_on_clk} {
+    set axi_registers [all_registers -clock axi_clk]
+    delete_generated_clock [get_clocks axi_clk]
+}
+
 set_clock_uncertainty -setup 27 [all_clocks]
 set_clock_uncertainty -hold  8  [all_clocks]
 
@@ -46,7 +56,11 @@ set_load 10 [get_ports {llr_valid llr_data[*]}]
 
 source /opt/signoff/sdc.tcl
 set clk_outside [at_mean_arrival clk]
-set axi_outside [at_mean_arrival axi_clk]
+if {$axi_on_clk} {
+    set axi_outside $clk_outside
+} else {
+    set axi_outside [at_mean_arrival axi_clk]
+}
 
 # Symbols from carrier recovery, which abuts the west edge
 set symbol_ports [get_ports {sym_valid sym_data[*]}]
@@ -76,7 +90,7 @@ set_output_delay {*}$clk_outside -min 0   $status_ports
 # Their delays count from the clock edge itself, not from the mean register
 # arrival, so that the bound holds from the pin.
 set_input_delay -clock clk     0 [get_ports rst_n]
-set_input_delay -clock axi_clk 0 [get_ports axi_rst_n]
+set_input_delay -clock [expr {$axi_on_clk ? "clk" : "axi_clk"}] 0 [get_ports axi_rst_n]
 set_max_delay -ignore_clock_latency 889 -from [get_ports {rst_n axi_rst_n}]
 # A synchronizer takes any arrival, so the resets have no hold check.
 set_false_path -hold -from [get_ports {rst_n axi_rst_n}]

@@ -1,8 +1,9 @@
 # ------------------------------------------------------------------------------
-# cts_post.tcl    Table clock pins, divider branch, budgets and repair
+# cts_post.tcl    Table clock pins, branch alignment, budgets, repair
 # ------------------------------------------------------------------------------
 
 source /opt/signoff/sdc.tcl
+source [file join [file dirname [file normalize [info script]]] clock_align.tcl]
 
 proc is_tree_buffer {inst} {
     return [regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]
@@ -77,6 +78,7 @@ foreach entry $::table_clock_pins {
     set best ""
     set best_cost 0
     foreach net [leaf_nets $root] {
+        if {[string match clkalign_* [$net getName]]} continue
         set driver [$net getFirstOutput]
         lassign [$driver getAvgXY] found x y
         set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
@@ -88,118 +90,75 @@ foreach entry $::table_clock_pins {
             set best_distance $distance
         }
     }
-    $iterm connect $best
-    puts [format "  %-40s on %-30s %6.1f um away, %5.1f ps from the register mean" [$inst getName] \
+    # The table gets a buffer of its own beside its pin, fed from the tap
+    # that feeds the chosen leaf, so that the alignment below moves it as a
+    # branch of its own.
+    set tap [[[[$best getFirstOutput] getInst] findITerm A] getNet]
+    set name "clkalign_table_[incr ::clock_align::counter]"
+    set buffer [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] $name]
+    set net [odb::dbNet_create [ord::get_db_block] "${name}_net"]
+    $net setSigType CLOCK
+    $buffer setLocation $pin_x $pin_y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $tap
+    [$buffer findITerm Y] connect $net
+    $iterm connect $net
+    puts [format "  %-40s beside %-30s %6.1f um away, %5.1f ps from the register mean" [$inst getName] \
         [$best getName] [ord::dbu_to_microns $best_distance] [expr {min($best_cost, 999.0)}]]
 }
 
 # ==============================================================================
-# Divider branch
+# Branch alignment
 # ==============================================================================
 
-# The tree builder balances the divider's clock gate as a hard-block sink and
-# pads its branch with delay buffers, which clocks the axi_clk registers far
-# later than the clk registers and breaks every transfer between the two.
-# The gate's clock pin is moved up its branch to the net whose arrival brings
-# the axi_clk registers to the mean of the other registers, and the buffers
-# left without a load are removed. The generated clock is taken off while
-# this is measured, so that clk itself is traced through the gate.
+# Every clock gate and leaf buffer, the tables' own buffers among them, is
+# brought to one arrival of its sinks (clock_align.tcl). The tiles count with their own
+# insertion, midway between the earliest and latest register of the slow
+# view. The divider's gate is one of the branches: its axi_clk registers
+# come to the clk registers' arrival. The generated clock is taken off
+# while this is measured, so that clk itself is traced through the gate.
+set tile_lib [lsearch -inline -glob $::env(SLOW_LIB_FILES) *sdm_tile*]
+set text [read [open $tile_lib]]
+regexp {timing_type : min_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $text -> tile_min
+regexp {timing_type : max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $text -> tile_max
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq "sdm_tile"} {
+        dict set ::clock_align::fixed_insertion [$inst getName] [expr {($tile_min + $tile_max) / 2}]
+    }
+}
+
 set block [ord::get_db_block]
-set gate [$block findInst [get_full_name [get_cells -hierarchical -filter "ref_name =~ ICG*" *u_axi_clock_gate*]]]
-set gate_clock  [$gate findITerm CLK]
-set gate_output [$gate findITerm GCLK]
 delete_generated_clock [get_clocks axi_clk]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-proc divider_excess {gate_output} {
-    set divided {}
-    foreach net [leaf_nets [$gate_output getNet]] {
-        foreach iterm [$net getITerms] {
-            if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isSequential]} {
-                dict set divided [$iterm getName] [clock_arrival $iterm clk]
-            }
-        }
-    }
-    lassign [::clock_arrival::measure clk] name pins means
-    set others {}
-    dict for {pin corners} $pins {
-        if {![dict exists $divided [get_full_name $pin]]} {
-            lappend others [expr {[dict get $corners slow] * 1e12}]
-        }
-    }
-    set divided_mean [expr {[tcl::mathop::+ {*}[dict values $divided]] / [dict size $divided]}]
-    set others_mean  [expr {[tcl::mathop::+ {*}$others] / [llength $others]}]
-    return [expr {$divided_mean - $others_mean}]
-}
-
-for {set pass 0} {$pass < 3} {incr pass} {
-    set excess [divider_excess $gate_output]
-    set target [expr {[clock_arrival $gate_clock clk] - $excess}]
-    puts [format "Divider gate: axi_clk registers %.0f ps after clk registers" $excess]
-    if {abs($excess) < 15.0} break
-
-    set branch {}
-    set net [$gate_clock getNet]
-    while {1} {
-        set driver [$net getFirstOutput]
-        if {$driver eq "NULL" || ![is_tree_buffer [$driver getInst]]} break
-        lappend branch [list $net [expr {abs([clock_arrival $driver clk] - $target)}]]
-        set net [[[$driver getInst] findITerm A] getNet]
-    }
-    set best [lindex [lsort -real -index 1 $branch] 0 0]
-    set old_net [$gate_clock getNet]
-    if {$best eq "" || $best eq $old_net} break
-
-    $gate_clock connect $best
-    set removed 0
-    set net $old_net
-    while {$net ne $best && [llength [$net getITerms]] == 1} {
-        set buffer [[$net getFirstOutput] getInst]
-        set input_net [[$buffer findITerm A] getNet]
-        odb::dbInst_destroy $buffer
-        odb::dbNet_destroy $net
-        incr removed
-        set net $input_net
-    }
+set clock_root [[$block findBTerm clk] getNet]
+set align_target ""
+for {set pass 0} {$pass < 4} {incr pass} {
+    puts "Clock branch alignment, pass [expr {$pass + 1}]"
+    set align_target [::clock_align::pass $clock_root $align_target]
+    detailed_placement
     estimate_parasitics -placement
-    puts "Divider gate moved to [$best getName], $removed buffers removed"
 }
-
-# The timer traces a generated clock's source latency once, with the late
-# delays of the slow corner, and uses it at every corner and for hold too, so
-# the flow would repair hold misses of over 100 ps on clk to axi_clk paths
-# that do not exist. The flow's own repair gets the gate output's arrival
-# measured with clk at the fast corner instead, which makes hold exact there
-# and leaves setup between the two clocks off by about 0.15 ns at the slow
-# corner. Latencies set with -min and -max are taken as early and late by the
-# timer, so the two corners cannot be given apart. Sign-off times each corner
-# alone.
-sta::worst_slack_cmd min
-set gate_vertex [lindex [[get_pins [$gate_output getName]] vertices] 0]
-set gate_latency {}
-foreach side {min max} {
-    dict for {key time} [::clock_arrival::edges $gate_vertex rise $side] {
-        lassign $key clock corner edge
-        if {$clock eq "clk" && $corner eq "fast"} {
-            dict set gate_latency $side [expr {$time * 1e12}]
-        }
-    }
-}
+puts "Clock branch alignment, result"
+::clock_align::report $clock_root $align_target
 
 # ==============================================================================
 # Port budgets from the built tree
 # ==============================================================================
 
+# The AXI registers are timed on clk through the divider's gate, so that each
+# corner has its own latency. With axi_clk every second clk edge, paths
+# between them and at their ports get two cycles. Sign-off times axi_clk
+# itself, one corner a session.
 set ::clock_tree_built 1
+set ::sdm_top_flow_clk_only 1
 source $::env(TOP_SDC_FILE)
 set_propagated_clock [all_clocks]
-
-# Flow only: the source latency of axi_clk at the fast corner, as above
-set_clock_latency -source -early [dict get $gate_latency min] [get_clocks axi_clk]
-set_clock_latency -source -late  [dict get $gate_latency max] [get_clocks axi_clk]
-puts [format "axi_clk source latency for repair: %.0f to %.0f ps" \
-    [dict get $gate_latency min] [dict get $gate_latency max]]
+foreach {from to} [list $axi_inputs $axi_registers $axi_registers $axi_registers $axi_registers $axi_outputs] {
+    set_multicycle_path 2 -setup -from $from -to $to
+    set_multicycle_path 1 -hold  -from $from -to $to
+}
 estimate_parasitics -placement
 
 # ==============================================================================
