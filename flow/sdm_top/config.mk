@@ -50,6 +50,9 @@ export CORNERS        = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_LIBS) $(TILE_SLOW_LIB)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS) $(TILE_FAST_LIB)
 
+# Typical only for the hand-off timing view
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(SRAM_LIBS) $(TILE_VIEWS)/sdm_tile_typical.lib
+
 export LAYER_PARASITICS_FILE = $(TOP_FLOW_DIR)/set_rc.tcl
 
 # ==============================================================================
@@ -108,7 +111,9 @@ export POST_CTS_TCL           = $(TOP_FLOW_DIR)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export TOP_SDC_FILE           = $(SDC_FILE)
 export HOLD_SLACK_MARGIN      = 10
-export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+# SLVT clock buffers take about 30 ps off the insertion delay, which binds at
+# the latest register; they are a few hundred of the block's cells.
+export CTS_BUF_LIST           = BUFx12_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4_ASAP7_75t_SL
 
 # ==============================================================================
 # Run control

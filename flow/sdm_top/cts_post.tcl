@@ -4,6 +4,7 @@
 
 source /opt/signoff/sdc.tcl
 source [file join [file dirname [file normalize [info script]]] clock_align.tcl]
+set ::clock_align::leaf_master [lindex $::env(CTS_BUF_LIST) 1]
 
 proc is_tree_buffer {inst} {
     return [regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]
@@ -95,7 +96,7 @@ foreach entry $::table_clock_pins {
     # branch of its own.
     set tap [[[[$best getFirstOutput] getInst] findITerm A] getNet]
     set name "clkalign_table_[incr ::clock_align::counter]"
-    set buffer [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] $name]
+    set buffer [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster [lindex $::env(CTS_BUF_LIST) end]] $name]
     set net [odb::dbNet_create [ord::get_db_block] "${name}_net"]
     $net setSigType CLOCK
     $buffer setLocation $pin_x $pin_y
@@ -159,6 +160,13 @@ foreach {from to} [list $axi_inputs $axi_registers $axi_registers $axi_registers
     set_multicycle_path 2 -setup -from $from -to $to
     set_multicycle_path 1 -hold  -from $from -to $to
 }
+
+# The functional constraints take no hold check on the reset inputs. Scan
+# shift times them as plain inputs against the mean register arrival, so the
+# flow repairs their hold that way.
+set reset_ports [get_ports {rst_n axi_rst_n}]
+set_input_delay {*}$clk_outside -min 0 $reset_ports
+unset_path_exceptions -hold -from $reset_ports
 estimate_parasitics -placement
 
 # ==============================================================================
