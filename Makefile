@@ -9,7 +9,7 @@ BUILD        := build
 
 export NUM_CORES
 
-.PHONY: all model cases lint bench ci signoff signoff-tile signoff-top clean
+.PHONY: all model cases lint bench ci signoff signoff-tile signoff-top views clean
 
 all: ci
 
@@ -49,6 +49,8 @@ include scripts/checks.mk
 include scripts/own_checks.mk
 include scripts/scan.mk
 include scripts/flat.mk
+
+views: tile-views top-views
 
 # ------------------------------------------------------------------------------
 # Sign-off of both levels, from a clean checkout

@@ -26,7 +26,8 @@ TILE_MAKE = TMPDIR=/tmp $(MAKE) --no-print-directory -C $(TILE_WORK) -f $(FLOW_H
             NUM_CORES=$(NUM_CORES) \
             'DONT_USE_CELLS=$(TILE_DONT_USE)'
 
-.PHONY: tile-synth tile-floorplan tile-gpl tile-place tile-cts tile-route tile-final tile-abstract
+.PHONY: tile-synth tile-floorplan tile-gpl tile-place tile-cts tile-route tile-final tile-abstract \
+        tile-views
 
 tile-synth:     $(TILE_RESULTS)/1_synth.odb
 tile-floorplan: $(TILE_RESULTS)/2_floorplan.odb
@@ -79,7 +80,7 @@ $(TILE_RESULTS)/4_cts.odb: $(TILE_RESULTS)/3_place.odb $(TILE_WORK)/settings/Clo
 $(TILE_RESULTS)/5_route.odb: $(TILE_RESULTS)/4_cts.odb $(TILE_WORK)/settings/Routing.mk
 	set -o pipefail; $(TILE_MAKE) do-route 2>&1 | tee $(TILE_WORK)/tile-route.log
 
-$(TILE_RESULTS)/6_final.odb $(TILE_RESULTS)/6_final.gds &: $(TILE_RESULTS)/5_route.odb
+$(addprefix $(TILE_RESULTS)/6_final.,odb gds v spef sdc) &: $(TILE_RESULTS)/5_route.odb
 	set -o pipefail; $(TILE_MAKE) do-finish do-gds 2>&1 | tee $(TILE_WORK)/tile-final.log
 
 # ==============================================================================
@@ -89,9 +90,9 @@ $(TILE_RESULTS)/6_final.odb $(TILE_RESULTS)/6_final.gds &: $(TILE_RESULTS)/5_rou
 # One session a corner, because a session with both corners loaded gives the
 # fast view the slow clock-to-output.
 TILE_ABSTRACT_SOURCE ?= 6_final
+TILE_ABSTRACTS       := $(addprefix $(TILE_VIEWS)/sdm_tile,.lef _slow.lib _fast.lib _typical.lib)
 
-$(TILE_VIEWS)/sdm_tile.lef: $(TILE_RESULTS)/$(TILE_ABSTRACT_SOURCE).odb $(TILE_SDC) \
-                            $(TILE_FLOW)/abstract.tcl
+$(TILE_ABSTRACTS) &: $(TILE_RESULTS)/$(TILE_ABSTRACT_SOURCE).odb $(TILE_SDC) $(TILE_FLOW)/abstract.tcl
 	@mkdir -p $(TILE_VIEWS)
 	set -o pipefail; $(TILE_MAKE) run CORNERS=slow RUN_SCRIPT=$(abspath $(TILE_FLOW)/abstract.tcl) \
 	    RUN_LOG_NAME_STEM=abstract_slow TILE_ABSTRACT_SOURCE=$(TILE_ABSTRACT_SOURCE) \
@@ -102,3 +103,21 @@ $(TILE_VIEWS)/sdm_tile.lef: $(TILE_RESULTS)/$(TILE_ABSTRACT_SOURCE).odb $(TILE_S
 	set -o pipefail; $(TILE_MAKE) run CORNERS=typical RUN_SCRIPT=$(abspath $(TILE_FLOW)/abstract.tcl) \
 	    RUN_LOG_NAME_STEM=abstract_typical TILE_ABSTRACT_SOURCE=$(TILE_ABSTRACT_SOURCE) \
 	    TILE_VIEWS=$(TILE_VIEWS) 2>&1 | tee $(TILE_WORK)/tile-abstract-typical.log
+
+# ==============================================================================
+# Hand-off views
+# ==============================================================================
+
+TILE_HANDOFF ?= $(abspath build/views/sdm_tile)
+
+tile-views: $(addprefix $(TILE_HANDOFF)/sdm_tile.,gds v spef sdc) \
+            $(patsubst $(TILE_VIEWS)/%,$(TILE_HANDOFF)/%,$(TILE_ABSTRACTS))
+
+# The flow's written SDC stands alone, while the source file needs sign-off procedures.
+$(addprefix $(TILE_HANDOFF)/sdm_tile.,gds v spef sdc): $(TILE_HANDOFF)/sdm_tile.%: $(TILE_RESULTS)/6_final.%
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(patsubst $(TILE_VIEWS)/%,$(TILE_HANDOFF)/%,$(TILE_ABSTRACTS)): $(TILE_HANDOFF)/%: $(TILE_VIEWS)/%
+	@mkdir -p $(@D)
+	cp $< $@

@@ -17,7 +17,7 @@ TOP_ORFS = TMPDIR=/tmp $(MAKE) --no-print-directory -C $(TOP_WORK) -f $(FLOW_HOM
            NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(TOP_DONT_USE)'
 
 .PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-bumps top-early top-clocks \
-        top-picture top-clean
+        top-picture top-views top-clean
 
 $(TOP_WORK):
 	mkdir -p $@
@@ -78,3 +78,34 @@ top-early: top-place
 
 top-clean:
 	rm -rf $(TOP_WORK)
+
+# ==============================================================================
+# Hand-off views
+# ==============================================================================
+
+# TOP_HANDOFF_SOURCE can name any folder that holds the routed 6_final files.
+TOP_HANDOFF_SOURCE ?= $(TOP_RESULTS)
+TOP_HANDOFF        ?= $(BUILD)/views/sdm_top
+TOP_HANDOFF_WORK   ?= $(TOP_WORK)
+TOP_CORNERS        := slow typical fast
+TOP_SESSION_VIEWS  := $(addprefix $(TOP_HANDOFF)/sdm_top,.lef .sdc $(foreach corner,$(TOP_CORNERS),_$(corner).lib))
+
+TOP_HANDOFF_ORFS = $(MAKE) --no-print-directory -C $(abspath $(TOP_HANDOFF_WORK)) -f $(FLOW_HOME)/Makefile \
+                   DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(abspath $(TOP_HANDOFF_WORK)) NUM_CORES=$(NUM_CORES)
+
+top-views: $(TOP_SESSION_VIEWS) $(addprefix $(TOP_HANDOFF)/sdm_top.,gds v spef)
+
+$(addprefix $(TOP_HANDOFF)/sdm_top.,gds v spef): $(TOP_HANDOFF)/sdm_top.%: $(TOP_HANDOFF_SOURCE)/6_final.%
+	@mkdir -p $(@D)
+	cp $< $@
+
+# One session a corner, because a session with several corners gives the fast
+# view the slow clock-to-output and hides hold misses.
+$(TOP_SESSION_VIEWS) &: $(addprefix $(TOP_HANDOFF_SOURCE)/6_final.,odb spef) constraints/sdm_top.sdc \
+                        flow/sdm_top/abstract.tcl $(foreach corner,$(TOP_CORNERS),$(TILE_VIEWS)/sdm_tile_$(corner).lib)
+	@mkdir -p $(TOP_HANDOFF) $(TOP_HANDOFF_WORK)
+	set -o pipefail; for corner in $(TOP_CORNERS); do \
+	    $(TOP_HANDOFF_ORFS) run CORNERS=$$corner RUN_SCRIPT=$(abspath flow/sdm_top/abstract.tcl) \
+	        RUN_LOG_NAME_STEM=views_$$corner TOP_HANDOFF_SOURCE=$(abspath $(TOP_HANDOFF_SOURCE)) \
+	        TOP_HANDOFF=$(abspath $(TOP_HANDOFF)) 2>&1 | tee $(TOP_HANDOFF_WORK)/top-views-$$corner.log || exit 1; \
+	done
