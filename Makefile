@@ -60,7 +60,7 @@ views: tile-views top-views
 signoff-tile: tile-final tile-abstract
 	signoff run signoff/sdm_tile.toml
 
-signoff-top: signoff-tile top-final
+signoff-top: signoff-tile top-eco
 	signoff run signoff/sdm_top.toml
 
 signoff: signoff-top

@@ -21,21 +21,32 @@ Specification.
 2 Views delivered
 =================
 
-The Makefile builds the hand-off views of the block (``sdm_top``) and of the
-hardened tile (``sdm_tile``) from the routed databases. They are listed in the
+``make views`` builds the hand-off views of the block (``sdm_top``) and of the
+hardened tile (``sdm_tile``) from the routed databases, under
+``build/views/sdm_top`` and ``build/views/sdm_tile``. They are listed in the
 next table.
 
 =================== ============================================================
 View                Content
 =================== ============================================================
-GDS                 layout
+GDS                 layout (the block's includes the tiles)
 LEF                 abstract with pins, blockages and supply straps
 Liberty, slow       timing model at SS, 0.63 V, 100 C
+Liberty, typical    timing model at TT, 0.70 V, 25 C
 Liberty, fast       timing model at FF, 0.77 V, 0 C
 Netlist             final Verilog netlist with scan
 SPEF                parasitics extracted from the final layout
-SDC                 constraints of the functional and the scan shift mode
+SDC                 functional-mode constraints as the flow wrote them
 =================== ============================================================
+
+Each Liberty view is written in a session of its own, because a session with
+several corners gives the fast view the slow corner's clock-to-output. The
+views are written without port drivers, so that the driver of the clock port
+is not counted into every arc. In the block's views every arc refers to
+``clk``, because a timing model relates its arcs to clock ports only. The AXI
+ports, which the block times against ``axi_clk``, therefore need a two-cycle
+path at the integrating level (setup 2, hold 1) when the block is timed from
+its view. The scan shift constraints are ``constraints/sdm_top_shift.sdc``.
 
 The SRAM timing views are typical only. Paths through the SRAMs are timed with
 a derate of 10%, and every figure that rests on them is an estimate.

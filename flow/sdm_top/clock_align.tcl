@@ -22,6 +22,7 @@ namespace eval ::clock_align {
     variable delay_ps        18.0
     variable tolerance_ps    8.0
     variable max_delays      8
+    variable floor_margin_ps 20.0
     variable counter         0
     variable corner          slow
     # Tile instance name to its own insertion in ps
@@ -171,6 +172,67 @@ proc ::clock_align::unit_sinks {iterm} {
 }
 
 # ==============================================================================
+# Leaf split
+# ==============================================================================
+
+# A leaf whose sinks see more clock slew than the limit is split in two along
+# its longer side, the second half on a copy of its buffer at that half's
+# centre, fed from the same tap. The builder's leaves in the input stage span
+# up to 95 um and gave 120 ps of slew once routed.
+proc ::clock_align::split_leaves {root_net limit_ps} {
+    variable units
+    variable counter
+    walk $root_net
+    sta::worst_slack_cmd max
+    set block [ord::get_db_block]
+    set split 0
+    dict for {name entry} $units {
+        lassign $entry kind iterm domain
+        if {$kind ne "leaf"} continue
+        set buffer [$iterm getInst]
+        set net [output_net $buffer]
+        set sinks {}
+        set worst 0.0
+        foreach load [$net getITerms] {
+            if {![$load isInputSignal]} continue
+            set slew [get_property [get_pins [$load getName]] slew_max]
+            set worst [expr {max($worst, $slew)}]
+            lappend sinks [list $load {*}[location $load]]
+        }
+        if {$worst <= $limit_ps || [llength $sinks] < 2} continue
+
+        set xs [lmap sink $sinks {lindex $sink 1}]
+        set ys [lmap sink $sinks {lindex $sink 2}]
+        set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+        set sinks [lsort -integer -index $axis $sinks]
+        set half [expr {[llength $sinks] / 2}]
+        set moved [lrange $sinks $half end]
+        set kept [lrange $sinks 0 [expr {$half - 1}]]
+
+        set copy_name "clkalign_split_[incr counter]"
+        set copy [odb::dbInst_create $block [$buffer getMaster] $copy_name]
+        set copy_net [odb::dbNet_create $block "${copy_name}_net"]
+        $copy_net setSigType CLOCK
+        [$copy findITerm A] connect [$iterm getNet]
+        [$copy findITerm Y] connect $copy_net
+        foreach sink $moved {
+            set load [lindex $sink 0]
+            $load disconnect
+            $load connect $copy_net
+        }
+        foreach {target group} [list $copy $moved $buffer $kept] {
+            set x [expr {round([tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]] / double([llength $group]))}]
+            set y [expr {round([tcl::mathop::+ {*}[lmap sink $group {lindex $sink 2}]] / double([llength $group]))}]
+            $target setLocation $x $y
+            $target setPlacementStatus PLACED
+        }
+        incr split
+    }
+    return $split
+}
+
+# ==============================================================================
 # One pass
 # ==============================================================================
 
@@ -317,6 +379,7 @@ proc ::clock_align::distance {points x y} {
 # the given one if that is later.
 proc ::clock_align::pass {root_net target} {
     walk $root_net
+    variable floor_margin_ps
     variable reach_um
     variable delay_ps
     variable tolerance_ps
@@ -366,9 +429,11 @@ proc ::clock_align::pass {root_net target} {
         }
         dict set choices $name $candidates
     }
+    # Branches moved up load their taps, so the target keeps a margin above
+    # the earliest common arrival.
     puts [format "  earliest common arrival %.1f ps, bound by %s" $floor $binding]
-    if {$target eq "" || $target < $floor} {
-        set target $floor
+    if {$target eq "" || $target < $floor + $floor_margin_ps} {
+        set target [expr {$floor + $floor_margin_ps}]
     }
 
     # Leaves below a gate aim at their group's mean

@@ -96,7 +96,7 @@ foreach entry $::table_clock_pins {
     # branch of its own.
     set tap [[[[$best getFirstOutput] getInst] findITerm A] getNet]
     set name "clkalign_table_[incr ::clock_align::counter]"
-    set buffer [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster [lindex $::env(CTS_BUF_LIST) end]] $name]
+    set buffer [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $::clock_align::leaf_master] $name]
     set net [odb::dbNet_create [ord::get_db_block] "${name}_net"]
     $net setSigType CLOCK
     $buffer setLocation $pin_x $pin_y
@@ -140,6 +140,22 @@ for {set pass 0} {$pass < 4} {incr pass} {
     set align_target [::clock_align::pass $clock_root $align_target]
     detailed_placement
     estimate_parasitics -placement
+}
+
+# Leaf slew is held to 45 ps, because the routed slew came out about a
+# quarter above the placement estimate, against a limit of 60 ps at TT. The
+# split leaves are aligned again to the same target.
+set split [::clock_align::split_leaves $clock_root 45.0]
+puts "Clock leaves split: $split"
+if {$split} {
+    detailed_placement
+    estimate_parasitics -placement
+    for {set pass 0} {$pass < 2} {incr pass} {
+        puts "Clock branch alignment after the split, pass [expr {$pass + 1}]"
+        set align_target [::clock_align::pass $clock_root $align_target]
+        detailed_placement
+        estimate_parasitics -placement
+    }
 }
 puts "Clock branch alignment, result"
 ::clock_align::report $clock_root $align_target

@@ -16,8 +16,8 @@ TOP_ORFS = TMPDIR=/tmp $(MAKE) --no-print-directory -C $(TOP_WORK) -f $(FLOW_HOM
            DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) \
            NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(TOP_DONT_USE)'
 
-.PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-bumps top-early top-clocks \
-        top-picture top-views top-clean
+.PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-eco top-bumps top-early \
+        top-clocks top-picture top-views top-clean
 
 $(TOP_WORK):
 	mkdir -p $@
@@ -43,6 +43,20 @@ top-route: | $(TOP_WORK)
 
 top-final: | $(TOP_WORK)
 	set -o pipefail; $(TOP_ORFS) finish 2>&1 | tee $(TOP_WORK)/top-final.log
+
+# Timing ECO on the routed database, then the final report and GDS again. The
+# database before it is kept as 6_final_pre_eco.odb, and a stamp keeps the
+# ECO from running twice on one route.
+top-eco: $(TOP_RESULTS)/eco.done
+
+$(TOP_RESULTS)/eco.done: $(TOP_RESULTS)/5_route.odb flow/sdm_top/eco.tcl
+	$(MAKE) --no-print-directory top-final
+	cp $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final_pre_eco.odb
+	cp $(TOP_RESULTS)/6_final.spef $(TOP_RESULTS)/6_final_pre_eco.spef
+	set -o pipefail; $(TOP_ORFS) run RUN_SCRIPT=$(abspath flow/sdm_top/eco.tcl) RUN_LOG_NAME_STEM=6_eco \
+	    2>&1 | tee $(TOP_WORK)/top-eco.log
+	set -o pipefail; $(TOP_ORFS) do-6_report do-gds 2>&1 | tee -a $(TOP_WORK)/top-eco.log
+	touch $@
 
 # ==============================================================================
 # Checks

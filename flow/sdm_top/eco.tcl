@@ -1,0 +1,103 @@
+# ------------------------------------------------------------------------------
+# eco.tcl    Timing ECO on the routed top
+# ------------------------------------------------------------------------------
+
+# Runs on 6_final.odb with both corners loaded and the flow's constraints, in
+# which the AXI registers are timed on clk so that each corner keeps its own
+# latency. It repairs what the routed parasitics show, reroutes the nets that
+# the repair touched and writes 6_1_fill.odb, from which the flow's final
+# report and GDS steps run again.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_final.odb 6_final.sdc
+set_propagated_clock [all_clocks]
+
+foreach corner {slow fast} {
+    read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
+}
+
+# ==============================================================================
+# Scan shift view of the resets
+# ==============================================================================
+
+# The functional constraints take no hold check on the reset inputs, which
+# count from the clock edge itself. Scan shift times them as plain inputs
+# against the mean register arrival, so the ECO checks their hold that way.
+source /opt/signoff/sdc.tcl
+set reset_ports [get_ports {rst_n axi_rst_n}]
+set_input_delay {*}[at_mean_arrival clk] -min 0 $reset_ports
+unset_path_exceptions -hold -from $reset_ports
+
+# ==============================================================================
+# Repair
+# ==============================================================================
+
+proc state_of {block} {
+    set found {}
+    foreach inst [$block getInsts] {
+        dict set found [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    }
+    return $found
+}
+
+set block [ord::get_db_block]
+set before [state_of $block]
+
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+remove_fillers
+global_route -start_incremental
+
+set_dont_use $::env(DONT_USE_CELLS)
+repair_design -verbose
+repair_timing -setup -setup_margin 5 -verbose
+repair_timing -hold -hold_margin 5 -setup_margin 0 -verbose
+
+set_placement_padding -global \
+    -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+    -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+detailed_placement
+check_placement -verbose
+
+# ==============================================================================
+# Reroute
+# ==============================================================================
+
+# Every net on an added, resized or moved instance loses its wires, so that
+# the router connects it again.
+set touched {}
+set after [state_of $block]
+dict for {name state} $after {
+    if {[dict exists $before $name] && [dict get $before $name] eq $state} continue
+    foreach iterm [[$block findInst $name] getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set touched [$net getName] $net
+        }
+    }
+}
+dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+set changed [expr {[dict size $after] - [dict size $before]}]
+utl::report "ECO: [dict size $touched] nets to reroute, $changed instances added"
+
+global_route -end_incremental
+detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -or_seed $::env(OR_SEED) -verbose 1
+check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
