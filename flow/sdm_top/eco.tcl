@@ -35,7 +35,9 @@ unset_path_exceptions -hold -from $reset_ports
 proc state_of {block} {
     set found {}
     foreach inst [$block getInsts] {
-        dict set found [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+        set master [[$inst getMaster] getName]
+        if {$master in $::env(FILL_CELLS)} continue
+        dict set found [$inst getName] [list $master {*}[$inst getLocation]]
     }
     return $found
 }

@@ -47,10 +47,10 @@ top-final: | $(TOP_WORK)
 # Timing ECO on the routed database, then the final report and GDS again. The
 # database before it is kept as 6_final_pre_eco.odb, and a stamp keeps the
 # ECO from running twice on one route.
-top-eco: $(TOP_RESULTS)/eco.done
+top-eco: top-final
+	$(MAKE) --no-print-directory $(TOP_RESULTS)/eco.done
 
-$(TOP_RESULTS)/eco.done: $(TOP_RESULTS)/5_route.odb flow/sdm_top/eco.tcl
-	$(MAKE) --no-print-directory top-final
+$(TOP_RESULTS)/eco.done: $(wildcard $(TOP_RESULTS)/5_route.odb) flow/sdm_top/eco.tcl
 	cp $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final_pre_eco.odb
 	cp $(TOP_RESULTS)/6_final.spef $(TOP_RESULTS)/6_final_pre_eco.spef
 	set -o pipefail; $(TOP_ORFS) run RUN_SCRIPT=$(abspath flow/sdm_top/eco.tcl) RUN_LOG_NAME_STEM=6_eco \
