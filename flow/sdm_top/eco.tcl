@@ -67,8 +67,10 @@ check_placement -verbose
 # Reroute
 # ==============================================================================
 
-# Every net on an added, resized or moved instance loses its wires, so that
-# the router connects it again.
+# Every signal net loses its wires and is routed again from the guides. With
+# only the nets of added, resized or moved instances taken up, the router
+# stopped on pins of untouched nets that it could no longer reach
+# (DRT-1231), and left shorts where moved cells lay under old wires.
 set touched {}
 set after [state_of $block]
 dict for {name state} $after {
@@ -80,16 +82,17 @@ dict for {name state} $after {
         }
     }
 }
-dict for {name net} $touched {
+set changed [expr {[dict size $after] - [dict size $before]}]
+utl::report "ECO: [dict size $touched] nets on changed instances, $changed instances added"
+
+global_route -end_incremental
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
     set wire [$net getWire]
     if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
     }
 }
-set changed [expr {[dict size $after] - [dict size $before]}]
-utl::report "ECO: [dict size $touched] nets to reroute, $changed instances added"
-
-global_route -end_incremental
 detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -or_seed $::env(OR_SEED) -verbose 1
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 
