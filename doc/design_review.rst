@@ -70,8 +70,9 @@ table.
        sign-off holds registers on port paths within 30 ps of it.
      - serious
      - The port registers of each clock hang on matched clock branches within
-       30 ps of one arrival.
-     - sign-off check clocks
+       30 ps of one arrival. The top's flow moves every branch of its tree to
+       one arrival of its sinks (flow/sdm_top/clock_align.tcl).
+     - sign-off check clocks, runs top-E and the rebuild (runs/top_e.rst)
    * - R6
      - Tile supply straps on M7 put tile metal above the M1 to M6 that the
        tiles may use, and took M7 away from the top level over every tile.

@@ -109,6 +109,15 @@ estimated parasitics. The record of each run follows the table.
      - 0
      - 38,680
      - 4,897
+   * - top-E
+     - routed, sign-off (slack, clocks, electrical)
+     - +19.9
+     - 0
+     - -7.2 (func), -73.9 (shift)
+     - 0
+     - 0
+     - n/a
+     - n/a
 
 Cells and area of the top are its own standard cells after synthesis, without
 tiles and tables. The figures of tile-1 at sign-off come from
@@ -126,3 +135,5 @@ tiles and tables. The figures of tile-1 at sign-off come from
    tile_signoff
    top_d
    flat
+   top_e
+   rtl_freeze

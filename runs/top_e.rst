@@ -94,3 +94,25 @@ violation. Rerouting only the nets of changed instances then stopped at
 iterations that stayed near 370 violations, where moved cells lay under old
 wires. The stage now takes up the wires of every signal net and routes them
 again from the guides.
+
+3 Flat clock of run top-E
+-------------------------
+
+``make check-flat-clock`` on run E's routed netlists and SPEF, before any
+ECO, gave the figures in the next table.
+
+============================ ============== ==============
+Figure                       Slow           Fast
+============================ ============== ==============
+Skew, midpoint               71.3 ps        64.1 ps
+Latest late arrival, clk     598.5 ps       395.4 ps
+Latest late arrival, axi_clk 604.3 ps       390.7 ps
+============================ ============== ==============
+
+The skew now meets the 100 ps limit at both corners, and the insertion misses
+its 595 ps limit at the slow corner by 3.5 ps, at an input-stage register.
+The SLVT tree of the next build is meant to close that gap.
+
+The ECO trial with every signal wire taken up was stopped in its second
+routing iteration, because it and the rebuild's detailed routing together
+left 3 GB of the machine's memory. It was not run again on run E.
