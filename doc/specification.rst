@@ -856,9 +856,10 @@ Port registers of one clock from their mean     30 ps
 =============================================== ===================
 
 In the sign-off run of the tile (tile-1) the mean insertion delay at the slow
-corner is 189.7 ps and the skew 19.1 ps. The top level's tree, and with it the
-insertion delay and skew across the block, is not yet measured (see the README
-for status).
+corner is 189.7 ps and the skew 19.1 ps. Across the block, measured flat on
+the rebuild from a clean checkout, the latest register is clocked at 560.0 ps
+at the slow corner and the skew is 63.2 ps, and the port registers lie within
+28.5 ps of their clock's mean.
 
 9 Power and layers
 ==================

@@ -119,6 +119,16 @@ estimated parasitics. The record of each run follows the table.
      - n/a
      - n/a
 
+   * - rebuild
+     - routed, ECO, sign-off
+     - +18.2
+     - 0
+     - -0.5
+     - 0
+     - 0
+     - 35,975
+     - 4,693.6
+
 Cells and area of the top are its own standard cells after synthesis, without
 tiles and tables. The figures of tile-1 at sign-off come from
 ``signoff run signoff/sdm_tile.toml``, recorded in runs/signoff.csv.
@@ -136,4 +146,5 @@ tiles and tables. The figures of tile-1 at sign-off come from
    top_d
    flat
    top_e
+   rebuild
    rtl_freeze

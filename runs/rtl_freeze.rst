@@ -29,8 +29,8 @@ Outline                              58.32 x 58.32 um         356.40 x 298.08 um
 Rounding                             core side to 0.54 um,    each side up to 2.16 um
                                      margin 1.08 um
 Utilization at the floorplan         58.03% (check_floorplan) 52.07% (check_floorplan)
-Utilization after routing            61.9% of the core        see runs/index.rst
-                                     (tile-1)
+Utilization after routing            61.9% of the core        52.87% (rebuild, cell
+                                     (tile-1)                 area 4,693.6 um2)
 Aspect ratio                         1:1                      1.196:1
 ==================================== ======================== ========================
 
