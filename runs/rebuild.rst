@@ -70,3 +70,9 @@ parasitics before the final report, is the next step. The flat view's setup
 miss is a path from ``scan_in[3]`` into a scan input of tile 0, which
 sign-off, timing the tile by its Liberty view, passes. It was not analysed
 further.
+
+``make views`` then wrote the hand-off views of both levels from the rebuilt
+databases under ``build/views``. The block's LEF is 356.4 x 298.08 um with 517
+pins, and the clock-to-output of ``llr_data[0]`` at the smallest load of its
+tables is 720.8 ps slow, 561.5 ps typical and 473.9 ps fast, each corner
+written in a session of its own.
