@@ -60,7 +60,7 @@ views: tile-views top-views
 signoff-tile: tile-final tile-abstract
 	signoff run signoff/sdm_tile.toml
 
-signoff-top: signoff-tile top-eco
+signoff-top: signoff-tile top-eco2
 	signoff run signoff/sdm_top.toml
 
 signoff: signoff-top

@@ -16,7 +16,7 @@ TOP_ORFS = TMPDIR=/tmp $(MAKE) --no-print-directory -C $(TOP_WORK) -f $(FLOW_HOM
            DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) \
            NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(TOP_DONT_USE)'
 
-.PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-eco top-bumps top-early \
+.PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-eco top-eco2 top-bumps top-early \
         top-clocks top-picture top-views top-clean
 
 $(TOP_WORK):
@@ -56,6 +56,23 @@ $(TOP_RESULTS)/eco.done: $(wildcard $(TOP_RESULTS)/5_route.odb) flow/sdm_top/eco
 	set -o pipefail; $(TOP_ORFS) run RUN_SCRIPT=$(abspath flow/sdm_top/eco.tcl) RUN_LOG_NAME_STEM=6_eco \
 	    2>&1 | tee $(TOP_WORK)/top-eco.log
 	set -o pipefail; $(TOP_ORFS) do-6_report do-gds 2>&1 | tee -a $(TOP_WORK)/top-eco.log
+	touch $@
+
+# Second ECO round on the parasitics that the sign-off command extracts from
+# the first round's database. The database before it is kept as
+# 6_final_pre_eco2.odb.
+TOP_ECO2_SIGNOFF := $(TOP_WORK)/eco2_signoff
+top-eco2: top-eco
+	$(MAKE) --no-print-directory $(TOP_RESULTS)/eco2.done
+
+$(TOP_RESULTS)/eco2.done: $(TOP_RESULTS)/eco.done flow/sdm_top/eco2.tcl
+	signoff run signoff/sdm_top.toml --only parasitics --out $(TOP_ECO2_SIGNOFF) -j $(NUM_CORES) \
+	    2>&1 | tee $(TOP_WORK)/top-eco2.log
+	test -s $(TOP_ECO2_SIGNOFF)/parasitics/SS.spef && test -s $(TOP_ECO2_SIGNOFF)/parasitics/FF.spef
+	for f in odb spef v gds sdc; do cp $(TOP_RESULTS)/6_final.$$f $(TOP_RESULTS)/6_final_pre_eco2.$$f; done
+	set -o pipefail; $(TOP_ORFS) run RUN_SCRIPT=$(abspath flow/sdm_top/eco2.tcl) RUN_LOG_NAME_STEM=6_eco2 \
+	    ECO_PARASITICS=$(TOP_ECO2_SIGNOFF)/parasitics 2>&1 | tee -a $(TOP_WORK)/top-eco2.log
+	set -o pipefail; $(TOP_ORFS) do-6_report do-gds 2>&1 | tee -a $(TOP_WORK)/top-eco2.log
 	touch $@
 
 # ==============================================================================

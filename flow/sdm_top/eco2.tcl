@@ -1,0 +1,233 @@
+# ------------------------------------------------------------------------------
+# eco2.tcl    Second timing ECO on the routed top, on sign-off's parasitics
+# ------------------------------------------------------------------------------
+
+# Runs on 6_final.odb as the first ECO left it. Its delays come from the
+# parasitics that the sign-off command extracts from that database, one file a
+# corner, so that the repair sees the wires that sign-off times. Only the nets
+# of changed cells and of their neighbours are routed again, so the repair's
+# view of every other net still holds after the route.
+#
+# Paths into the tiles get extra setup margin here. The tile's timing view has
+# scalar setup checks, characterized at a sharp input edge and without the
+# early clock derate, and flat timing of scan_in[3] into tile 0 read 43.7 ps
+# less slack than the view gave (+18.24 ps against -25.43 ps at SS).
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_final.odb 6_final.sdc
+set_propagated_clock [all_clocks]
+
+proc fail {text} {
+    utl::error FLW 901 "ECO round 2: $text"
+}
+
+# ==============================================================================
+# Sign-off parasitics
+# ==============================================================================
+
+set parasitics $::env(ECO_PARASITICS)
+foreach {corner file} {slow SS.spef fast FF.spef} {
+    set path [file join $parasitics $file]
+    if {![file readable $path]} {
+        fail "cannot read $path"
+    }
+    set divider [lindex [exec grep -m1 {^\*DIVIDER} $path] 1]
+    sta::set_path_divider $divider
+    read_spef -corner $corner $path
+    sta::set_path_divider /
+}
+
+# ==============================================================================
+# Scan shift view of the resets, as in the first round
+# ==============================================================================
+
+source /opt/signoff/sdc.tcl
+set reset_ports [get_ports {rst_n axi_rst_n}]
+set_input_delay {*}[at_mean_arrival clk] -min 0 $reset_ports
+unset_path_exceptions -hold -from $reset_ports
+
+# ==============================================================================
+# Setup margin at the tiles' inputs
+# ==============================================================================
+
+# The clock's own setup uncertainty, read from the flow's constraints
+set sdc_text [read [set handle [open $::env(RESULTS_DIR)/6_final.sdc]]]
+close $handle
+if {![regexp -line {^set_clock_uncertainty -setup ([\d.]+) clk$} $sdc_text -> clock_setup]} {
+    fail "no setup uncertainty on clk in 6_final.sdc"
+}
+set tile_margin 50
+set tile_clocks [get_pins u_tile*/clk]
+if {[llength $tile_clocks] != 8} {
+    fail "[llength $tile_clocks] tile clock pins, not 8"
+}
+set_clock_uncertainty -setup [expr {$clock_setup + $tile_margin}] $tile_clocks
+utl::report "ECO round 2: setup uncertainty [expr {$clock_setup + $tile_margin}] ps at the tile clock pins"
+
+# ==============================================================================
+# Repair
+# ==============================================================================
+
+proc state_of {block} {
+    set found {}
+    foreach inst [$block getInsts] {
+        set master [[$inst getMaster] getName]
+        if {$master in $::env(FILL_CELLS)} continue
+        dict set found [$inst getName] [list $master {*}[$inst getLocation]]
+    }
+    return $found
+}
+
+proc report_state {title} {
+    utl::report "ECO round 2, $title:"
+    report_worst_slack -max
+    report_worst_slack -min
+    report_tns
+    report_check_types -max_slew -max_capacitance -violators
+}
+
+set block [ord::get_db_block]
+set before [state_of $block]
+report_state "before repair"
+report_checks -through [get_pins {u_tile0/scan_in[3]}] -path_delay max -format full_clock_expanded
+
+remove_fillers
+global_route -start_incremental
+
+set_dont_use $::env(DONT_USE_CELLS)
+repair_design -slew_margin 10 -cap_margin 10 -verbose
+repair_timing -setup -setup_margin 5 -verbose
+repair_timing -hold -hold_margin 5 -setup_margin 0 -verbose
+
+# Only new and resized cells move: every other cell is locked while the
+# placement is legalised, and keeps its former status after.
+set repaired [state_of $block]
+set statuses {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || ![dict exists $repaired $name]} continue
+    if {[dict get $before $name] ne [dict get $repaired $name]} continue
+    dict set statuses $name [$inst getPlacementStatus]
+    $inst setPlacementStatus LOCKED
+}
+set_placement_padding -global \
+    -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+    -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+detailed_placement
+dict for {name status} $statuses {
+    [$block findInst $name] setPlacementStatus $status
+}
+check_placement -verbose
+
+# ==============================================================================
+# Nets to route again
+# ==============================================================================
+
+# The nets of every new, resized or moved cell, and those of each cell within
+# a halo of one, since their pins' access and nearby wires change too.
+set after [state_of $block]
+set changed {}
+dict for {name state} $after {
+    if {[dict exists $before $name] && [dict get $before $name] eq $state} continue
+    lappend changed [$block findInst $name]
+}
+set removed 0
+dict for {name state} $before {
+    if {![dict exists $after $name]} {
+        incr removed
+    }
+}
+
+set dbu [$block getDbUnitsPerMicron]
+set bucket [expr {5 * $dbu}]
+set halo_x [expr {2 * $dbu}]
+set halo_y [expr {1 * $dbu}]
+set grid {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    for {set gx [expr {[$box xMin] / $bucket}]} {$gx <= [$box xMax] / $bucket} {incr gx} {
+        for {set gy [expr {[$box yMin] / $bucket}]} {$gy <= [$box yMax] / $bucket} {incr gy} {
+            dict lappend grid $gx,$gy $inst
+        }
+    }
+}
+
+set neighbours {}
+foreach inst $changed {
+    set box [$inst getBBox]
+    set x0 [expr {[$box xMin] - $halo_x}]
+    set x1 [expr {[$box xMax] + $halo_x}]
+    set y0 [expr {[$box yMin] - $halo_y}]
+    set y1 [expr {[$box yMax] + $halo_y}]
+    for {set gx [expr {$x0 / $bucket}]} {$gx <= $x1 / $bucket} {incr gx} {
+        for {set gy [expr {$y0 / $bucket}]} {$gy <= $y1 / $bucket} {incr gy} {
+            if {![dict exists $grid $gx,$gy]} continue
+            foreach other [dict get $grid $gx,$gy] {
+                set obox [$other getBBox]
+                if {[$obox xMax] < $x0 || [$obox xMin] > $x1 || [$obox yMax] < $y0 || [$obox yMin] > $y1} continue
+                dict set neighbours [$other getName] $other
+            }
+        }
+    }
+}
+
+set touched {}
+set reroute {}
+foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set touched [$net getName] $net
+            dict set reroute [$net getName] $net
+        }
+    }
+}
+dict for {name inst} $neighbours {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set reroute [$net getName] $net
+        }
+    }
+}
+utl::report "ECO round 2: [llength $changed] instances new, resized or moved, $removed removed"
+utl::report "ECO round 2: [dict size $touched] nets on them, [dict size $reroute] nets with the halo's"
+
+# ==============================================================================
+# Route
+# ==============================================================================
+
+global_route -end_incremental
+
+dict for {name net} $reroute {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+
+# A pin that the router cannot reach on a kept net (DRT-1231) stops the local
+# route. Every signal net is then routed again from the guides, as in the
+# first round.
+set route_args [list -output_drc $::env(REPORTS_DIR)/eco2_route_drc.rpt -or_seed $::env(OR_SEED) -verbose 1]
+if {[catch {detailed_route {*}$route_args} message]} {
+    utl::warn FLW 902 "ECO round 2: the local route stopped ($message); routing every signal net again"
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} continue
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    detailed_route {*}$route_args
+}
+check_antennas -report_file $::env(REPORTS_DIR)/eco2_antennas.log
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+# The constraints go on as they were read, without this round's margins.
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+file copy -force $::env(RESULTS_DIR)/6_final.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
