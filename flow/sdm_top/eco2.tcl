@@ -86,16 +86,167 @@ proc report_state {title} {
     report_check_types -max_slew -max_capacitance -violators
 }
 
+# Pins over a slew limit, from the report of the loaded parasitics
+proc slew_violators {} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators
+    set text [sta::redirect_string_end]
+    set pins {}
+    foreach line [split $text "\n"] {
+        if {![string match "*VIOLATED*" $line]} continue
+        if {![regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+([-\d.]+)\s+\(VIOLATED\)$} [string trim $line] -> pin slack]} {
+            fail "unparsed slew report line: $line"
+        }
+        if {![dict exists $pins $pin] || $slack < [dict get $pins $pin]} {
+            dict set pins $pin $slack
+        }
+    }
+    return $pins
+}
+
 set block [ord::get_db_block]
 set before [state_of $block]
 report_state "before repair"
 report_checks -through [get_pins {u_tile0/scan_in[3]}] -path_delay max -format full_clock_expanded
 
+# A round with nothing to repair leaves the database as it is.
+proc worst {side} {
+    sta::redirect_string_begin
+    report_worst_slack -$side -digits 3
+    set text [sta::redirect_string_end]
+    if {![regexp {worst slack (?:max|min) ([-\d.]+)} $text -> slack]} {
+        fail "unparsed worst slack report: $text"
+    }
+    return $slack
+}
+set setup_slack [worst max]
+set hold_slack  [worst min]
+set over_limit  [slew_violators]
+utl::report [format "ECO round 2: setup %.2f ps, hold %.2f ps, %d pins over a slew limit" \
+    $setup_slack $hold_slack [dict size $over_limit]]
+if {$setup_slack >= 0 && $hold_slack >= 0 && [dict size $over_limit] == 0} {
+    utl::report "ECO round 2: nothing to repair"
+    set handle [open $::env(RESULTS_DIR)/eco2.clean w]
+    puts $handle "setup $setup_slack hold $hold_slack slew 0"
+    close $handle
+    exit 0
+}
+
 remove_fillers
 global_route -start_incremental
 
 set_dont_use $::env(DONT_USE_CELLS)
-repair_design -slew_margin 10 -cap_margin 10 -verbose
+
+# Slew is repaired to 95% of the kit's Liberty limit of 320 ps, so that a
+# rerouted net keeps some room.
+set slew_limit 320
+set slew_target [expr {0.95 * $slew_limit}]
+set_max_transition $slew_target [current_design]
+repair_design -cap_margin 10 -verbose
+
+# The repair buffers a net by its estimated tree, which is shorter than some
+# routed nets, so a few drivers stay over the target on their routed
+# parasitics. Those drivers are sized up, one step of drive a pass, while their
+# nets and parasitics stay as they are.
+proc drive_of {master} {
+    if {![regexp {^([A-Za-z0-9]+?)x(\d+)(p\d+)?(f?)_ASAP7_75t_([A-Z]+)$} $master -> family whole part variant vt]} {
+        return {}
+    }
+    set size $whole
+    if {$part ne ""} {
+        set size "$whole.[string range $part 1 end]"
+    }
+    return [list $family $size $variant $vt]
+}
+
+proc usable {master} {
+    foreach pattern $::env(DONT_USE_CELLS) {
+        if {[string match $pattern $master]} {
+            return 0
+        }
+    }
+    return 1
+}
+
+proc next_size {master} {
+    set drive [drive_of $master]
+    if {$drive eq ""} {
+        return {}
+    }
+    lassign $drive family size variant vt
+    set best {}
+    set best_size {}
+    foreach cell [get_lib_cells */${family}x*_ASAP7_75t_$vt] {
+        set name [get_name $cell]
+        set other [drive_of $name]
+        if {$other eq "" || [lindex $other 0] ne $family || ![usable $name]} continue
+        set other_size [lindex $other 1]
+        if {$other_size <= $size} continue
+        if {$best eq "" || $other_size < $best_size} {
+            set best $name
+            set best_size $other_size
+        }
+    }
+    return $best
+}
+
+proc driver_of {pin_name} {
+    set pin [get_pins -quiet $pin_name]
+    if {$pin eq ""} {
+        return {}
+    }
+    if {[get_property $pin direction] eq "output"} {
+        return [get_cells -of_objects $pin]
+    }
+    foreach other [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"] {
+        return [get_cells -of_objects $other]
+    }
+    return {}
+}
+
+set sized 0
+for {set pass 1} {$pass <= 3} {incr pass} {
+    set violators [slew_violators]
+    if {![dict size $violators]} break
+    set done {}
+    dict for {pin slack} $violators {
+        set cell [driver_of $pin]
+        if {$cell eq ""} {
+            utl::report "ECO round 2: $pin over the slew target has no cell driver"
+            continue
+        }
+        set name [get_full_name $cell]
+        if {[dict exists $done $name]} continue
+        dict set done $name 1
+        set clocked 0
+        foreach iterm [[$block findInst $name] getITerms] {
+            set net [$iterm getNet]
+            if {[$iterm isOutputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+                set clocked 1
+            }
+        }
+        if {$clocked} {
+            utl::report "ECO round 2: $pin over the slew target is on the clock tree, left to the tree"
+            continue
+        }
+        set master [get_property $cell ref_name]
+        set bigger [next_size $master]
+        if {$bigger eq ""} {
+            utl::report "ECO round 2: $pin over the slew target, driver $name ($master) has no larger size"
+            continue
+        }
+        replace_cell $cell $bigger
+        incr sized
+        utl::report [format "ECO round 2: pass %d, %s %.1f ps over the target: %s %s -> %s" \
+            $pass $pin [expr {-$slack}] $name $master $bigger]
+    }
+}
+set left [slew_violators]
+utl::report "ECO round 2: $sized drivers sized up, [dict size $left] pins still over the slew target"
+dict for {pin slack} $left {
+    utl::report [format "ECO round 2: still over the target: %s by %.1f ps" $pin [expr {-$slack}]]
+}
+
 repair_timing -setup -setup_margin 5 -verbose
 repair_timing -hold -hold_margin 5 -setup_margin 0 -verbose
 

@@ -58,21 +58,26 @@ $(TOP_RESULTS)/eco.done: $(wildcard $(TOP_RESULTS)/5_route.odb) flow/sdm_top/eco
 	set -o pipefail; $(TOP_ORFS) do-6_report do-gds 2>&1 | tee -a $(TOP_WORK)/top-eco.log
 	touch $@
 
-# Second ECO round on the parasitics that the sign-off command extracts from
-# the first round's database. The database before it is kept as
-# 6_final_pre_eco2.odb.
+# Second ECO stage on the parasitics that the sign-off command extracts from
+# the database before it, in rounds until a round finds nothing to repair. The
+# database before the stage is kept as 6_final_pre_eco2.odb.
 TOP_ECO2_SIGNOFF := $(TOP_WORK)/eco2_signoff
+TOP_ECO2_ROUNDS  ?= 2
 top-eco2: top-eco
 	$(MAKE) --no-print-directory $(TOP_RESULTS)/eco2.done
 
 $(TOP_RESULTS)/eco2.done: $(TOP_RESULTS)/eco.done flow/sdm_top/eco2.tcl
-	signoff run signoff/sdm_top.toml --only parasitics --out $(TOP_ECO2_SIGNOFF) -j $(NUM_CORES) \
-	    2>&1 | tee $(TOP_WORK)/top-eco2.log
-	test -s $(TOP_ECO2_SIGNOFF)/parasitics/SS.spef && test -s $(TOP_ECO2_SIGNOFF)/parasitics/FF.spef
+	rm -f $(TOP_RESULTS)/eco2.clean $(TOP_WORK)/top-eco2.log
 	for f in odb spef v gds sdc; do cp $(TOP_RESULTS)/6_final.$$f $(TOP_RESULTS)/6_final_pre_eco2.$$f; done
-	set -o pipefail; $(TOP_ORFS) run RUN_SCRIPT=$(abspath flow/sdm_top/eco2.tcl) RUN_LOG_NAME_STEM=6_eco2 \
-	    ECO_PARASITICS=$(TOP_ECO2_SIGNOFF)/parasitics 2>&1 | tee -a $(TOP_WORK)/top-eco2.log
-	set -o pipefail; $(TOP_ORFS) do-6_report do-gds 2>&1 | tee -a $(TOP_WORK)/top-eco2.log
+	set -o pipefail; for round in $$(seq 1 $(TOP_ECO2_ROUNDS)); do \
+	    out=$(TOP_ECO2_SIGNOFF)/round$$round; \
+	    signoff run signoff/sdm_top.toml --only parasitics --out $$out -j $(NUM_CORES) 2>&1 | tee -a $(TOP_WORK)/top-eco2.log; \
+	    test -s $$out/parasitics/SS.spef && test -s $$out/parasitics/FF.spef || exit 1; \
+	    $(TOP_ORFS) run RUN_SCRIPT=$(abspath flow/sdm_top/eco2.tcl) RUN_LOG_NAME_STEM=6_eco2_$$round \
+	        ECO_PARASITICS=$$out/parasitics 2>&1 | tee -a $(TOP_WORK)/top-eco2.log || exit 1; \
+	    test -e $(TOP_RESULTS)/eco2.clean && break; \
+	    $(TOP_ORFS) do-6_report do-gds 2>&1 | tee -a $(TOP_WORK)/top-eco2.log || exit 1; \
+	done
 	touch $@
 
 # ==============================================================================
