@@ -351,6 +351,18 @@ utl::report "ECO round 2: [dict size $touched] nets on them, [dict size $reroute
 
 global_route -end_incremental
 
+# With ECO2_FULL_ROUTE=1 every signal net is routed again from the guides, as
+# in the first round; otherwise only the nets above.
+set full_route [expr {[info exists ::env(ECO2_FULL_ROUTE)] && $::env(ECO2_FULL_ROUTE) eq "1"}]
+if {$full_route} {
+    set reroute {}
+    foreach net [$block getNets] {
+        if {![$net isSpecial]} {
+            dict set reroute [$net getName] $net
+        }
+    }
+    utl::report "ECO round 2: routing all [dict size $reroute] signal nets again"
+}
 dict for {name net} $reroute {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
@@ -358,20 +370,21 @@ dict for {name net} $reroute {
     }
 }
 
-# A pin that the router cannot reach on a kept net (DRT-1231) stops the local
-# route. Every signal net is then routed again from the guides, as in the
-# first round.
-set route_args [list -output_drc $::env(REPORTS_DIR)/eco2_route_drc.rpt -or_seed $::env(OR_SEED) -verbose 1]
-if {[catch {detailed_route {*}$route_args} message]} {
-    utl::warn FLW 902 "ECO round 2: the local route stopped ($message); routing every signal net again"
-    foreach net [$block getNets] {
-        if {[$net isSpecial]} continue
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-        }
-    }
-    detailed_route {*}$route_args
+# A local route can stop on a pin of a kept net that the router cannot reach
+# (DRT-1231). A second route in the same session then left 373 violations
+# that no iteration changed, so the round stops here, and the make recipe
+# runs it again from the same database with ECO2_FULL_ROUTE=1.
+set drc_report $::env(REPORTS_DIR)/eco2_route_drc.rpt
+file delete $drc_report
+detailed_route -output_drc $drc_report -or_seed $::env(OR_SEED) -verbose 1
+if {![file readable $drc_report]} {
+    fail "the router wrote no violation report $drc_report"
+}
+set handle [open $drc_report]
+set markers [regexp -all -line {^violation type:} [read $handle]]
+close $handle
+if {$markers} {
+    fail "$markers routing violations left, listed in $drc_report"
 }
 check_antennas -report_file $::env(REPORTS_DIR)/eco2_antennas.log
 

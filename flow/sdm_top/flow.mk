@@ -59,7 +59,8 @@ $(TOP_RESULTS)/eco.done: $(wildcard $(TOP_RESULTS)/5_route.odb) flow/sdm_top/eco
 	touch $@
 
 # Second ECO stage on the parasitics that the sign-off command extracts from
-# the database before it, in rounds until a round finds nothing to repair. The
+# the database before it, in rounds until a round finds nothing to repair. A
+# round whose local route stops runs again with every net routed. The
 # database before the stage is kept as 6_final_pre_eco2.odb.
 TOP_ECO2_SIGNOFF := $(TOP_WORK)/eco2_signoff
 TOP_ECO2_ROUNDS  ?= 2
@@ -74,7 +75,9 @@ $(TOP_RESULTS)/eco2.done: $(TOP_RESULTS)/eco.done flow/sdm_top/eco2.tcl
 	    signoff run signoff/sdm_top.toml --only parasitics --out $$out -j $(NUM_CORES) 2>&1 | tee -a $(TOP_WORK)/top-eco2.log; \
 	    test -s $$out/parasitics/SS.spef && test -s $$out/parasitics/FF.spef || exit 1; \
 	    $(TOP_ORFS) run RUN_SCRIPT=$(abspath flow/sdm_top/eco2.tcl) RUN_LOG_NAME_STEM=6_eco2_$$round \
-	        ECO_PARASITICS=$$out/parasitics 2>&1 | tee -a $(TOP_WORK)/top-eco2.log || exit 1; \
+	        ECO_PARASITICS=$$out/parasitics 2>&1 | tee -a $(TOP_WORK)/top-eco2.log || \
+	    $(TOP_ORFS) run RUN_SCRIPT=$(abspath flow/sdm_top/eco2.tcl) RUN_LOG_NAME_STEM=6_eco2_$${round}_full \
+	        ECO_PARASITICS=$$out/parasitics ECO2_FULL_ROUTE=1 2>&1 | tee -a $(TOP_WORK)/top-eco2.log || exit 1; \
 	    test -e $(TOP_RESULTS)/eco2.clean && break; \
 	    $(TOP_ORFS) do-6_report do-gds 2>&1 | tee -a $(TOP_WORK)/top-eco2.log || exit 1; \
 	done
