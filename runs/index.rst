@@ -128,6 +128,15 @@ estimated parasitics. The record of each run follows the table.
      - 0
      - 35,975
      - 4,693.6
+   * - rebuild
+     - ECO stage 2, round 1, sign-off
+     - +26.6
+     - 0
+     - +4.4
+     - 0
+     - 0
+     - 36,127
+     - 4,705.0
 
 Cells and area of the top are its own standard cells after synthesis, without
 tiles and tables. The figures of tile-1 at sign-off come from
@@ -147,4 +156,5 @@ tiles and tables. The figures of tile-1 at sign-off come from
    flat
    top_e
    rebuild
+   eco2
    rtl_freeze

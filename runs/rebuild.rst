@@ -76,3 +76,6 @@ databases under ``build/views``. The block's LEF is 356.4 x 298.08 um with 517
 pins, and the clock-to-output of ``llr_data[0]`` at the smallest load of its
 tables is 720.8 ps slow, 561.5 ps typical and 473.9 ps fast, each corner
 written in a session of its own.
+
+The second ECO stage later ran in the same clone, on this database. Its
+record is in runs/eco2.rst.

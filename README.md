@@ -24,44 +24,52 @@ routed tile in [runs/sdm_tile_routed.png](runs/sdm_tile_routed.png).
 ## Status
 
 The block is **not signed off**. The tile is signed off, and the top is
-routed and open on two small items. The figures below come from `make signoff`
-run in a clean checkout at commit `d1eaeb3` (with the ECO fixes of `bf2907b`
-and `10f11c5`), recorded in [runs/rebuild.rst](runs/rebuild.rst). The RTL is
+routed and open on one item: 6 pins over the slew limit. The top's figures
+below come from the clean-checkout rebuild of `make signoff` (commit
+`d1eaeb3`, with the ECO fixes of `bf2907b` and `10f11c5`,
+[runs/rebuild.rst](runs/rebuild.rst)), followed in the same clone by the
+second ECO stage's first round at commit `01b5a4d` and the sign-off and own
+checks at commit `c08351a` ([runs/eco2.rst](runs/eco2.rst)). The RTL is
 frozen at commit `457901c` ([runs/rtl_freeze.rst](runs/rtl_freeze.rst)).
 
 - `sdm_tile`: **SIGNOFF PASS** (every check, both modes, slow and fast
   corners), rebuilt from the clean checkout with the recorded figures.
 - `sdm_top`: routed with 0 router violations and 0 DRC markers, GDS written.
-  `signoff run --record` gives **SIGNOFF OPEN**: 27 checks pass, among them
-  clocks (port registers within 28.5 ps of the mean, clock-pin slew 46.9 ps),
+  `signoff run --record` gives **SIGNOFF OPEN**: 28 checks pass, among them
+  slack (setup +26.6 ps, hold +4.36 ps over every mode and corner), clocks
+  (port registers within 27.9 ps of the mean, clock-pin slew 47.1 ps),
   bench, gatesim, equiv, rtl, crossings, coverage, mutants, power, ir, grid,
-  routing, drc and lvs. Open, as listed in signoff/pending: `slack` (one hold
-  endpoint at -0.54 ps at FF, an SRAM write-data pin; setup passes at every
-  corner with +18.2 ps) and `electrical` (15 pins over the 320 ps slew limit
-  at SS, worst 357.8 ps). Both are left by the ECO stage's full reroute.
-- The project's own scripts pass for flat clock insertion (560.0 ps) and skew
-  (63.2 ps), the loop in all eight tiles, the scan shift through every chain,
-  the SLVT share, the four-state reset simulation and the floorplan targets.
-  Flat block timing fails (setup -25.4 ps on a path from `scan_in[3]` into a
-  tile's scan input, hold -0.54 ps at the same SRAM pin as sign-off), as
-  listed in signoff/pending.
+  routing, drc and lvs. Open, as listed in signoff/pending: `electrical`
+  (6 pins over the 320 ps slew limit at SS, worst 332.1 ps), mostly on
+  routed nets into the tiles that are longer than the ECO's repair
+  estimates.
+- The project's own scripts all pass on the same database: flat block timing
+  (setup +4.02 ps at SS, hold +4.36 ps at FF), the loop in all eight tiles,
+  flat clock insertion (560.1 ps) and skew (62.6 ps), the scan shift through
+  every chain, the SLVT share, the four-state reset simulation and the
+  floorplan targets.
 - Hand-off views of both levels are built by `make views`.
+- A trial of the stage's routed slew repair (slew to 95% of the limit,
+  drivers sized up on routed slew) stopped in routing and was set aside
+  (runs/eco2.rst). The stage as committed now, which routes every net in a
+  session of its own after a stopped local route, has not been run, nor has
+  `make signoff` from a clean checkout through it.
 
 The targets of the specification against the measured results are given in
 the next table.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Compute clock, setup at SS with OCV | 889 ps | tile +3.3 ps; top +18.2 ps | tile and top sign-off (rebuild) |
-| Hold at FF | met | tile +8.7 ps; top -0.54 ps at one SRAM write-data pin | tile and top sign-off (rebuild) |
-| Running-minimum loop, flat, all 8 tiles | one cycle | +194.28 ps setup SS, +13.71 ps hold FF in each tile | runs/rebuild.rst |
+| Compute clock, setup at SS with OCV | 889 ps | tile +3.3 ps; top +26.6 ps | tile and top sign-off (rebuild, ECO stage 2) |
+| Hold at FF | met | tile +8.7 ps; top +4.36 ps | tile and top sign-off (rebuild, ECO stage 2) |
+| Running-minimum loop, flat, all 8 tiles | one cycle | +194.28 ps setup SS, +13.71 ps hold FF in each tile | runs/eco2.rst |
 | Throughput | 8N/24 symbols a cycle | 4,000 symbols per kcycle at N = 12 | bench, +test=workload |
 | Latency | at most 24 cycles, constant | 22 cycles, minimum equal to maximum in every run | bench, all runs |
 | Candidates per cycle | 8 to 12 | 12 | runs/sizing.rst |
-| Clock insertion, flat | at most 595 ps (714 through the divider) | 560.0 ps clk, 553.8 ps axi_clk at SS | runs/rebuild.rst |
-| Clock skew, flat | at most 100 ps | 63.2 ps at SS, 54.1 ps at FF (tile alone 19.1 ps) | runs/rebuild.rst |
-| Port registers from their clock's mean | 30 ps | 28.5 ps clk, 17.9 ps axi_clk at SS | top sign-off clocks |
-| SLVT share | at most 25% of cells | 12.35% of 157,991 cells | runs/rebuild.rst |
+| Clock insertion, flat | at most 595 ps (714 through the divider) | 560.1 ps clk, 555.3 ps axi_clk at SS | runs/eco2.rst |
+| Clock skew, flat | at most 100 ps | 62.6 ps at SS, 53.7 ps at FF (tile alone 19.1 ps) | runs/eco2.rst |
+| Port registers from their clock's mean | 30 ps | 27.9 ps clk, 19.7 ps axi_clk at SS | top sign-off clocks |
+| SLVT share | at most 25% of cells | 12.37% of 158,143 cells | runs/eco2.rst |
 | Power, workload | none | 80.3 mW for the block at the typical corner (estimate, typical-only SRAM views) | top sign-off power |
 | Static IR drop | 1% tile, 2% top | tile 0.076%; top 1.57% VDD, 1.67% VSS (estimates, typical-only SRAM power) | sign-off ir |
 | Tile outline | square, 58% starting utilization | 58.32 um, 58.03% at the floorplan | tile-1 |
@@ -69,7 +77,7 @@ the next table.
 | Channels between tiles | at most 12 um | 11.952 um | top-B |
 | Routing layers | tile M1-M6, top M1-M7, power M8-M9 | both pass the sign-off routing check | sign-off routing |
 | Full scan | every register but divider toggle and synchronizer first stages | 15,747 scan flops on 40 chains, flushed | runs/flat.rst |
-| Cells | about 188,000 (estimate) | 157,991 in the block (8 x 15,252 + 35,975) | runs/rebuild.rst |
+| Cells | about 188,000 (estimate) | 158,143 in the block (8 x 15,252 + 36,127) | runs/eco2.rst |
 
 ## Use
 
@@ -84,8 +92,8 @@ It runs the model tests, `signoff run --only lock,design,bench,coverage,mutants`
 on the top and `--only lock,design,bench,coverage` on the tile, the tile's
 flow through global placement with the floorplan and placement gates, and the
 early sign-off of both levels. The flow stages are make targets per level
-(`tile-synth` to `tile-final` and `tile-abstract`, `top-synth` to `top-final`
-and `top-eco`), with outputs under `build/`. `make signoff` builds both levels
+(`tile-synth` to `tile-final` and `tile-abstract`, `top-synth` to `top-final`,
+`top-eco` and `top-eco2`), with outputs under `build/`. `make signoff` builds both levels
 from a clean checkout to GDS, signs them off and runs the project's own
 checks, and `make views` writes the hand-off views of both levels.
 
