@@ -48,6 +48,14 @@ ports, which the block times against ``axi_clk``, therefore need a two-cycle
 path at the integrating level (setup 2, hold 1) when the block is timed from
 its view. The scan shift constraints are ``constraints/sdm_top_shift.sdc``.
 
+The views' setup and hold checks at the input pins are single values,
+characterized at a sharp input edge and not indexed by slew. At the block's
+own level the same kind of view, the tile's, read 43.7 ps more setup slack
+than flat timing on a tile input that saw 145 ps of slew (runs/eco2.rst). An
+integrating level should drive the block's inputs with sharp edges, or leave
+about that much setup margin on paths into the block, or time it flat from
+the netlist and SPEF.
+
 The SRAM timing views are typical only. Paths through the SRAMs are timed with
 a derate of 10%, and every figure that rests on them is an estimate.
 
