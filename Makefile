@@ -9,6 +9,15 @@ BUILD        := build
 
 export NUM_CORES
 
+# Committed files get back the date at which their content was first seen, so
+# that a checkout laid anew beside a kept build folder reruns only the stages
+# whose inputs changed in content (scripts/restamp.py). Sub-makes skip it.
+ifeq ($(MAKELEVEL),0)
+ifneq ($(shell $(PYTHON) scripts/restamp.py $(BUILD)/stamps/content.tsv >/dev/null 2>&1 && echo ok),ok)
+$(warning restamp: committed files keep their checkout dates, so stages may rerun: see scripts/restamp.py)
+endif
+endif
+
 .PHONY: all model cases lint bench ci signoff signoff-tile signoff-top views clean
 
 all: ci

@@ -17,6 +17,7 @@ step() {
 # Reference model
 step "model tests"
 make --no-print-directory model
+tests/restamp_test.sh
 echo "model tests took ${SECONDS} s"
 
 # Lock, design, bench and mutants

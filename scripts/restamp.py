@@ -1,0 +1,95 @@
+#!/usr/bin/env python3
+# ------------------------------------------------------------------------------
+# restamp.py    Give committed files the dates of their content
+# ------------------------------------------------------------------------------
+#
+# make and the flow decide by file dates whether a stage is out of date. A
+# checkout laid anew gives every file the date of the checkout, so that a kept
+# build folder would be rebuilt from synthesis although no input changed.
+#
+# This script keeps a table of each committed file's content hash and the
+# date at which that content was first seen. A file whose hash matches the
+# table gets the table's date back; a file with new content keeps its own date
+# and enters the table. A stage is thus redone when its inputs' content
+# changes, and not when only their dates do.
+#
+# Usage: restamp.py TABLE [--root DIR]
+# The files are those that git lists in DIR. Without git, or outside a
+# checkout, the script stops with an error and changes nothing.
+# ------------------------------------------------------------------------------
+
+import argparse
+import hashlib
+import os
+import subprocess
+import sys
+
+
+def committed_files(root):
+    result = subprocess.run(["git", "-C", root, "ls-files", "-z"],
+                            stdout=subprocess.PIPE, stderr=subprocess.PIPE)
+    if result.returncode != 0:
+        raise SystemExit(f"restamp: git cannot list the files of {root}: {result.stderr.decode().strip()}")
+    return [name for name in result.stdout.decode().split("\0") if name]
+
+
+def content_hash(path):
+    digest = hashlib.sha256()
+    with open(path, "rb") as handle:
+        for block in iter(lambda: handle.read(1 << 20), b""):
+            digest.update(block)
+    return digest.hexdigest()
+
+
+def read_table(path):
+    table = {}
+    if not os.path.exists(path):
+        return table
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            fields = line.rstrip("\n").split("\t")
+            if len(fields) != 3:
+                raise SystemExit(f"restamp: {path}:{number}: expected 3 fields, found {len(fields)}")
+            name, digest, mtime_ns = fields
+            table[name] = (digest, int(mtime_ns))
+    return table
+
+
+def write_table(path, table):
+    os.makedirs(os.path.dirname(os.path.abspath(path)), exist_ok=True)
+    temporary = path + ".new"
+    with open(temporary, "w") as handle:
+        for name in sorted(table):
+            digest, mtime_ns = table[name]
+            handle.write(f"{name}\t{digest}\t{mtime_ns}\n")
+    os.replace(temporary, path)
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("table")
+    parser.add_argument("--root", default=".")
+    args = parser.parse_args()
+
+    table = read_table(args.table)
+    restored = entered = 0
+    for name in committed_files(args.root):
+        path = os.path.join(args.root, name)
+        if os.path.islink(path) or not os.path.isfile(path):
+            continue
+        digest = content_hash(path)
+        known = table.get(name)
+        if known and known[0] == digest:
+            stat = os.stat(path)
+            if stat.st_mtime_ns != known[1]:
+                os.utime(path, ns=(stat.st_atime_ns, known[1]))
+                restored += 1
+        else:
+            table[name] = (digest, os.stat(path).st_mtime_ns)
+            entered += 1
+    write_table(args.table, table)
+    print(f"restamp: {restored} dates restored, {entered} new contents entered", file=sys.stderr)
+
+
+if __name__ == "__main__":
+    main()

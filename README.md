@@ -97,6 +97,12 @@ early sign-off of both levels. The flow stages are make targets per level
 from a clean checkout to GDS, signs them off and runs the project's own
 checks, and `make views` writes the hand-off views of both levels.
 
+Stages are redone when their inputs' content changes, not their dates: each
+top-level `make` first gives every committed file back the date at which its
+content was first seen (scripts/restamp.py, table in
+`build/stamps/content.tsv`), so a checkout laid anew beside a kept `build/`
+reruns nothing whose inputs are unchanged. A new `build/` starts the table.
+
 ## Contents
 
 | Path | Contents |
