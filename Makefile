@@ -65,15 +65,24 @@ views: tile-views top-views
 # Sign-off of both levels, from a clean checkout
 # ------------------------------------------------------------------------------
 
-# The tile first, because the top reads its views and its report
+# The tile first, because the top reads its views and its report. A verdict
+# of FAIL at the top still lets the project's own checks run on the same
+# database; the target then fails with the command's exit status.
+OWN_CHECKS := check-slvt check-reset-xstate check-scan-tile check-scan-top check-flat-timing check-flat-clock
+
 signoff-tile: tile-final tile-abstract
 	signoff run signoff/sdm_tile.toml
 
 signoff-top: signoff-tile top-eco2
 	signoff run signoff/sdm_top.toml
 
-signoff: signoff-top
-	$(MAKE) --no-print-directory check-slvt check-reset-xstate check-scan-tile check-scan-top check-flat-timing check-flat-clock
+signoff: signoff-tile top-eco2
+	@mkdir -p $(BUILD)/signoff
+	signoff run signoff/sdm_top.toml; echo $$? >$(BUILD)/signoff/sdm_top.exit
+	$(MAKE) --no-print-directory -k $(OWN_CHECKS); echo $$? >$(BUILD)/signoff/own_checks.exit
+	@top=$$(cat $(BUILD)/signoff/sdm_top.exit); own=$$(cat $(BUILD)/signoff/own_checks.exit); \
+	echo "make signoff: top sign-off exit $$top, own checks exit $$own"; \
+	test "$$top" = 0 -a "$$own" = 0
 
 # ------------------------------------------------------------------------------
 # Continuous integration
