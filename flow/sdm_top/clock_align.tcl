@@ -232,6 +232,84 @@ proc ::clock_align::split_leaves {root_net limit_ps} {
     return $split
 }
 
+# A tap net, one that feeds clock gates and buffers but no register, gets no
+# repair from the tree builder once branches move onto it. With eleven gates
+# moved onto one tap over 100 um, one top read 290 ps of clock slew at the
+# placement estimate and 404 ps once routed, against 320 ps at SS. A tap net
+# over its limit is split as a leaf is, its far half on a copy of its driver.
+proc ::clock_align::split_taps {root_net limit_ps} {
+    variable nets
+    variable counter
+    walk $root_net
+    sta::worst_slack_cmd max
+    set block [ord::get_db_block]
+    set split 0
+    dict for {name entry} $nets {
+        lassign $entry net domain drives_sinks driver
+        if {$drives_sinks || $driver eq "NULL"} continue
+        set buffer [$driver getInst]
+        if {![is_buffer $buffer]} continue
+        set input [[$buffer findITerm A] getNet]
+        if {$input eq "NULL"} continue
+        set loads {}
+        set worst 0.0
+        foreach load [$net getITerms] {
+            if {![$load isInputSignal]} continue
+            set pin [get_pins -quiet [$load getName]]
+            if {$pin eq ""} continue
+            set worst [expr {max($worst, [get_property $pin slew_max])}]
+            lappend loads [list $load {*}[location $load]]
+        }
+        if {$worst <= $limit_ps || [llength $loads] < 2} continue
+
+        # Loads sorted by distance from the driver: the far half moves.
+        lassign [location $driver] dx dy
+        set loads [lsort -integer -index 3 [lmap load $loads {
+            list {*}$load [expr {abs([lindex $load 1] - $dx) + abs([lindex $load 2] - $dy)}]
+        }]]
+        set half [expr {[llength $loads] / 2}]
+        set moved [lrange $loads $half end]
+
+        set copy_name "clkalign_tapsplit_[incr counter]"
+        set copy [odb::dbInst_create $block [$buffer getMaster] $copy_name]
+        set copy_net [odb::dbNet_create $block "${copy_name}_net"]
+        $copy_net setSigType CLOCK
+        [$copy findITerm A] connect $input
+        [$copy findITerm Y] connect $copy_net
+        foreach load $moved {
+            set iterm [lindex $load 0]
+            $iterm disconnect
+            $iterm connect $copy_net
+        }
+        set x [expr {round([tcl::mathop::+ {*}[lmap load $moved {lindex $load 1}]] / double([llength $moved]))}]
+        set y [expr {round([tcl::mathop::+ {*}[lmap load $moved {lindex $load 2}]] / double([llength $moved]))}]
+        $copy setLocation $x $y
+        $copy setPlacementStatus PLACED
+        puts [format "  tap %-34s %5.1f ps, %d of %d loads to %s" $name $worst [llength $moved] [llength $loads] $copy_name]
+        incr split
+    }
+    return $split
+}
+
+# Clock input pins over a slew limit at the present estimate, worst first
+proc ::clock_align::slow_pins {limit_ps} {
+    sta::worst_slack_cmd max
+    set found {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set pin [get_pins -quiet [$iterm getName]]
+            if {$pin eq ""} continue
+            set slew [get_property $pin slew_max]
+            if {$slew > $limit_ps} {
+                lappend found [list [$iterm getName] $slew]
+            }
+        }
+    }
+    return [lsort -real -decreasing -index 1 $found]
+}
+
 # ==============================================================================
 # One pass
 # ==============================================================================

@@ -143,11 +143,17 @@ for {set pass 0} {$pass < 4} {incr pass} {
 }
 
 # Leaf slew is held to 45 ps, because the routed slew came out about a
-# quarter above the placement estimate, against a limit of 60 ps at TT. The
-# split leaves are aligned again to the same target.
-set split [::clock_align::split_leaves $clock_root 45.0]
-puts "Clock leaves split: $split"
-if {$split} {
+# quarter above the placement estimate, against a limit of 60 ps at TT. Tap
+# nets, which feed gates and buffers only, are held to 150 ps at SS: their
+# routed slew came out up to 1.4 times the estimate, against 320 ps. The split
+# nets are aligned again to the same target, and alignment can load a tap
+# anew, so split and alignment alternate until nothing is split.
+set tap_limit 150.0
+for {set round 1} {$round <= 3} {incr round} {
+    set split [::clock_align::split_leaves $clock_root 45.0]
+    incr split [::clock_align::split_taps $clock_root $tap_limit]
+    puts "Clock nets split, round $round: $split"
+    if {!$split} break
     detailed_placement
     estimate_parasitics -placement
     for {set pass 0} {$pass < 2} {incr pass} {
@@ -159,6 +165,11 @@ if {$split} {
 }
 puts "Clock branch alignment, result"
 ::clock_align::report $clock_root $align_target
+set slow [::clock_align::slow_pins $tap_limit]
+puts "Clock input pins over $tap_limit ps at SS, estimated: [llength $slow]"
+foreach entry [lrange $slow 0 9] {
+    puts [format "  %-60s %.1f ps" {*}$entry]
+}
 
 # ==============================================================================
 # Port budgets from the built tree
