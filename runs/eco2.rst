@@ -87,7 +87,7 @@ result of record. Commit ``c08351a`` changed the stage so that a round whose
 route stops or ends with violations fails, and the make recipe runs it again
 from the same database with ``ECO2_FULL_ROUTE=1`` in a session of its own,
 where every signal net is routed from the guides as in the first ECO. That
-path has not been run yet.
+path was first run in rebuild-2, where it routed clean (runs/rebuild_2.rst).
 
 4 Result of record
 ------------------

@@ -137,6 +137,33 @@ estimated parasitics. The record of each run follows the table.
      - 0
      - 36,127
      - 4,705.0
+   * - rebuild-2
+     - global route (flow)
+     - -13.8
+     - n/a
+     - +0.7
+     - 0
+     - n/a
+     - n/a
+     - n/a
+   * - rebuild-2
+     - ECO stage 2, round 1 (full route), sign-off
+     - +2.3
+     - 0
+     - +4.2
+     - 0
+     - 0
+     - 42,626
+     - 5,193.6
+   * - rebuild-2, tap split
+     - global route (flow), not routed
+     - +2.6
+     - n/a
+     - met
+     - 0
+     - n/a
+     - n/a
+     - n/a
 
 Cells and area of the top are its own standard cells after synthesis, without
 tiles and tables. The figures of tile-1 at sign-off come from
@@ -157,4 +184,5 @@ tiles and tables. The figures of tile-1 at sign-off come from
    top_e
    rebuild
    eco2
+   rebuild_2
    rtl_freeze

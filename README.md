@@ -23,37 +23,43 @@ routed tile in [runs/sdm_tile_routed.png](runs/sdm_tile_routed.png).
 
 ## Status
 
-The block is **not signed off**. The tile is signed off, and the top is
-routed and open on one item: 6 pins over the slew limit. The top's figures
-below come from the clean-checkout rebuild of `make signoff` (commit
-`d1eaeb3`, with the ECO fixes of `bf2907b` and `10f11c5`,
-[runs/rebuild.rst](runs/rebuild.rst)), followed in the same clone by the
-second ECO stage's first round at commit `01b5a4d` and the sign-off and own
-checks at commit `c08351a` ([runs/eco2.rst](runs/eco2.rst)). The RTL is
-frozen at commit `457901c` ([runs/rtl_freeze.rst](runs/rtl_freeze.rst)).
+The block is **not signed off**. The tile is signed off. The top is routed
+and has two results, both short of a pass:
 
-- `sdm_tile`: **SIGNOFF PASS** (every check, both modes, slow and fast
-  corners), rebuilt from the clean checkout with the recorded figures.
-- `sdm_top`: routed with 0 router violations and 0 DRC markers, GDS written.
-  `signoff run --record` gives **SIGNOFF OPEN**: 28 checks pass, among them
-  slack (setup +26.6 ps, hold +4.36 ps over every mode and corner), clocks
-  (port registers within 27.9 ps of the mean, clock-pin slew 47.1 ps),
-  bench, gatesim, equiv, rtl, crossings, coverage, mutants, power, ir, grid,
-  routing, drc and lvs. Open, as listed in signoff/pending: `electrical`
-  (6 pins over the 320 ps slew limit at SS, worst 332.1 ps), mostly on
-  routed nets into the tiles that are longer than the ECO's repair
-  estimates.
-- The project's own scripts all pass on the same database: flat block timing
-  (setup +4.02 ps at SS, hold +4.36 ps at FF), the loop in all eight tiles,
-  flat clock insertion (560.1 ps) and skew (62.6 ps), the scan shift through
-  every chain, the SLVT share, the four-state reset simulation and the
-  floorplan targets.
-- Hand-off views of both levels are built by `make views`.
-- A trial of the stage's routed slew repair (slew to 95% of the limit,
-  drivers sized up on routed slew) stopped in routing and was set aside
-  (runs/eco2.rst). The stage as committed now, which routes every net in a
-  session of its own after a stopped local route, has not been run, nor has
-  `make signoff` from a clean checkout through it.
+- **Result of record** (best figures, used in the table below): the
+  clean-checkout rebuild of `make signoff` at commit `d1eaeb3` with the ECO
+  fixes of `bf2907b` and `10f11c5` ([runs/rebuild.rst](runs/rebuild.rst)),
+  followed in the same clone by the second ECO stage's first round at
+  `01b5a4d`, with sign-off and own checks at `c08351a`
+  ([runs/eco2.rst](runs/eco2.rst)). `signoff run --record` gave **SIGNOFF
+  OPEN**: 28 checks pass, slack among them (setup +26.6 ps, hold +4.36 ps);
+  open only `electrical`, 6 pins over the 320 ps slew limit at SS (worst
+  332.1 ps). Every own check passed on it. runs/signoff.csv holds its figures.
+- **Latest `make signoff` from a clean checkout** (run rebuild-2, commit
+  `09d49e1`, which adds a 20% slew margin to the flow's repair;
+  [runs/rebuild_2.rst](runs/rebuild_2.rst)): the tile rebuilt to identical
+  figures and **SIGNOFF PASS**. The top went through both ECO stages, the
+  second one's full-route path included, and then gave **SIGNOFF FAIL**: 27
+  checks pass (slack setup +2.28 ps, hold +4.19 ps; routing, DRC, LVS, IR
+  1.68% / 1.70%, power 80.71 mW); `clocks` fails (port registers of clk
+  54.5 ps from the mean against 44.45 ps) and `electrical` is open (13 pins,
+  worst 390.6 ps at clock-gate clock pins). Of the own checks, SLVT share,
+  scan shift and four-state reset pass; flat timing (setup -19.33 ps, hold
+  -4.33 ps on scan inputs) and flat clock (insertion 634.7 ps, skew
+  145.9 ps) fail. signoff/pending lists these items.
+- **Cause and fix**: the clock tree's branch alignment had loaded one tap
+  net with eleven clock gates over about 100 um. Commit `50345b8` splits tap
+  nets over 150 ps of estimated slew. From rebuild-2's placement it left no
+  clock pin over 150 ps (290.1 ps before), brought the flat skew estimate
+  from 173.2 to 111.4 ps and the latest register from 628.3 to 567.0 ps,
+  and gave +2.6 ps setup at global route instead of -13.8 ps. It has been
+  judged at global route only, not routed or signed off.
+- The RTL is frozen at commit `457901c`
+  ([runs/rtl_freeze.rst](runs/rtl_freeze.rst)). Hand-off views of both
+  levels are built by `make views`; those in use were written from the
+  result of record.
+
+Next: `make signoff` from a clean checkout at `50345b8` or later.
 
 The targets of the specification against the measured results are given in
 the next table.
@@ -95,7 +101,9 @@ early sign-off of both levels. The flow stages are make targets per level
 (`tile-synth` to `tile-final` and `tile-abstract`, `top-synth` to `top-final`,
 `top-eco` and `top-eco2`), with outputs under `build/`. `make signoff` builds both levels
 from a clean checkout to GDS, signs them off and runs the project's own
-checks, and `make views` writes the hand-off views of both levels.
+checks; the own checks run even when the top's sign-off fails, and the
+target then fails with that status. `make views` writes the hand-off views
+of both levels.
 
 Stages are redone when their inputs' content changes, not their dates: each
 top-level `make` first gives every committed file back the date at which its
