@@ -23,25 +23,61 @@ $(TOP_WORK):
 	mkdir -p $@
 
 # ==============================================================================
+# Stage inputs
+# ==============================================================================
+
+# The flow's own make redoes a stage when an earlier stage's database or one
+# of the few hook scripts that it tracks is newer. The other inputs of each
+# stage are listed here: the stage's titled sections of config.mk, copied out
+# on their own as the tile does, and its hook scripts. When one of them is
+# newer than the stage's stamp, the stage's results are removed, so that the
+# flow redoes that stage and, through its own chain, every later one. A
+# missing stamp counts as a change. SLEW_MARGIN and CAP_MARGIN, in the clock
+# section, act at placement too.
+$(TOP_WORK)/settings/%.mk: $(TOP_CONFIG)
+	@mkdir -p $(@D)
+	@awk -v name="$*" 'previous ~ /^# =+$$/ && /^# / { inside = ($$2 == name) } inside { print } { previous = $$0 }' $< >$@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+TOP_STAGE_INPUTS_1 := $(addprefix $(TOP_WORK)/settings/,Design.mk Corners.mk Synthesis.mk Run.mk) \
+                      constraints/sdm_top.sdc
+TOP_STAGE_INPUTS_2 := $(TOP_WORK)/settings/Floorplan.mk \
+                      $(addprefix flow/sdm_top/,die_size.tcl macro_place.tcl tapcell.tcl pdn.tcl scan_replace.tcl set_rc.tcl)
+TOP_STAGE_INPUTS_3 := $(addprefix $(TOP_WORK)/settings/,Placement.mk Clock.mk) \
+                      $(addprefix flow/sdm_top/,pins.tcl scan_stitch.tcl)
+TOP_STAGE_INPUTS_4 := $(TOP_WORK)/settings/Clock.mk \
+                      $(addprefix flow/sdm_top/,cts_pre.tcl cts_post.tcl clock_align.tcl)
+TOP_STAGES         := 1 2 3 4
+
+$(foreach stage,$(TOP_STAGES),$(eval $(TOP_WORK)/stamps/stage_$(stage): $(TOP_STAGE_INPUTS_$(stage))))
+$(TOP_WORK)/stamps/stage_%:
+	@mkdir -p $(@D)
+	@echo "top stage $*: inputs changed ($(if $(wildcard $@),$(notdir $?),no stamp)), removing its results"
+	rm -f $(TOP_RESULTS)/$*_*
+	touch $@
+
+TOP_STAMPS_UPTO = $(foreach stage,$(wordlist 1,$(1),$(TOP_STAGES)),$(TOP_WORK)/stamps/stage_$(stage))
+
+# ==============================================================================
 # Stages
 # ==============================================================================
 
-top-synth: | $(TOP_WORK)
+top-synth: $(call TOP_STAMPS_UPTO,1) | $(TOP_WORK)
 	set -o pipefail; $(TOP_ORFS) synth 2>&1 | tee $(TOP_WORK)/top-synth.log
 
-top-floorplan: | $(TOP_WORK)
+top-floorplan: $(call TOP_STAMPS_UPTO,2) | $(TOP_WORK)
 	set -o pipefail; $(TOP_ORFS) floorplan 2>&1 | tee $(TOP_WORK)/top-floorplan.log
 
-top-place: | $(TOP_WORK)
+top-place: $(call TOP_STAMPS_UPTO,3) | $(TOP_WORK)
 	set -o pipefail; $(TOP_ORFS) place 2>&1 | tee $(TOP_WORK)/top-place.log
 
-top-cts: | $(TOP_WORK)
+top-cts: $(call TOP_STAMPS_UPTO,4) | $(TOP_WORK)
 	set -o pipefail; $(TOP_ORFS) cts 2>&1 | tee $(TOP_WORK)/top-cts.log
 
-top-route: | $(TOP_WORK)
+top-route: $(call TOP_STAMPS_UPTO,4) | $(TOP_WORK)
 	set -o pipefail; $(TOP_ORFS) route 2>&1 | tee $(TOP_WORK)/top-route.log
 
-top-final: | $(TOP_WORK)
+top-final: $(call TOP_STAMPS_UPTO,4) | $(TOP_WORK)
 	set -o pipefail; $(TOP_ORFS) finish 2>&1 | tee $(TOP_WORK)/top-final.log
 
 # Timing ECO on the routed database, then the final report and GDS again. The
