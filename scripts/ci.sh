@@ -18,6 +18,7 @@ step() {
 step "model tests"
 make --no-print-directory model
 tests/restamp_test.sh
+tests/stage_stamp_test.sh
 echo "model tests took ${SECONDS} s"
 
 # Lock, design, bench and mutants
