@@ -65,6 +65,107 @@ set_clock_uncertainty -setup [expr {$clock_setup + $tile_margin}] $tile_clocks
 utl::report "ECO round 2: setup uncertainty [expr {$clock_setup + $tile_margin}] ps at the tile clock pins"
 
 # ==============================================================================
+# Sharp edges at the tiles' inputs
+# ==============================================================================
+
+# The view's scalar setup checks hold for a sharp edge at the tile's input. A
+# slow edge slows the tile's first cell, which the view does not see: in
+# rebuild-2, u_tile6/scan_in[1] read 343 ps of slew and +30.1 ps of setup
+# slack on the view at SS, and flat timing -19.33 ps, with 167 ps in the
+# tile's first buffer. Each tile input whose setup slack, margin included, is
+# under tile_input_slack and whose slew is over tile_input_slew gets a buffer
+# beside its pin, which then drives a short wire alone.
+set tile_input_slew  100.0
+set tile_input_slack 100.0
+set tile_input_cell  BUFx4f_ASAP7_75t_L
+
+proc slow_tile_inputs {} {
+    set found {}
+    foreach pin [get_pins u_tile*/*] {
+        if {[get_property $pin direction] ne "input"} continue
+        if {[get_nets -quiet -of_objects $pin] eq ""} continue
+        if {[get_property [get_cells -of_objects $pin] ref_name] ne "sdm_tile"} continue
+        set slack [get_property $pin slack_max]
+        set slew  [get_property $pin slew_max]
+        if {![string is double -strict $slack] || ![string is double -strict $slew]} continue
+        if {$slack < $::tile_input_slack && $slew > $::tile_input_slew} {
+            lappend found [list [get_full_name $pin] $slew $slack]
+        }
+    }
+    return $found
+}
+
+# ==============================================================================
+# Hold margin at the top's first scan registers
+# ==============================================================================
+
+# Flat timing takes the scan inputs' latency from a register near the mean of
+# all registers, the tiles' among them, and read hold from scan_in[33] to
+# u_lane0/row[0] 4.33 ps short at FF, where the top's own view read it met.
+# The top registers that the scan inputs reach get 15 ps more hold
+# uncertainty here.
+if {![regexp -line {^set_clock_uncertainty -hold ([\d.]+) clk$} $sdc_text -> clock_hold]} {
+    fail "no hold uncertainty on clk in 6_final.sdc"
+}
+set scan_hold_margin 15
+
+# Scan registers whose SI the scan inputs reach through buffers and gates,
+# traced forward in the database; the tiles' pins end the trace.
+proc scan_firsts {} {
+    set block [ord::get_db_block]
+    set found {}
+    set visited {}
+    set pending {}
+    foreach bterm [$block getBTerms] {
+        if {[string match {scan_in\[*} [$bterm getName]] && [$bterm getNet] ne "NULL"} {
+            lappend pending [$bterm getNet]
+        }
+    }
+    while {[llength $pending]} {
+        set net [lindex $pending end]
+        set pending [lrange $pending 0 end-1]
+        if {[dict exists $visited [$net getName]]} continue
+        dict set visited [$net getName] 1
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [$inst getMaster]
+            if {[$master isBlock]} continue
+            if {[$master isSequential]} {
+                if {[string match SDFH* [$master getName]] && [[$iterm getMTerm] getName] eq "SI"} {
+                    dict set found [$inst getName] 1
+                }
+                continue
+            }
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend pending [$output getNet]
+                }
+            }
+        }
+    }
+    return [dict keys $found]
+}
+set firsts {}
+foreach name [scan_firsts] {
+    dict set firsts $name 1
+}
+set scan_first_clocks {}
+foreach pin [sta::all_registers -clock_pins] {
+    if {[dict exists $firsts [[sta::sta_to_db_inst [$pin instance]] getName]]} {
+        lappend scan_first_clocks $pin
+    }
+}
+if {[llength $scan_first_clocks] != [dict size $firsts]} {
+    fail "[dict size $firsts] scan registers fed from scan_in, [llength $scan_first_clocks] of their clock pins found"
+}
+if {![llength $scan_first_clocks]} {
+    fail "the scan inputs reach no top register"
+}
+set_clock_uncertainty -hold [expr {$clock_hold + $scan_hold_margin}] $scan_first_clocks
+utl::report "ECO round 2: hold uncertainty [expr {$clock_hold + $scan_hold_margin}] ps at [llength $scan_first_clocks] scan registers fed from scan_in"
+
+# ==============================================================================
 # Repair
 # ==============================================================================
 
@@ -122,12 +223,13 @@ proc worst {side} {
 set setup_slack [worst max]
 set hold_slack  [worst min]
 set over_limit  [slew_violators]
-utl::report [format "ECO round 2: setup %.2f ps, hold %.2f ps, %d pins over a slew limit" \
-    $setup_slack $hold_slack [dict size $over_limit]]
-if {$setup_slack >= 0 && $hold_slack >= 0 && [dict size $over_limit] == 0} {
+set slow_inputs [slow_tile_inputs]
+utl::report [format "ECO round 2: setup %.2f ps, hold %.2f ps, %d pins over a slew limit, %d slow tile inputs" \
+    $setup_slack $hold_slack [dict size $over_limit] [llength $slow_inputs]]
+if {$setup_slack >= 0 && $hold_slack >= 0 && [dict size $over_limit] == 0 && [llength $slow_inputs] == 0} {
     utl::report "ECO round 2: nothing to repair"
     set handle [open $::env(RESULTS_DIR)/eco2.clean w]
-    puts $handle "setup $setup_slack hold $hold_slack slew 0"
+    puts $handle "setup $setup_slack hold $hold_slack slew 0 tile_inputs 0"
     close $handle
     exit 0
 }
@@ -246,6 +348,27 @@ utl::report "ECO round 2: $sized drivers sized up, [dict size $left] pins still 
 dict for {pin slack} $left {
     utl::report [format "ECO round 2: still over the target: %s by %.1f ps" $pin [expr {-$slack}]]
 }
+
+set dbu_per_micron [$block getDbUnitsPerMicron]
+set buffered 0
+foreach entry $slow_inputs {
+    lassign $entry name slew slack
+    set pin [get_pins $name]
+    set iterm [$block findITerm $name]
+    if {$iterm eq "NULL"} {
+        fail "no database pin for $name"
+    }
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+        fail "no location for $name"
+    }
+    incr buffered
+    insert_buffer -buffer_cell $tile_input_cell -net [get_nets -of_objects $pin] -load_pins [list $pin] \
+        -location [list [expr {double($x) / $dbu_per_micron}] [expr {double($y) / $dbu_per_micron}]] \
+        -buffer_name eco2_tile_input_$buffered -net_name eco2_tile_input_net_$buffered
+    utl::report [format "ECO round 2: %s, slew %.1f ps, setup slack %.1f ps: buffered beside the pin" $name $slew $slack]
+}
+utl::report "ECO round 2: $buffered tile inputs buffered"
 
 repair_timing -setup -setup_margin 5 -verbose
 repair_timing -hold -hold_margin 5 -setup_margin 0 -verbose
