@@ -110,6 +110,11 @@ top-level `make` first gives every committed file back the date at which its
 content was first seen (scripts/restamp.py, table in
 `build/stamps/content.tsv`), so a checkout laid anew beside a kept `build/`
 reruns nothing whose inputs are unchanged. A new `build/` starts the table.
+The tile's stages list their inputs in make; each top stage has a stamp under
+`build/sdm_top/stamps/` that depends on its hook scripts and its sections of
+`flow/sdm_top/config.mk`, and a newer input removes that stage's results, so
+that the flow redoes it and every later stage (tests/stage_stamp_test.sh, in
+CI).
 
 ## Contents
 
