@@ -92,15 +92,63 @@ set middle [expr {[llength $south_edges] / 2}]
 set_io_pin_constraint -pin_names scan_en \
     -region bottom:[lindex $south_edges [expr {$middle - 1}] 1]-[lindex $south_edges $middle 0]
 
-# Each lane's tile chains leave the south edge at the margin or channel west of
-# its column, which leads straight to the band.
-set channel_start [expr {$west_end - 10.0}]
-for {set lane 0} {$lane < [llength $south_edges]} {incr lane} {
-    set chains {}
-    for {set bit [expr {8 * $lane}]} {$bit < 8 * $lane + 8} {incr bit} {
-        lappend chains "scan_in\[$bit\]" "scan_out\[$bit\]"
+# Each tile's chains leave the die edge beside its own row, in the margin or
+# channel west of its column: the south row's at the south edge and the north
+# row's at the north edge. With all chains on the south edge, the north tiles'
+# scan inputs crossed the band, about 240 um, and their setup at SS was the
+# block's worst (rebuild-3). A port belongs to the tile that its net reaches
+# through buffers.
+proc chain_tile {bterm} {
+    set pending [list [$bterm getNet]]
+    set visited {}
+    while {[llength $pending]} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        if {$net eq "NULL" || [dict exists $visited [$net getName]]} continue
+        dict set visited [$net getName] 1
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            set master [$inst getMaster]
+            if {[$master getName] eq "sdm_tile"} {
+                return $inst
+            }
+            if {[$master isSequential] || [$master isBlock]} continue
+            foreach other [$inst getITerms] {
+                if {[$other getSigType] eq "SIGNAL" && [$other getNet] ne "NULL"} {
+                    lappend pending [$other getNet]
+                }
+            }
+        }
     }
-    set channel_end [lindex $south_edges $lane 0]
-    set_io_pin_constraint -pin_names $chains -region bottom:$channel_start-$channel_end
-    set channel_start [lindex $south_edges $lane 1]
+    return ""
+}
+
+set tile_chains {}
+foreach bterm [$block getBTerms] {
+    if {![regexp {^scan_(in|out)\[(\d+)\]$} [$bterm getName] -> direction bit]} continue
+    if {$bit >= 32} continue
+    set tile [chain_tile $bterm]
+    if {$tile eq ""} {
+        utl::error FLW 902 "pins.tcl: [$bterm getName] reaches no tile"
+    }
+    dict lappend tile_chains [$tile getName] [$bterm getName]
+}
+
+foreach {row edge} {MX bottom R0 top} {
+    set columns {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne "sdm_tile" || [$inst getOrient] ne $row} continue
+        set box [$inst getBBox]
+        lappend columns [list [$inst getName] [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box xMax]]]
+    }
+    set channel_start [expr {$west_end - 10.0}]
+    foreach column [lsort -real -index 1 $columns] {
+        lassign $column name x0 x1
+        if {![dict exists $tile_chains $name]} {
+            utl::error FLW 903 "pins.tcl: no scan port reaches $name"
+        }
+        set_io_pin_constraint -pin_names [dict get $tile_chains $name] -region $edge:$channel_start-$x0
+        utl::report "pins.tcl: [llength [dict get $tile_chains $name]] scan ports of $name on the $edge edge, $channel_start to $x0 um"
+        set channel_start $x1
+    }
 }
