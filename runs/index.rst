@@ -164,6 +164,33 @@ estimated parasitics. The record of each run follows the table.
      - n/a
      - n/a
      - n/a
+   * - rebuild-3
+     - global route (flow)
+     - +2.6
+     - n/a
+     - met
+     - 0
+     - n/a
+     - n/a
+     - n/a
+   * - rebuild-3
+     - ECO stage 2, round 2 (full route), sign-off
+     - -22.3
+     - -22.3
+     - +4.2
+     - 0
+     - 0
+     - 35,917
+     - 4,698.5
+   * - rebuild-3, scan pins
+     - global route (flow), not routed
+     - +9.4
+     - n/a
+     - met
+     - 0
+     - n/a
+     - n/a
+     - n/a
 
 Cells and area of the top are its own standard cells after synthesis, without
 tiles and tables. The figures of tile-1 at sign-off come from
@@ -185,4 +212,5 @@ tiles and tables. The figures of tile-1 at sign-off come from
    rebuild
    eco2
    rebuild_2
+   rebuild_3
    rtl_freeze

@@ -35,31 +35,36 @@ and has two results, both short of a pass:
   OPEN**: 28 checks pass, slack among them (setup +26.6 ps, hold +4.36 ps);
   open only `electrical`, 6 pins over the 320 ps slew limit at SS (worst
   332.1 ps). Every own check passed on it. runs/signoff.csv holds its figures.
-- **Latest `make signoff` from a clean checkout** (run rebuild-2, commit
-  `09d49e1`, which adds a 20% slew margin to the flow's repair;
-  [runs/rebuild_2.rst](runs/rebuild_2.rst)): the tile rebuilt to identical
-  figures and **SIGNOFF PASS**. The top went through both ECO stages, the
-  second one's full-route path included, and then gave **SIGNOFF FAIL**: 27
-  checks pass (slack setup +2.28 ps, hold +4.19 ps; routing, DRC, LVS, IR
-  1.68% / 1.70%, power 80.71 mW); `clocks` fails (port registers of clk
-  54.5 ps from the mean against 44.45 ps) and `electrical` is open (13 pins,
-  worst 390.6 ps at clock-gate clock pins). Of the own checks, SLVT share,
-  scan shift and four-state reset pass; flat timing (setup -19.33 ps, hold
-  -4.33 ps on scan inputs) and flat clock (insertion 634.7 ps, skew
-  145.9 ps) fail. signoff/pending lists these items.
-- **Cause and fix**: the clock tree's branch alignment had loaded one tap
-  net with eleven clock gates over about 100 um. Commit `50345b8` splits tap
-  nets over 150 ps of estimated slew. From rebuild-2's placement it left no
-  clock pin over 150 ps (290.1 ps before), brought the flat skew estimate
-  from 173.2 to 111.4 ps and the latest register from 628.3 to 567.0 ps,
-  and gave +2.6 ps setup at global route instead of -13.8 ps. It has been
-  judged at global route only, not routed or signed off.
+- **Latest `make signoff`** (run rebuild-3, [runs/rebuild_3.rst](runs/rebuild_3.rst)):
+  the clock tree's tap split (`50345b8`) and the second ECO stage's buffers
+  at slow tile inputs and scan hold margin (`eec0388`), with the tile and
+  the top up to placement reused from run rebuild-2 (a clean checkout at
+  `09d49e1` with the same inputs). The tile is **SIGNOFF PASS**. The top
+  gave **SIGNOFF FAIL**: 26 checks pass (hold +4.25 ps; routing, DRC, LVS,
+  IR 1.66% / 1.62%, power 80.32 mW); `slack` fails on two north-tile scan
+  paths (setup -22.26 ps into u_tile2/scan_in[3], output setup -17.93 ps
+  from u_tile0/scan_out[1]); `clocks` is open (port registers of clk
+  45.6 ps from the mean at SS against 44.45 ps, 6 of 339); `electrical` is
+  open (3 pins, worst 352.8 ps). The tree's fix holds: flat clock passes
+  (insertion 553.4 ps, skew 84.4 ps at SS) and no clock pin is over the
+  slew limit. Flat timing fails on setup only (-38.31 ps, the same scan
+  path); SLVT share, scan shift and four-state reset pass.
+  signoff/pending lists these items. The run before it, rebuild-2, is in
+  [runs/rebuild_2.rst](runs/rebuild_2.rst).
+- **Cause and fix**: the north tiles' scan ports sat on the south edge,
+  about 240 um of wire across the band from their pins. Commit `c3bbeb8`
+  puts each tile's scan ports on the edge beside its own row. From
+  rebuild-3's floorplan it raised the worst tile scan input's setup slack
+  on the view at global route from 13.8 to 152.5 ps, and the flow's setup
+  there from +2.56 to +9.40 ps. It has been judged at global route only,
+  not routed or signed off, and no run of it to GDS is recorded yet.
 - The RTL is frozen at commit `457901c`
   ([runs/rtl_freeze.rst](runs/rtl_freeze.rst)). Hand-off views of both
   levels are built by `make views`; those in use were written from the
   result of record.
 
-Next: `make signoff` from a clean checkout at `50345b8` or later.
+Next: `make signoff` at `c3bbeb8` or later, then, if it improves on the
+result of record, `signoff run --record` and the views from it.
 
 The targets of the specification against the measured results are given in
 the next table.
