@@ -151,8 +151,12 @@ The top's own cells came to 35,917 and 4,698.5 um2. The clock tree's fix
 did its work: flat insertion and skew pass, no clock pin is over the slew
 limit, and the port registers of clk are 6 over the limit by at most
 1.15 ps at SS, against 45 over by up to 10 ps in rebuild-2. They stand 16.5
-ps from the mean at the tree step's estimate and 45.6 ps routed; the cause
-of the growth on u_input.input_data[39] has not been traced yet.
+ps from the mean at the tree step's estimate and 45.6 ps routed. The clock
+path of u_input.input_data[39] runs through ``wire6806``, a ``BUFx16f``
+that the tree step's clock-net repair put on a long net to 8 leaf buffers:
+59.4 ps at the estimate, 95.9 ps on the routed parasitics (slow corner),
+while its path to that point, and the path to the register that the port
+budget takes as reference, came out about 30 to 45 ps faster once routed.
 
 Every setup miss, in the command and in flat timing, is on a north tile's
 scan path across the band, and so are two of the three slew misses, at the

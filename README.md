@@ -44,7 +44,8 @@ and has two results, both short of a pass:
   IR 1.66% / 1.62%, power 80.32 mW); `slack` fails on two north-tile scan
   paths (setup -22.26 ps into u_tile2/scan_in[3], output setup -17.93 ps
   from u_tile0/scan_out[1]); `clocks` is open (port registers of clk
-  45.6 ps from the mean at SS against 44.45 ps, 6 of 339); `electrical` is
+  45.6 ps from the mean at SS against 44.45 ps, 6 of 339, behind one
+  clock-net repair buffer whose long net routed 36 ps slower than estimated); `electrical` is
   open (3 pins, worst 352.8 ps). The tree's fix holds: flat clock passes
   (insertion 553.4 ps, skew 84.4 ps at SS) and no clock pin is over the
   slew limit. Flat timing fails on setup only (-38.31 ps, the same scan
