@@ -4,9 +4,10 @@
 
 # Runs on 6_final.odb as the first ECO left it. Its delays come from the
 # parasitics that the sign-off command extracts from that database, one file a
-# corner, so that the repair sees the wires that sign-off times. Only the nets
-# of changed cells and of their neighbours are routed again, so the repair's
-# view of every other net still holds after the route.
+# corner, so that the repair sees the wires that sign-off times. The make
+# recipe has every signal net routed again (ECO2_FULL_ROUTE=1), so the next
+# round's extraction sees wires that this round's repair did not time. Without
+# it, only the nets of changed cells and of their neighbours are routed again.
 #
 # Paths into the tiles get extra setup margin here. The tile's timing view has
 # scalar setup checks, characterized at a sharp input edge and without the
@@ -494,9 +495,11 @@ dict for {name net} $reroute {
 }
 
 # A local route can stop on a pin of a kept net that the router cannot reach
-# (DRT-1231). A second route in the same session then left 373 violations
-# that no iteration changed, so the round stops here, and the make recipe
-# runs it again from the same database with ECO2_FULL_ROUTE=1.
+# (DRT-1231); it did so in all four rounds that tried it, in the runs ECO
+# stage 2, rebuild-2 and rebuild-3. A second route in the same session then
+# left 373 violations that no iteration changed, so the round stops here.
+# With TOP_ECO2_FULL_ROUTE=0 the make recipe then runs it again from the same
+# database with ECO2_FULL_ROUTE=1.
 set drc_report $::env(REPORTS_DIR)/eco2_route_drc.rpt
 file delete $drc_report
 detailed_route -output_drc $drc_report -or_seed $::env(OR_SEED) -verbose 1

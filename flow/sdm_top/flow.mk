@@ -95,11 +95,27 @@ $(TOP_RESULTS)/eco.done: $(wildcard $(TOP_RESULTS)/5_route.odb) flow/sdm_top/eco
 	touch $@
 
 # Second ECO stage on the parasitics that the sign-off command extracts from
-# the database before it, in rounds until a round finds nothing to repair. A
-# round whose local route stops runs again with every net routed. The
+# the database before it, in rounds until a round finds nothing to repair. The
 # database before the stage is kept as 6_final_pre_eco2.odb.
-TOP_ECO2_SIGNOFF := $(TOP_WORK)/eco2_signoff
-TOP_ECO2_ROUNDS  ?= 2
+#
+# Each round routes every signal net again (TOP_ECO2_FULL_ROUTE=1). The local
+# route of only the touched nets and their neighbours (TOP_ECO2_FULL_ROUTE=0,
+# with the full route as fallback) stopped on DRT-1231 in all four rounds that
+# tried it, in the runs ECO stage 2, rebuild-2 and rebuild-3, and in rebuild-3
+# its second round's first iteration had already left 5,059 violations
+# across the die before it stopped.
+TOP_ECO2_SIGNOFF    := $(TOP_WORK)/eco2_signoff
+TOP_ECO2_ROUNDS     ?= 2
+TOP_ECO2_FULL_ROUTE ?= 1
+TOP_ECO2_RUN = $(TOP_ORFS) run RUN_SCRIPT=$(abspath flow/sdm_top/eco2.tcl) ECO_PARASITICS=$$out/parasitics
+ifeq ($(TOP_ECO2_FULL_ROUTE),1)
+TOP_ECO2_ROUND = $(TOP_ECO2_RUN) RUN_LOG_NAME_STEM=6_eco2_$${round}_full ECO2_FULL_ROUTE=1 \
+                     2>&1 | tee -a $(TOP_WORK)/top-eco2.log
+else
+TOP_ECO2_ROUND = $(TOP_ECO2_RUN) RUN_LOG_NAME_STEM=6_eco2_$$round 2>&1 | tee -a $(TOP_WORK)/top-eco2.log || \
+                 $(TOP_ECO2_RUN) RUN_LOG_NAME_STEM=6_eco2_$${round}_full ECO2_FULL_ROUTE=1 \
+                     2>&1 | tee -a $(TOP_WORK)/top-eco2.log
+endif
 top-eco2: top-eco
 	$(MAKE) --no-print-directory $(TOP_RESULTS)/eco2.done
 
@@ -110,10 +126,7 @@ $(TOP_RESULTS)/eco2.done: $(TOP_RESULTS)/eco.done flow/sdm_top/eco2.tcl
 	    out=$(TOP_ECO2_SIGNOFF)/round$$round; \
 	    signoff run signoff/sdm_top.toml --only parasitics --out $$out -j $(NUM_CORES) 2>&1 | tee -a $(TOP_WORK)/top-eco2.log; \
 	    test -s $$out/parasitics/SS.spef && test -s $$out/parasitics/FF.spef || exit 1; \
-	    $(TOP_ORFS) run RUN_SCRIPT=$(abspath flow/sdm_top/eco2.tcl) RUN_LOG_NAME_STEM=6_eco2_$$round \
-	        ECO_PARASITICS=$$out/parasitics 2>&1 | tee -a $(TOP_WORK)/top-eco2.log || \
-	    $(TOP_ORFS) run RUN_SCRIPT=$(abspath flow/sdm_top/eco2.tcl) RUN_LOG_NAME_STEM=6_eco2_$${round}_full \
-	        ECO_PARASITICS=$$out/parasitics ECO2_FULL_ROUTE=1 2>&1 | tee -a $(TOP_WORK)/top-eco2.log || exit 1; \
+	    { $(TOP_ECO2_ROUND); } || exit 1; \
 	    test -e $(TOP_RESULTS)/eco2.clean && break; \
 	    $(TOP_ORFS) do-6_report do-gds 2>&1 | tee -a $(TOP_WORK)/top-eco2.log || exit 1; \
 	done
