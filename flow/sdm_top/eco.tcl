@@ -16,6 +16,14 @@ foreach corner {slow fast} {
     read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
 }
 
+# A net that the repair adds or changes has no extracted parasitics. With no
+# source of estimates set, the resizer takes such a net at wire load, with no
+# wire at all, and times and repairs it as if its loads sat on its driver.
+# Set to placement, it estimates each such net from its Steiner tree with the
+# layer parasitics of set_rc.tcl, while every other net keeps its extracted
+# parasitics.
+est::set_parasitics_src placement
+
 # ==============================================================================
 # Scan shift view of the resets
 # ==============================================================================
@@ -54,7 +62,10 @@ global_route -start_incremental
 
 set_dont_use $::env(DONT_USE_CELLS)
 repair_design -verbose
-repair_timing -setup -setup_margin 5 -verbose
+# Removing a buffer merges two nets in the incremental global route, which
+# stopped with GRT-0703 on rebuild-3's final database, so no buffer is
+# removed here.
+repair_timing -setup -setup_margin 5 -skip_buffer_removal -verbose
 repair_timing -hold -hold_margin 5 -setup_margin 0 -verbose
 
 set_placement_padding -global \

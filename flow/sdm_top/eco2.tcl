@@ -38,6 +38,16 @@ foreach {corner file} {slow SS.spef fast FF.spef} {
     sta::set_path_divider /
 }
 
+# A net that the repair adds or changes has no extracted parasitics. With no
+# source of estimates set, the resizer takes such a net at wire load, with no
+# wire at all. On rebuild-3's final database and parasitics, a repair that
+# split the 140 um net into _07025_/A2 read 0 fF of wire on the new half and
+# 14.6 ps of slew at the pin; set to placement, the resizer estimates each
+# such net from its Steiner tree with the layer parasitics of set_rc.tcl, and
+# read 17.0 fF and 73.5 ps there. Every other net keeps its extracted
+# parasitics.
+est::set_parasitics_src placement
+
 # ==============================================================================
 # Scan shift view of the resets, as in the first round
 # ==============================================================================
@@ -371,7 +381,10 @@ foreach entry $slow_inputs {
 }
 utl::report "ECO round 2: $buffered tile inputs buffered"
 
-repair_timing -setup -setup_margin 5 -verbose
+# Removing a buffer merges two nets in the incremental global route, which
+# stopped with GRT-0703 on rebuild-3's final database, so no buffer is
+# removed here.
+repair_timing -setup -setup_margin 5 -skip_buffer_removal -verbose
 repair_timing -hold -hold_margin 5 -setup_margin 0 -verbose
 
 # Only new and resized cells move: every other cell is locked while the
