@@ -72,7 +72,10 @@ table.
      - The port registers of each clock hang on matched clock branches within
        30 ps of one arrival. The top's flow moves every branch of its tree to
        one arrival of its sinks (flow/sdm_top/clock_align.tcl).
-     - sign-off check clocks, runs top-E and the rebuild (runs/top_e.rst)
+     - sign-off check clocks, runs top-E and the rebuild (runs/top_e.rst);
+       rebuild-4 passes the command's 44.45 ps limit but stands 34.0 ps from
+       the mean at SS, over 30 ps, and is listed in signoff/pending
+       (runs/rebuild_4.rst)
    * - R6
      - Tile supply straps on M7 put tile metal above the M1 to M6 that the
        tiles may use, and took M7 away from the top level over every tile.

@@ -191,6 +191,24 @@ estimated parasitics. The record of each run follows the table.
      - n/a
      - n/a
      - n/a
+   * - rebuild-4
+     - global route (flow)
+     - +9.4
+     - n/a
+     - met
+     - 0
+     - n/a
+     - n/a
+     - n/a
+   * - rebuild-4
+     - ECO stage 2, round 2 (full route), sign-off PASS
+     - +20.6
+     - 0
+     - +4.8
+     - 0
+     - 0
+     - 36,832
+     - 4,804.4
 
 Cells and area of the top are its own standard cells after synthesis, without
 tiles and tables. The figures of tile-1 at sign-off come from
@@ -213,4 +231,5 @@ tiles and tables. The figures of tile-1 at sign-off come from
    eco2
    rebuild_2
    rebuild_3
+   rebuild_4
    rtl_freeze

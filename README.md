@@ -23,73 +23,59 @@ routed tile in [runs/sdm_tile_routed.png](runs/sdm_tile_routed.png).
 
 ## Status
 
-The block is **not signed off**. The tile is signed off. The top is routed
-and has two results, both short of a pass:
+Both levels pass sign-off. In run rebuild-4 ([runs/rebuild_4.rst](runs/rebuild_4.rst))
+`make signoff NUM_CORES=8`, at commit `c3bbeb8` with the ECO changes of
+`ef12556` and `e32d77c`, gave **SIGNOFF PASS** for the tile (27 checks) and,
+in the recorded run `signoff run signoff/sdm_top.toml --record`,
+**SIGNOFF PASS** for the top. Every project check passed on the same
+database: flat timing across tile and top (loop in all eight tiles), flat
+clock insertion and skew, SLVT share, scan shift through every chain and the
+four-state reset simulation. runs/signoff.csv holds the top's figures of
+that run, and `make views` wrote the hand-off views of both levels from it.
+The routed top is drawn in [runs/sdm_top_routed.png](runs/sdm_top_routed.png)
+(`make top-picture`).
 
-- **Result of record** (best figures, used in the table below): the
-  clean-checkout rebuild of `make signoff` at commit `d1eaeb3` with the ECO
-  fixes of `bf2907b` and `10f11c5` ([runs/rebuild.rst](runs/rebuild.rst)),
-  followed in the same clone by the second ECO stage's first round at
-  `01b5a4d`, with sign-off and own checks at `c08351a`
-  ([runs/eco2.rst](runs/eco2.rst)). `signoff run --record` gave **SIGNOFF
-  OPEN**: 28 checks pass, slack among them (setup +26.6 ps, hold +4.36 ps);
-  open only `electrical`, 6 pins over the 320 ps slew limit at SS (worst
-  332.1 ps). Every own check passed on it. runs/signoff.csv holds its figures.
-- **Latest `make signoff`** (run rebuild-3, [runs/rebuild_3.rst](runs/rebuild_3.rst)):
-  the clock tree's tap split (`50345b8`) and the second ECO stage's buffers
-  at slow tile inputs and scan hold margin (`eec0388`), with the tile and
-  the top up to placement reused from run rebuild-2 (a clean checkout at
-  `09d49e1` with the same inputs). The tile is **SIGNOFF PASS**. The top
-  gave **SIGNOFF FAIL**: 26 checks pass (hold +4.25 ps; routing, DRC, LVS,
-  IR 1.66% / 1.62%, power 80.32 mW); `slack` fails on two north-tile scan
-  paths (setup -22.26 ps into u_tile2/scan_in[3], output setup -17.93 ps
-  from u_tile0/scan_out[1]); `clocks` is open (port registers of clk
-  45.6 ps from the mean at SS against 44.45 ps, 6 of 339, behind one
-  clock-net repair buffer whose long net routed 36 ps slower than estimated); `electrical` is
-  open (3 pins, worst 352.8 ps). The tree's fix holds: flat clock passes
-  (insertion 553.4 ps, skew 84.4 ps at SS) and no clock pin is over the
-  slew limit. Flat timing fails on setup only (-38.31 ps, the same scan
-  path); SLVT share, scan shift and four-state reset pass.
-  signoff/pending lists these items. The run before it, rebuild-2, is in
-  [runs/rebuild_2.rst](runs/rebuild_2.rst).
-- **Cause and fix**: the north tiles' scan ports sat on the south edge,
-  about 240 um of wire across the band from their pins. Commit `c3bbeb8`
-  puts each tile's scan ports on the edge beside its own row. From
-  rebuild-3's floorplan it raised the worst tile scan input's setup slack
-  on the view at global route from 13.8 to 152.5 ps, and the flow's setup
-  there from +2.56 to +9.40 ps. It has been judged at global route only,
-  not routed or signed off, and no run of it to GDS is recorded yet.
-- The RTL is frozen at commit `457901c`
-  ([runs/rtl_freeze.rst](runs/rtl_freeze.rst)). Hand-off views of both
-  levels are built by `make views`; those in use were written from the
-  result of record.
+The run was not made from an empty build. The tile and the top's synthesis
+and floorplan came from the build of rebuild-3 and, before it, of rebuild-2,
+a clean checkout at `09d49e1`; their inputs are the same in content, and the
+placement stamp redid placement and every later stage of the top.
 
-Next: `make signoff` at `c3bbeb8` or later, then, if it improves on the
-result of record, `signoff run --record` and the views from it.
+One target of the specification is missed. The port registers of clk stand
+34.0 ps from their mean at the slow corner, against 30 ps in the
+specification; the sign-off command holds them to 5% of the period
+(44.45 ps) and passes them. At the tree step's estimate they stood within
+18.3 ps, and routing made the east branches of the output registers 28 ps
+faster against the west branches of the input registers. signoff/pending
+lists the item. The RTL is frozen at commit `457901c`
+([runs/rtl_freeze.rst](runs/rtl_freeze.rst)).
+
+Next: a correction of the east clock branches, or a clock repair in the
+second ECO stage on the command's parasitics, to bring the port registers
+within 30 ps.
 
 The targets of the specification against the measured results are given in
 the next table.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Compute clock, setup at SS with OCV | 889 ps | tile +3.3 ps; top +26.6 ps | tile and top sign-off (rebuild, ECO stage 2) |
-| Hold at FF | met | tile +8.7 ps; top +4.36 ps | tile and top sign-off (rebuild, ECO stage 2) |
-| Running-minimum loop, flat, all 8 tiles | one cycle | +194.28 ps setup SS, +13.71 ps hold FF in each tile | runs/eco2.rst |
+| Compute clock, setup at SS with OCV | 889 ps | tile +3.3 ps; top +20.6 ps | tile and top sign-off (rebuild-4) |
+| Hold at FF | met | tile +8.7 ps; top +4.80 ps | tile and top sign-off (rebuild-4) |
+| Running-minimum loop, flat, all 8 tiles | one cycle | +194.28 ps setup SS, +13.71 ps hold FF in each tile | flat timing (rebuild-4) |
 | Throughput | 8N/24 symbols a cycle | 4,000 symbols per kcycle at N = 12 | bench, +test=workload |
 | Latency | at most 24 cycles, constant | 22 cycles, minimum equal to maximum in every run | bench, all runs |
 | Candidates per cycle | 8 to 12 | 12 | runs/sizing.rst |
-| Clock insertion, flat | at most 595 ps (714 through the divider) | 560.1 ps clk, 555.3 ps axi_clk at SS | runs/eco2.rst |
-| Clock skew, flat | at most 100 ps | 62.6 ps at SS, 53.7 ps at FF (tile alone 19.1 ps) | runs/eco2.rst |
-| Port registers from their clock's mean | 30 ps | 27.9 ps clk, 19.7 ps axi_clk at SS | top sign-off clocks |
-| SLVT share | at most 25% of cells | 12.37% of 158,143 cells | runs/eco2.rst |
-| Power, workload | none | 80.3 mW for the block at the typical corner (estimate, typical-only SRAM views) | top sign-off power |
-| Static IR drop | 1% tile, 2% top | tile 0.076%; top 1.57% VDD, 1.67% VSS (estimates, typical-only SRAM power) | sign-off ir |
+| Clock insertion, flat | at most 595 ps (714 through the divider) | 575.5 ps clk, 554.4 ps axi_clk at SS | flat clock (rebuild-4) |
+| Clock skew, flat | at most 100 ps | 76.2 ps at SS, 72.7 ps at FF (tile alone 19.1 ps) | flat clock (rebuild-4) |
+| Port registers from their clock's mean | 30 ps | **missed**: 34.0 ps clk (sign-off limit 44.45 ps passes), 10.4 ps axi_clk at SS | top sign-off clocks (rebuild-4) |
+| SLVT share | at most 25% of cells | 12.26% of 158,848 cells | SLVT check (rebuild-4) |
+| Power, workload | none | 80.4 mW for the block at the typical corner (estimate, typical-only SRAM views) | top sign-off power (rebuild-4) |
+| Static IR drop | 1% tile, 2% top | tile 0.076%; top 1.33% VDD, 1.59% VSS (estimates, typical-only SRAM power) | sign-off ir (rebuild-4) |
 | Tile outline | square, 58% starting utilization | 58.32 um, 58.03% at the floorplan | tile-1 |
 | Die outline | about 1.2:1, 52% counting tiles and SRAMs | 356.40 x 298.08 um (1.196:1), 52.07% at the floorplan, 52.87% routed | top-B, check_floorplan, runs/rtl_freeze.rst |
 | Channels between tiles | at most 12 um | 11.952 um | top-B |
 | Routing layers | tile M1-M6, top M1-M7, power M8-M9 | both pass the sign-off routing check | sign-off routing |
-| Full scan | every register but divider toggle and synchronizer first stages | 15,747 scan flops on 40 chains, flushed | runs/flat.rst |
-| Cells | about 188,000 (estimate) | 158,143 in the block (8 x 15,252 + 36,127) | runs/eco2.rst |
+| Full scan | every register but divider toggle and synchronizer first stages | 15,747 scan flops on 40 chains, flushed | scan shift (rebuild-4) |
+| Cells | about 188,000 (estimate) | 158,848 in the block (8 x 15,252 + 36,832) | SLVT check (rebuild-4) |
 
 ## Use
 
