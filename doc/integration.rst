@@ -68,9 +68,10 @@ a derate of 10%, and every figure that rests on them is an estimate.
 ``clk`` connects at the south-west corner, where the clock spine of the DSP ends
 beside carrier recovery. The insertion delay of the block's own tree, from
 that pin to its registers and SRAMs, is limited as the Specification, section
-8, states. Measured flat on the rebuilt layout, the latest register is
-clocked 560.0 ps after the pin at the slow corner and 388.2 ps at the fast
-corner, and the block's Liberty views carry the tree in their arcs. The block has no asynchronous clock. ``axi_clk`` is made inside from ``clk`` and never leaves the
+8, states. Measured flat on the layout of run rebuild-4, from which the
+hand-off views are written, the latest register is clocked 575.5 ps after
+the pin at the slow corner and 402.3 ps at the fast corner, and the block's
+Liberty views carry the tree in their arcs. The block has no asynchronous clock. ``axi_clk`` is made inside from ``clk`` and never leaves the
 block.
 
 3.2 Resets

@@ -857,9 +857,10 @@ Port registers of one clock from their mean     30 ps
 
 In the sign-off run of the tile (tile-1) the mean insertion delay at the slow
 corner is 189.7 ps and the skew 19.1 ps. Across the block, measured flat on
-the rebuild from a clean checkout, the latest register is clocked at 560.0 ps
-at the slow corner and the skew is 63.2 ps, and the port registers lie within
-28.5 ps of their clock's mean.
+run rebuild-4, the latest register is clocked at 575.5 ps at the slow corner
+and the skew is 76.2 ps. In the top's sign-off of that run the port
+registers of clk lie 34.0 ps from their mean, over the 30 ps above, and
+those of axi_clk 10.4 ps.
 
 9 Power and layers
 ==================

@@ -100,10 +100,11 @@ Full route                       38,617 nets, 0 violations              38,658 n
 In rebuild-3 the second round had started from -62.18 ps of setup. Here
 setup stayed above zero with the margin through both rounds, and hold came
 back above zero after the first. The full route still moves the wires of
-nets that no repair touched. Between the two rounds' extractions the slew of
-a cell input rose by up to 64 ps (``_08451_/A2``, 284.4 to 348.0 ps at SS),
-with 13 ps at the 95th percentile, so a repair to 304 ps leaves some pins
-over 320 ps after the next route. The last route happened to leave none.
+nets that no repair touched. Between the two rounds' extractions, among the
+cell pins over 240 ps at SS in both, the slew rose by up to 64 ps
+(``_08451_/A2``, 284.4 to 348.0 ps), with 13 ps at the 95th percentile, so a
+repair to 304 ps can leave pins over 320 ps after the next route. The last
+route left none.
 
 3 Sign-off
 ----------
@@ -157,7 +158,9 @@ mean. On the extracted parasitics before the second ECO stage the input
 registers came out 27 ps earlier and the output registers 55 ps earlier, so
 the east's branches lost 28 ps against the west's in routing. The item
 stands in signoff/pending under a key of its own, added after the recorded
-run. A tree that meets 30 ps after routing needs
+run. A further run of the command on the same database at commit
+``9795f3e``, with that pending file and the recorded figures, ended
+``SIGNOFF PASS sdm_top: 30 passed``. A tree that meets 30 ps after routing needs
 either a correction of the east branches by that measured offset or a clock
 repair in the second ECO stage on the command's parasitics; neither has
 been built or run.

@@ -27,7 +27,8 @@ Both levels pass sign-off. In run rebuild-4 ([runs/rebuild_4.rst](runs/rebuild_4
 `make signoff NUM_CORES=8`, at commit `c3bbeb8` with the ECO changes of
 `ef12556` and `e32d77c`, gave **SIGNOFF PASS** for the tile (27 checks) and,
 in the recorded run `signoff run signoff/sdm_top.toml --record`,
-**SIGNOFF PASS** for the top. Every project check passed on the same
+**SIGNOFF PASS** for the top, again with the committed pending file at
+`9795f3e` (30 checks). Every project check passed on the same
 database: flat timing across tile and top (loop in all eight tiles), flat
 clock insertion and skew, SLVT share, scan shift through every chain and the
 four-state reset simulation. runs/signoff.csv holds the top's figures of
