@@ -378,16 +378,16 @@ proc check_top {} {
             [format "%.4f (%.2f x %.2f um)" $ratio [um [$die dx]] [um [$die dy]]] "1.2 +- 0.05"
     }
 
-    # Specification section on sizes: tile and table outlines with their halos
-    # and the top's own cells over the die, as the die is derived. The same
-    # blocks without halos over the core are printed for comparison.
+    # Specification section on sizes: tiles, tables and the top's own cells at
+    # their outlines over the core, as the tile counts its core. The count
+    # with the row keep-outs over the die, as earlier outlines were sized, is
+    # printed for comparison.
     item "utilization at floorplan" "52 +- 3 %" {
         set halo_x [config_value MACRO_ROWS_HALO_X]
         set halo_y [config_value MACRO_ROWS_HALO_Y]
         set tile_area 0.0
-        set tile_halo_area 0.0
         set table_area 0.0
-        set table_halo_area 0.0
+        set keep_out_area 0.0
         foreach inst [$floorplan getInsts] {
             set master [$inst getMaster]
             if {![$master isBlock]} {
@@ -395,13 +395,11 @@ proc check_top {} {
             }
             set width [um [$master getWidth]]
             set height [um [$master getHeight]]
-            set halo_area [expr {($width + 2 * $halo_x) * ($height + 2 * $halo_y)}]
+            set keep_out_area [expr {$keep_out_area + ($width + 2 * $halo_x) * ($height + 2 * $halo_y)}]
             if {[$master getName] eq "sdm_tile"} {
                 set tile_area [expr {$tile_area + $width * $height}]
-                set tile_halo_area [expr {$tile_halo_area + $halo_area}]
             } else {
                 set table_area [expr {$table_area + $width * $height}]
-                set table_halo_area [expr {$table_halo_area + $halo_area}]
             }
         }
         if {$tile_area == 0.0 || $table_area == 0.0} {
@@ -410,13 +408,13 @@ proc check_top {} {
         set cells [standard_cell_area $floorplan]
         set die_area [box_area [$floorplan getDieArea]]
         set core_area [box_area [$floorplan getCoreArea]]
-        set utilization [expr {100.0 * ($tile_halo_area + $table_halo_area + $cells) / $die_area}]
-        set plain [expr {100.0 * ($tile_area + $table_area + $cells) / $core_area}]
+        set utilization [expr {100.0 * ($tile_area + $table_area + $cells) / $core_area}]
+        set with_keep_outs [expr {100.0 * ($keep_out_area + $cells) / $die_area}]
         report [expr {[within $utilization 52.0 3.0] ? "PASS" : "FAIL"}] "utilization at floorplan" \
-            [format "%.2f %% (tiles with halo %.0f, tables with halo %.0f, cells %.0f, die %.0f um2)" \
-                $utilization $tile_halo_area $table_halo_area $cells $die_area] "52 +- 3 %"
-        puts [format "      %-34s %.2f %% (tables without halo, over core %.0f um2)" \
-            "  same blocks over core" $plain $core_area]
+            [format "%.2f %% (tiles %.0f, tables %.0f, cells %.0f, core %.0f um2)" \
+                $utilization $tile_area $table_area $cells $core_area] "52 +- 3 %"
+        puts [format "      %-34s %.2f %% (blocks with keep-outs, over die %.0f um2)" \
+            "  blocks with keep-outs over die" $with_keep_outs $die_area]
     }
 
     item "tile rows" "2 rows of 4, north R0, south MX" {
@@ -565,7 +563,11 @@ proc check_top {} {
         foreach bterm [signal_bterms $block] {
             set name [$bterm getName]
             set wanted ""
-            foreach {pattern sides} $rules {
+            # Chain ports of the north tiles (even tile numbers) leave at the north edge
+            if {[regexp {^scan_(in|out)\[(\d+)\]$} $name -> direction bit] && $bit < 32 && ($bit / 4) % 2 == 0} {
+                set wanted north
+            }
+            foreach {pattern sides} [expr {$wanted eq "" ? $rules : {}}] {
                 if {[string match $pattern $name]} {
                     set wanted $sides
                     break
@@ -594,7 +596,7 @@ proc check_top {} {
         }
         report [expr {[llength $wrong] ? "FAIL" : "PASS"}] "pin sides" \
             "[expr {$count - [llength $wrong]}] of $count on their side" \
-            "sym W, llr E, AXI N, test S [lrange $wrong 0 3]"
+            "sym W, llr E, AXI N, test S, north tiles' chains N [lrange $wrong 0 3]"
     }
 
     item "clock pin at south-west corner" "<= 10 um" {

@@ -28,3 +28,15 @@ name           = "*"
 modes          = ["shift"]
 period_ns      = 10.0
 uncertainty_ns = [0.008, 0.027]
+
+# ------------------------------------------------------------------------------
+# Outline
+# ------------------------------------------------------------------------------
+
+# Square core at 58% utilization of the cells after scan replacement:
+# 1,830 um2 / 0.58 = 3,155 um2 of core, or about 3,400 um2 of die with the
+# core margin.
+[[goal]]
+figure = "die_area_um2"
+min    = 3300
+max    = 3500

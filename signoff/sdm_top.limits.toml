@@ -109,3 +109,16 @@ max    = 24
 figure = "latency_spread_cycles"
 value  = "bench_max_latency_max_cycles - bench_min_latency_min_cycles"
 max    = 0
+
+# ------------------------------------------------------------------------------
+# Outline
+# ------------------------------------------------------------------------------
+
+# Core at 52% utilization, counting the eight tiles and eight SRAMs at their
+# outlines (no halo) and the top-level cells after synthesis, about 1.2:1:
+# (8 x 3,401 + 16,790 + 3,465) um2 / 0.52 = 91,280 um2 of core, or about
+# 94,600 um2 of die with the core margin and the 2.16 um side grid.
+[[goal]]
+figure = "die_area_um2"
+min    = 91000
+max    = 96000

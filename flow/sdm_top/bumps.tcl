@@ -9,9 +9,10 @@
 
 read_db $::env(BUMPS_ODB)
 set block [ord::get_db_block]
-set bump_pitch 50.0
-set edge_clearance 20.0
-set pad_points {-6.0 0.0 6.0}
+set bump_pitch     50.0
+set pad_width      16.0
+set edge_clearance 7.0
+set pad_points     {-6.0 0.0 6.0}
 
 set die [$block getDieArea]
 set die_width  [ord::dbu_to_microns [$die xMax]]
@@ -32,22 +33,36 @@ proc strap_centers {net layer} {
     return [lsort -real -unique $centers]
 }
 
-proc bump_lines {straps first last} {
-    set picked {}
-    foreach center $straps {
-        if {$center < $first - 1e-6 || $center > $last + 1e-6} continue
-        if {[llength $picked] && $center - [lindex $picked end] < $::bump_pitch - 1e-6} continue
-        lappend picked $center
+# Each array is centred on the die. VDD takes as many columns and rows as fit
+# with the edge clearance around its pads. VSS takes one fewer of each, which
+# puts its bumps half a pitch from the VDD bumps in x and y.
+proc centred_lines {straps extent count} {
+    set first [expr {($extent - ($count - 1) * $::bump_pitch) / 2}]
+    set lines {}
+    for {set i 0} {$i < $count} {incr i} {
+        set want [expr {$first + $i * $::bump_pitch}]
+        set best ""
+        foreach center $straps {
+            if {$best eq "" || abs($center - $want) < abs($best - $want)} {
+                set best $center
+            }
+        }
+        if {abs($best - $want) > 5.0} {
+            utl::error FLW 931 "No strap within 5 um of a bump line at [format %.2f $want] um."
+        }
+        lappend lines $best
     }
-    return $picked
+    return $lines
 }
 
-# VDD starts at the first strap past the clearance, VSS half a pitch later
-set vdd_x [bump_lines [strap_centers VDD M9] $edge_clearance [expr {$die_width - $edge_clearance}]]
-set vdd_y [bump_lines [strap_centers VDD M8] $edge_clearance [expr {$die_height - $edge_clearance}]]
-set half [expr {$bump_pitch / 2}]
-set vss_x [bump_lines [strap_centers VSS M9] [expr {[lindex $vdd_x 0] + $half}] [expr {$die_width - 5.0}]]
-set vss_y [bump_lines [strap_centers VSS M8] [expr {[lindex $vdd_y 0] + $half}] [expr {$die_height - 5.0}]]
+set span_x [expr {$die_width - 2 * $edge_clearance - $pad_width}]
+set span_y [expr {$die_height - 2 * $edge_clearance - $pad_width}]
+set columns [expr {int(floor($span_x / $bump_pitch + 1e-9)) + 1}]
+set rows    [expr {int(floor($span_y / $bump_pitch + 1e-9)) + 1}]
+set vdd_x [centred_lines [strap_centers VDD M9] $die_width $columns]
+set vdd_y [centred_lines [strap_centers VDD M8] $die_height $rows]
+set vss_x [centred_lines [strap_centers VSS M9] $die_width [expr {$columns - 1}]]
+set vss_y [centred_lines [strap_centers VSS M8] $die_height [expr {$rows - 1}]]
 
 foreach net {VDD VSS} xs [list $vdd_x $vss_x] ys [list $vdd_y $vss_y] {
     set points {}

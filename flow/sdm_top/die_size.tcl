@@ -6,9 +6,8 @@
 # Areas by query
 # ==============================================================================
 
-# Hard blocks (tiles and table macros) count with their halo, because no cell
-# can be placed there. Everything else counts with its own area.
-set halo [expr {double($::env(MACRO_HALO))}]
+# Blocks and cells count at their outlines over the core, as the tile counts
+# its own core. The blocks' row keep-outs (MACRO_HALO) stay out of the count.
 set block_area 0.0
 set cell_area 0.0
 set block_count 0
@@ -19,7 +18,7 @@ foreach inst [[ord::get_db_block] getInsts] {
     set width  [ord::dbu_to_microns [$master getWidth]]
     set height [ord::dbu_to_microns [$master getHeight]]
     if {[$master isBlock]} {
-        set block_area [expr {$block_area + ($width + 2 * $halo) * ($height + 2 * $halo)}]
+        set block_area [expr {$block_area + $width * $height}]
         incr block_count
     } else {
         set cell_area [expr {$cell_area + $width * $height}]
@@ -35,15 +34,17 @@ set utilization [expr {double($::env(TOP_UTILIZATION))}]
 set ratio       [expr {double($::env(TOP_ASPECT_RATIO))}]
 set margin      [expr {double($::env(CORE_MARGIN))}]
 
-set die_area [expr {($block_area + $cell_area) / $utilization}]
-set height   [expr {sqrt($die_area / $ratio)}]
-set width    [expr {$ratio * $height}]
+set core_area   [expr {($block_area + $cell_area) / $utilization}]
+set core_height [expr {sqrt($core_area / $ratio)}]
+set core_width  [expr {$ratio * $core_height}]
 
-# Sides go up to 2.16 um, a common multiple of the row height, the site width
-# and the M4 and M5 track pitches.
+# Core sides go up to 2.16 um, a common multiple of the row height, the site
+# width and the M4 and M5 track pitches. The margin is 2.16 um too.
 set grid 2.16
-set width  [expr {$grid * ceil($width / $grid - 1e-9)}]
-set height [expr {$grid * ceil($height / $grid - 1e-9)}]
+set core_width  [expr {$grid * ceil($core_width / $grid - 1e-9)}]
+set core_height [expr {$grid * ceil($core_height / $grid - 1e-9)}]
+set width       [expr {$core_width + 2 * $margin}]
+set height      [expr {$core_height + 2 * $margin}]
 
 # ==============================================================================
 # Check against the tile rows
@@ -60,10 +61,11 @@ if {$row_width > $width - 2 * $margin} {
 }
 
 puts "Die derivation"
-puts [format "  blocks with %.1f um halo  %3d  %10.1f um2" $halo $block_count $block_area]
-puts [format "  standard cells             %6d  %10.1f um2" $cell_count $cell_area]
-puts [format "  die at %.0f%% utilization           %10.1f um2" [expr {100 * $utilization}] $die_area]
-puts [format "  die                      %.2f x %.2f um" $width $height]
+puts [format "  blocks at their outlines  %6d  %10.1f um2" $block_count $block_area]
+puts [format "  standard cells            %6d  %10.1f um2" $cell_count $cell_area]
+puts [format "  core at %.0f%% utilization          %10.1f um2" [expr {100 * $utilization}] $core_area]
+puts [format "  core                     %.2f x %.2f um" $core_width $core_height]
+puts [format "  die                      %.2f x %.2f um, %.1f um2" $width $height [expr {$width * $height}]]
 puts [format "  tile                     %.3f x %.3f um" $tile_width $tile_height]
 puts [format "  tile row                 %.2f um" $row_width]
 puts [format "  table band               %.2f um" $band_height]
