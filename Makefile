@@ -58,6 +58,7 @@ include scripts/checks.mk
 include scripts/own_checks.mk
 include scripts/scan.mk
 include scripts/flat.mk
+include scripts/margins.mk
 
 views: tile-views top-views
 

@@ -10,6 +10,9 @@
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_final.odb 6_final.sdc
+
+# Signal and clock nets keep the routing layers of the flow's global route.
+source $::env(PRE_GLOBAL_ROUTE_TCL)
 set_propagated_clock [all_clocks]
 
 foreach corner {slow fast} {
@@ -61,11 +64,13 @@ remove_fillers
 global_route -start_incremental
 
 set_dont_use $::env(DONT_USE_CELLS)
-repair_design -verbose
+# Slew and capacitance are repaired 15% under their limits, because the full
+# route below moves untouched nets too (see eco2.tcl).
+repair_design -slew_margin 15 -cap_margin 15 -verbose
 # Removing a buffer merges two nets in the incremental global route, which
 # stopped with GRT-0703 on rebuild-3's final database, so no buffer is
 # removed here.
-repair_timing -setup -setup_margin 5 -skip_buffer_removal -verbose
+repair_timing -setup -setup_margin 10 -skip_buffer_removal -verbose
 repair_timing -hold -hold_margin 5 -setup_margin 0 -verbose
 
 set_placement_padding -global \

@@ -16,6 +16,9 @@
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_final.odb 6_final.sdc
+
+# Signal and clock nets keep the routing layers of the flow's global route.
+source $::env(PRE_GLOBAL_ROUTE_TCL)
 set_propagated_clock [all_clocks]
 
 proc fail {text} {
@@ -25,6 +28,21 @@ proc fail {text} {
 # ==============================================================================
 # Sign-off parasitics
 # ==============================================================================
+
+# The tree builder escapes the slashes in the names that it gives under the
+# kept lane modules, and the sign-off extraction writes them plain. Read with
+# the escaped names, 742 drivers of the lanes' gated clocks got no parasitics
+# in rebuild-4's rounds and were timed at wire load. Those nets and instances
+# take the plain names while the files are read, and their own names after.
+set block [ord::get_db_block]
+set escaped {}
+foreach object [concat [$block getNets] [$block getInsts]] {
+    set name [$object getName]
+    if {[regsub -all {\\/} $name / plain]} {
+        $object rename $plain
+        lappend escaped $object $name
+    }
+}
 
 set parasitics $::env(ECO_PARASITICS)
 foreach {corner file} {slow SS.spef fast FF.spef} {
@@ -37,6 +55,10 @@ foreach {corner file} {slow SS.spef fast FF.spef} {
     read_spef -corner $corner $path
     sta::set_path_divider /
 }
+foreach {object name} $escaped {
+    $object rename $name
+}
+utl::report "ECO round 2: [expr {[llength $escaped] / 2}] escaped names matched to the parasitics"
 
 # A net that the repair adds or changes has no extracted parasitics. With no
 # source of estimates set, the resizer takes such a net at wire load, with no
@@ -177,6 +199,14 @@ set_clock_uncertainty -hold [expr {$clock_hold + $scan_hold_margin}] $scan_first
 utl::report "ECO round 2: hold uncertainty [expr {$clock_hold + $scan_hold_margin}] ps at [llength $scan_first_clocks] scan registers fed from scan_in"
 
 # ==============================================================================
+# Port registers of clk
+# ==============================================================================
+
+source [file join [file dirname [file normalize [info script]]] port_align.tcl]
+utl::report "ECO round 2: [::port_align::find_registers] port registers of clk"
+set port_worst [lindex [::port_align::worst] 0]
+
+# ==============================================================================
 # Repair
 # ==============================================================================
 
@@ -235,9 +265,10 @@ set setup_slack [worst max]
 set hold_slack  [worst min]
 set over_limit  [slew_violators]
 set slow_inputs [slow_tile_inputs]
-utl::report [format "ECO round 2: setup %.2f ps, hold %.2f ps, %d pins over a slew limit, %d slow tile inputs" \
-    $setup_slack $hold_slack [dict size $over_limit] [llength $slow_inputs]]
-if {$setup_slack >= 0 && $hold_slack >= 0 && [dict size $over_limit] == 0 && [llength $slow_inputs] == 0} {
+utl::report [format "ECO round 2: setup %.2f ps, hold %.2f ps, %d pins over a slew limit, %d slow tile inputs, port registers %.1f ps" \
+    $setup_slack $hold_slack [dict size $over_limit] [llength $slow_inputs] $port_worst]
+if {$setup_slack >= 0 && $hold_slack >= 0 && [dict size $over_limit] == 0 && [llength $slow_inputs] == 0 &&
+    abs($port_worst) <= $::port_align::target_ps} {
     utl::report "ECO round 2: nothing to repair"
     set handle [open $::env(RESULTS_DIR)/eco2.clean w]
     puts $handle "setup $setup_slack hold $hold_slack slew 0 tile_inputs 0"
@@ -249,13 +280,17 @@ remove_fillers
 global_route -start_incremental
 
 set_dont_use $::env(DONT_USE_CELLS)
+utl::report "ECO round 2: [::port_align::run] clock buffers resized for the port registers"
 
-# Slew is repaired to 95% of the kit's Liberty limit of 320 ps, so that a
-# rerouted net keeps some room.
+# Slew is repaired to 85% of the kit's Liberty limit of 320 ps. A full route
+# moves the slew of nets that no repair touched: between the last two routes
+# of rebuild-4, pins over 240 ps moved by 4 ps at the median and 55 ps at the
+# 95th percentile (make top-route-variation), against the 16 ps that the
+# former 95% target left.
 set slew_limit 320
-set slew_target [expr {0.95 * $slew_limit}]
+set slew_target [expr {0.85 * $slew_limit}]
 set_max_transition $slew_target [current_design]
-repair_design -cap_margin 10 -verbose
+repair_design -cap_margin 15 -verbose
 
 # The repair buffers a net by its estimated tree, which is shorter than some
 # routed nets, so a few drivers stay over the target on their routed
@@ -384,7 +419,7 @@ utl::report "ECO round 2: $buffered tile inputs buffered"
 # Removing a buffer merges two nets in the incremental global route, which
 # stopped with GRT-0703 on rebuild-3's final database, so no buffer is
 # removed here.
-repair_timing -setup -setup_margin 5 -skip_buffer_removal -verbose
+repair_timing -setup -setup_margin 10 -skip_buffer_removal -verbose
 repair_timing -hold -hold_margin 5 -setup_margin 0 -verbose
 
 # Only new and resized cells move: every other cell is locked while the

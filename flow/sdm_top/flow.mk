@@ -47,7 +47,8 @@ TOP_STAGE_INPUTS_3 := $(addprefix $(TOP_WORK)/settings/,Placement.mk Clock.mk) \
                       $(addprefix flow/sdm_top/,pins.tcl scan_stitch.tcl)
 TOP_STAGE_INPUTS_4 := $(TOP_WORK)/settings/Clock.mk \
                       $(addprefix flow/sdm_top/,cts_pre.tcl cts_post.tcl clock_align.tcl)
-TOP_STAGES         := 1 2 3 4
+TOP_STAGE_INPUTS_5 := $(TOP_WORK)/settings/Routing.mk flow/sdm_top/grt_pre.tcl
+TOP_STAGES         := 1 2 3 4 5
 
 $(foreach stage,$(TOP_STAGES),$(eval $(TOP_WORK)/stamps/stage_$(stage): $(TOP_STAGE_INPUTS_$(stage))))
 $(TOP_WORK)/stamps/stage_%:
@@ -74,10 +75,10 @@ top-place: $(call TOP_STAMPS_UPTO,3) | $(TOP_WORK)
 top-cts: $(call TOP_STAMPS_UPTO,4) | $(TOP_WORK)
 	set -o pipefail; $(TOP_ORFS) cts 2>&1 | tee $(TOP_WORK)/top-cts.log
 
-top-route: $(call TOP_STAMPS_UPTO,4) | $(TOP_WORK)
+top-route: $(call TOP_STAMPS_UPTO,5) | $(TOP_WORK)
 	set -o pipefail; $(TOP_ORFS) route 2>&1 | tee $(TOP_WORK)/top-route.log
 
-top-final: $(call TOP_STAMPS_UPTO,4) | $(TOP_WORK)
+top-final: $(call TOP_STAMPS_UPTO,5) | $(TOP_WORK)
 	set -o pipefail; $(TOP_ORFS) finish 2>&1 | tee $(TOP_WORK)/top-final.log
 
 # Timing ECO on the routed database, then the final report and GDS again. The
@@ -119,7 +120,7 @@ endif
 top-eco2: top-eco
 	$(MAKE) --no-print-directory $(TOP_RESULTS)/eco2.done
 
-$(TOP_RESULTS)/eco2.done: $(TOP_RESULTS)/eco.done flow/sdm_top/eco2.tcl
+$(TOP_RESULTS)/eco2.done: $(TOP_RESULTS)/eco.done flow/sdm_top/eco2.tcl flow/sdm_top/port_align.tcl
 	rm -f $(TOP_RESULTS)/eco2.clean $(TOP_WORK)/top-eco2.log
 	for f in odb spef v gds sdc; do cp $(TOP_RESULTS)/6_final.$$f $(TOP_RESULTS)/6_final_pre_eco2.$$f; done
 	set -o pipefail; for round in $$(seq 1 $(TOP_ECO2_ROUNDS)); do \
