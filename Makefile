@@ -59,6 +59,8 @@ include scripts/own_checks.mk
 include scripts/scan.mk
 include scripts/flat.mk
 include scripts/margins.mk
+include scripts/mode_change.mk
+include scripts/workload.mk
 
 views: tile-views top-views
 
@@ -69,7 +71,8 @@ views: tile-views top-views
 # The tile first, because the top reads its views and its report. A verdict
 # of FAIL at the top still lets the project's own checks run on the same
 # database; the target then fails with the command's exit status.
-OWN_CHECKS := check-slvt check-reset-xstate check-scan-tile check-scan-top check-flat-timing check-flat-clock
+OWN_CHECKS := check-slvt check-reset-xstate check-scan-tile check-scan-top check-flat-timing check-flat-clock \
+              check-mode-change check-workload check-floorplan-top top-margins
 
 signoff-tile: tile-final tile-abstract
 	signoff run signoff/sdm_tile.toml

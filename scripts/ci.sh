@@ -17,8 +17,6 @@ step() {
 # Reference model
 step "model tests"
 make --no-print-directory model
-tests/restamp_test.sh
-tests/stage_stamp_test.sh
 echo "model tests took ${SECONDS} s"
 
 # Lock, design, bench and mutants

@@ -246,6 +246,7 @@ module sdm_tb;
   bit [11:0]     intrude_address;
   bit            phase_prev;
   bit            reset_prev;
+  bit            compute_prev;
   bit [40:0]     axi_out_prev;
   int            candidates;
   bit [31:0]     parameters;
@@ -559,14 +560,21 @@ module sdm_tb;
 
     // outputs of this cycle
     #(0.001);
-    axi_out_now = {s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_bresp & {2{s_axi_bvalid}}, s_axi_arready,
-                   s_axi_rvalid, s_axi_rdata & {32{s_axi_rvalid}}, s_axi_rresp & {2{s_axi_rvalid}}};
+    axi_out_now = {s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_bresp, s_axi_arready, s_axi_rvalid, s_axi_rdata,
+                   s_axi_rresp};
     any_ready   = s_axi_awready || s_axi_wready || s_axi_bvalid || s_axi_arready || s_axi_rvalid;
     if (monitor_on) begin
-      if (!reset_prev && !reset_now && phase_now == phase_prev)
-        fail($sformatf("axi_phase stayed %0d for two cycles outside reset", phase_now));
-      if (!reset_prev && !reset_now && !phase_prev && axi_out_now != axi_out_prev)
-        fail("an AXI output changed at a clk edge that ends a cycle with axi_phase low");
+      // The flow gives paths between AXI registers two clk periods. That
+      // holds because, outside a compute reset, axi_clk rises only at the clk
+      // edges that end a cycle with axi_phase high, every second edge, so the
+      // AXI output registers change only there. A compute reset opens the
+      // divider's gate, while an AXI reset alone leaves it running and is
+      // judged like normal operation.
+      if (!compute_prev && !in_compute_reset && phase_now == phase_prev)
+        fail($sformatf("axi_phase stayed %0d for two cycles outside a compute reset", phase_now));
+      if (!compute_prev && !in_compute_reset && !phase_prev && axi_out_now != axi_out_prev)
+        fail($sformatf("AXI outputs changed from 0x%011h to 0x%011h at a clk edge that ends a cycle with axi_phase low",
+                       axi_out_prev, axi_out_now));
       if (reset_now && any_ready)
         fail("an AXI ready or valid output is high while axi_in_reset is high");
       if (in_compute_reset && reset_now && llr_valid)
@@ -592,6 +600,7 @@ module sdm_tb;
 
     phase_prev   = phase_now;
     reset_prev   = reset_now;
+    compute_prev = in_compute_reset;
     axi_out_prev = axi_out_now;
     if (cycle > WATCHDOG_CYCLES)
       fail($sformatf("watchdog: test %s ran past %0d cycles", test_name, WATCHDOG_CYCLES));
@@ -1421,6 +1430,7 @@ module sdm_tb;
     monitor_on           = 1'b0;
     phase_prev           = 1'b0;
     reset_prev           = 1'b0;
+    compute_prev         = 1'b0;
     axi_out_prev         = '0;
     candidates           = 12;
     latency              = 22;

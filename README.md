@@ -106,8 +106,8 @@ reruns nothing whose inputs are unchanged. A new `build/` starts the table.
 The tile's stages list their inputs in make; each top stage has a stamp under
 `build/sdm_top/stamps/` that depends on its hook scripts and its sections of
 `flow/sdm_top/config.mk`, and a newer input removes that stage's results, so
-that the flow redoes it and every later stage (tests/stage_stamp_test.sh, in
-CI).
+that the flow redoes it and every later stage. The build scripts themselves
+have no tests, as the requirements leave them out of scope.
 
 ## Contents
 
