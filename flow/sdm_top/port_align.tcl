@@ -7,17 +7,22 @@
 # each corner. After routing, the leaves of the input registers at the west
 # edge came out up to 36 ps late and those of the output registers up to
 # 18 ps early against that mean (rebuild-4), although the tree step's
-# estimate had them within 18.3 ps. The wires stay as routed here: the leaf
-# buffer of the worst register and the two buffers above it are resized, one
-# change at a time, and a change is kept only where the worst offset on the
-# loaded parasitics improves. On rebuild-4's database and sign-off
-# parasitics, three resizes on the west input branch took the worst from
-# 34.0 to 21.4 ps.
+# estimate had them within 18.3 ps. One change at a time is tried on the
+# branch of the worst register: its leaf buffer and the two buffers above it
+# are resized, a late leaf is moved onto the net above its tap behind up to
+# six delay buffers, or an early leaf gets up to three. The change that
+# improves the worst offset most on the loaded parasitics is kept, until the
+# worst is within the target, 6 ps under the limit for the route that
+# follows. On rebuild-4's database and sign-off parasitics, three resizes on
+# the west input branch took the worst from 34.0 to 21.4 ps.
 
 namespace eval ::port_align {
-    variable target_ps   26.0
+    variable target_ps   24.0
     variable max_changes 24
     variable sizes       {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
+    variable max_delays  6
+    variable delay_master BUFx2_ASAP7_75t_L
+    variable counter     0
     variable registers   {}
     variable excluded    {}
 }
@@ -152,6 +157,7 @@ proc ::port_align::resized {master step} {
 # Candidate changes for a register's leaf buffer and the two buffers above
 # it, each {kind instance data}
 proc ::port_align::candidates {register late} {
+    variable max_delays
     set leaf [driver [get_pins $register/CLK]]
     if {$leaf eq "" || ![string match BUF* [get_property $leaf ref_name]]} {
         return {}
@@ -174,19 +180,69 @@ proc ::port_align::candidates {register late} {
             }
         }
     }
+    if {$late && [llength $chain] > 1} {
+        # The leaf moves onto the net above its tap, behind delay buffers
+        set upper [get_nets -of_objects [get_pins [get_full_name [lindex $chain 1]]/A]]
+        for {set count 0} {$count <= $max_delays} {incr count} {
+            lappend found [list reparent $leaf [list $upper $count]]
+        }
+    } elseif {!$late} {
+        for {set count 1} {$count <= 3} {incr count} {
+            lappend found [list reparent $leaf [list [get_nets -of_objects [get_pins [get_full_name $leaf]/A]] $count]]
+        }
+    }
     return $found
 }
 
+# Resizes a buffer, or drives a leaf buffer from a net through a chain of
+# delay buffers placed at the leaf. Returns the change that undoes it.
 proc ::port_align::apply {change} {
-    lassign $change kind cell master
-    set old [get_property $cell ref_name]
-    replace_cell $cell $master
-    return [list resize $cell $old]
+    variable delay_master
+    variable counter
+    lassign $change kind cell data
+    if {$kind eq "resize"} {
+        set old [get_property $cell ref_name]
+        replace_cell $cell $data
+        return [list resize $cell $old]
+    }
+    lassign $data net count
+    set block [ord::get_db_block]
+    set input [[sta::sta_to_db_inst $cell] findITerm A]
+    set old_net [$input getNet]
+    set source [sta::sta_to_db_net $net]
+    lassign [[sta::sta_to_db_inst $cell] getLocation] x y
+    set created {}
+    $input disconnect
+    for {set i 0} {$i < $count} {incr i} {
+        set name port_align_delay_[incr counter]
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $delay_master] $name]
+        set output [odb::dbNet_create $block ${name}_net]
+        $output setSigType CLOCK
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        [$buffer findITerm A] connect $source
+        [$buffer findITerm Y] connect $output
+        set source $output
+        lappend created $buffer $output
+    }
+    $input connect $source
+    return [list restore $cell [list $old_net $created]]
 }
 
 proc ::port_align::undo {change} {
-    lassign $change kind cell master
-    replace_cell $cell $master
+    lassign $change kind cell data
+    if {$kind eq "resize"} {
+        replace_cell $cell $data
+        return
+    }
+    lassign $data old_net created
+    set input [[sta::sta_to_db_inst $cell] findITerm A]
+    $input disconnect
+    $input connect $old_net
+    foreach {buffer output} $created {
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $output
+    }
 }
 
 # Greedy changes until the worst offset is within the target; returns the
@@ -219,6 +275,9 @@ proc ::port_align::run {} {
         incr kept
         set worst [worst]
         lassign $best kind cell data
+        if {$kind eq "reparent"} {
+            set data "from [get_full_name [lindex $data 0]] behind [lindex $data 1] delay buffers"
+        }
         utl::report [format "Port registers: %s %s %s, worst now %.1f ps at %s (%s)" \
             $kind [get_full_name $cell] $data {*}$worst]
     }
