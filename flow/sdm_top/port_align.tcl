@@ -96,8 +96,8 @@ proc ::port_align::find_registers {} {
     return [llength $registers]
 }
 
-# Worst offset from the clk mean over the port registers and corners, as
-# {offset_ps register corner}
+# Worst offset from the clk mean over the port registers and corners, and the
+# squared excess over the target, as {offset_ps register corner excess}
 proc ::port_align::worst {} {
     variable registers
     variable excluded
@@ -114,7 +114,9 @@ proc ::port_align::worst {} {
             dict set sums $corner [expr {[dict exists $sums $corner] ? [dict get $sums $corner] + $time : $time}]
         }
     }
+    variable target_ps
     set worst {0.0 {} {}}
+    set excess 0.0
     foreach entry $registers {
         lassign $entry register pin
         set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
@@ -125,9 +127,24 @@ proc ::port_align::worst {} {
             if {abs($offset) > abs([lindex $worst 0])} {
                 set worst [list $offset $register $corner]
             }
+            if {abs($offset) > $target_ps} {
+                set excess [expr {$excess + (abs($offset) - $target_ps) ** 2}]
+            }
         }
     }
-    return $worst
+    return [concat $worst $excess]
+}
+
+# A trial is better when it lowers the worst offset by 0.5 ps, or keeps it
+# and lowers the squared excess over the target of all port registers, so
+# that an early and a late branch at about the same offset both move.
+proc ::port_align::better {trial reference} {
+    set trial_worst [expr {abs([lindex $trial 0])}]
+    set reference_worst [expr {abs([lindex $reference 0])}]
+    if {$trial_worst < $reference_worst - 0.5} {
+        return 1
+    }
+    return [expr {$trial_worst <= $reference_worst + 0.1 && [lindex $trial 3] < [lindex $reference 3] - 1.0}]
 }
 
 proc ::port_align::driver {pin} {
@@ -252,17 +269,17 @@ proc ::port_align::run {} {
     variable max_changes
     set kept 0
     set worst [worst]
-    utl::report [format "Port registers: %d, worst %.1f ps at %s (%s)" \
+    utl::report [format "Port registers: %d, worst %.1f ps at %s (%s), excess %.0f ps2" \
         [llength $::port_align::registers] {*}$worst]
     while {abs([lindex $worst 0]) > $target_ps && $kept < $max_changes} {
-        lassign $worst offset register corner
+        lassign $worst offset register corner excess
         set best ""
         set best_worst $worst
         foreach candidate [candidates $register [expr {$offset > 0}]] {
             set change [apply $candidate]
             set trial [worst]
             undo $change
-            if {abs([lindex $trial 0]) < abs([lindex $best_worst 0]) - 0.5} {
+            if {[better $trial $best_worst]} {
                 set best $candidate
                 set best_worst $trial
             }
@@ -278,7 +295,7 @@ proc ::port_align::run {} {
         if {$kind eq "reparent"} {
             set data "from [get_full_name [lindex $data 0]] behind [lindex $data 1] delay buffers"
         }
-        utl::report [format "Port registers: %s %s %s, worst now %.1f ps at %s (%s)" \
+        utl::report [format "Port registers: %s %s %s, worst now %.1f ps at %s (%s), excess %.0f ps2" \
             $kind [get_full_name $cell] $data {*}$worst]
     }
     return $kept
