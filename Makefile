@@ -61,6 +61,7 @@ include scripts/flat.mk
 include scripts/margins.mk
 include scripts/mode_change.mk
 include scripts/workload.mk
+include scripts/hold.mk
 
 views: tile-views top-views
 

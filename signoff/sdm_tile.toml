@@ -97,4 +97,9 @@ load_ff   = 5
 hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched by location"
+reason = "scan flops are swapped in after the floorplan, stitched by location and ordered by clock branch after the tree"
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain crosses to a later branch of the clock tree, open while the launching clock is low"

@@ -74,7 +74,8 @@ $(TILE_RESULTS)/3_place.odb: $(TILE_RESULTS)/2_floorplan.odb $(TILE_WORK)/settin
 	set -o pipefail; $(TILE_MAKE) do-place 2>&1 | tee $(TILE_WORK)/tile-place.log
 
 $(TILE_RESULTS)/4_cts.odb: $(TILE_RESULTS)/3_place.odb $(TILE_WORK)/settings/Clock.mk \
-                           $(TILE_FLOW)/cts_repair.tcl
+                           $(TILE_FLOW)/cts_repair.tcl $(TILE_FLOW)/scan_enable.tcl \
+                           flow/scan_restitch.tcl
 	set -o pipefail; $(TILE_MAKE) do-cts 2>&1 | tee $(TILE_WORK)/tile-cts.log
 
 $(TILE_RESULTS)/5_route.odb: $(TILE_RESULTS)/4_cts.odb $(TILE_WORK)/settings/Routing.mk

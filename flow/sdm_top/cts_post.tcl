@@ -172,6 +172,19 @@ foreach entry [lrange $slow 0 9] {
 }
 
 # ==============================================================================
+# Scan chains by clock branch
+# ==============================================================================
+
+# The top's own chains only. The tile chains pass through the tiles, whose
+# ends stay on their ports.
+source [file join [file dirname [file normalize [info script]]] .. scan_restitch.tcl]
+set scan_chains {}
+for {set bit 32} {$bit < 40} {incr bit} {
+    lappend scan_chains [list "scan_in\[$bit\]" "scan_out\[$bit\]"]
+}
+::scan_restitch::run $scan_chains 1000
+
+# ==============================================================================
 # Port budgets from the built tree
 # ==============================================================================
 

@@ -46,7 +46,7 @@ TOP_STAGE_INPUTS_2 := $(TOP_WORK)/settings/Floorplan.mk \
 TOP_STAGE_INPUTS_3 := $(addprefix $(TOP_WORK)/settings/,Placement.mk Clock.mk) \
                       $(addprefix flow/sdm_top/,pins.tcl scan_stitch.tcl)
 TOP_STAGE_INPUTS_4 := $(TOP_WORK)/settings/Clock.mk \
-                      $(addprefix flow/sdm_top/,cts_pre.tcl cts_post.tcl clock_align.tcl)
+                      $(addprefix flow/sdm_top/,cts_pre.tcl cts_post.tcl clock_align.tcl) flow/scan_restitch.tcl
 TOP_STAGE_INPUTS_5 := $(TOP_WORK)/settings/Routing.mk flow/sdm_top/grt_pre.tcl
 TOP_STAGES         := 1 2 3 4 5
 
