@@ -419,8 +419,12 @@ utl::report "ECO round 2: $buffered tile inputs buffered"
 # Removing a buffer merges two nets in the incremental global route, which
 # stopped with GRT-0703 on rebuild-3's final database, so no buffer is
 # removed here.
+# Hold is repaired 15 ps over its limit. The clock nets that a round changes
+# are routed again, and in rebuild-5's second round a hold repair to +5.02 ps
+# on the estimate ended at -14.08 ps in sign-off, between input registers
+# whose branch the port alignment had moved.
 repair_timing -setup -setup_margin 10 -skip_buffer_removal -verbose
-repair_timing -hold -hold_margin 5 -setup_margin 0 -verbose
+repair_timing -hold -hold_margin 15 -setup_margin 0 -verbose
 
 # Only new and resized cells move: every other cell is locked while the
 # placement is legalised, and keeps its former status after.

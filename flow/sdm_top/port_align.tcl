@@ -8,9 +8,14 @@
 # edge came out up to 36 ps late and those of the output registers up to
 # 18 ps early against that mean (rebuild-4), although the tree step's
 # estimate had them within 18.3 ps. One change at a time is tried on the
-# branch of the worst register: its leaf buffer and the two buffers above it
-# are resized, a late leaf is moved onto the net above its tap behind up to
-# six delay buffers, or an early leaf gets up to three. The change that
+# branch of the worst register: a late register's leaf buffer and the two
+# buffers above it are sized up, or its leaf is moved onto the net above its
+# tap behind up to six delay buffers; an early register's leaf buffer is
+# sized down or gets up to three delay buffers. Nothing above an early leaf
+# is slowed, and no change may move the earliest or the latest clk register
+# of the top by more than 1 ps: in rebuild-5 a slowed tap made the latest
+# register 599 ps late in the flat clock check (595 ps allowed) and moved a
+# scan chain's last register 47.8 ps from the mean. The change that
 # improves the worst offset most on the loaded parasitics is kept, until the
 # worst is within the target, 6 ps under the limit for the route that
 # follows. On rebuild-4's database and sign-off parasitics, three resizes on
@@ -23,6 +28,10 @@ namespace eval ::port_align {
     variable max_delays  6
     variable delay_master BUFx2_ASAP7_75t_L
     variable counter     0
+    variable latest_ps   555.0
+    variable latest_register {}
+    variable envelope    {}
+    variable start_envelope {}
     variable registers   {}
     variable excluded    {}
 }
@@ -64,13 +73,13 @@ proc ::port_align::find_registers {} {
     set excluded [axi_sinks]
     set inputs {}
     foreach port [all_inputs] {
-        if {![regexp {^(clk|scan_in.*|s_axi_.*)$} [get_full_name $port]]} {
+        if {![regexp {^(clk|s_axi_.*)$} [get_full_name $port]]} {
             lappend inputs $port
         }
     }
     set outputs {}
     foreach port [all_outputs] {
-        if {![regexp {^(scan_out.*|s_axi_.*|axi_phase|axi_in_reset)$} [get_full_name $port]]} {
+        if {![regexp {^(s_axi_.*|axi_phase|axi_in_reset)$} [get_full_name $port]]} {
             lappend outputs $port
         }
     }
@@ -107,13 +116,23 @@ proc ::port_align::worst {} {
     }
     set sums {}
     set counts {}
+    set earliest 1.0
+    set latest 0.0
     dict for {pin corners} [dict get $latencies clk] {
         if {[dict exists $excluded [[sta::sta_to_db_inst [$pin instance]] getName]]} continue
         dict for {corner time} $corners {
             dict incr counts $corner
             dict set sums $corner [expr {[dict exists $sums $corner] ? [dict get $sums $corner] + $time : $time}]
         }
+        if {[dict exists $corners slow]} {
+            set earliest [expr {min($earliest, [dict get $corners slow])}]
+            if {[dict get $corners slow] > $latest} {
+                set latest [dict get $corners slow]
+                variable latest_register [get_full_name [$pin instance]]
+            }
+        }
     }
+    variable envelope [list [expr {$earliest * 1e12}] [expr {$latest * 1e12}]]
     variable target_ps
     set worst {0.0 {} {}}
     set excess 0.0
@@ -132,13 +151,18 @@ proc ::port_align::worst {} {
             }
         }
     }
-    return [concat $worst $excess]
+    return [concat $worst $excess [list $envelope]]
 }
 
 # A trial is better when it lowers the worst offset by 0.5 ps, or keeps it
 # and lowers the squared excess over the target of all port registers, so
 # that an early and a late branch at about the same offset both move.
 proc ::port_align::better {trial reference} {
+    variable start_envelope
+    lassign [lindex $trial 4] earliest latest
+    if {$earliest < [lindex $start_envelope 0] - 1.0 || $latest > [lindex $start_envelope 1] + 1.0} {
+        return 0
+    }
     set trial_worst [expr {abs([lindex $trial 0])}]
     set reference_worst [expr {abs([lindex $reference 0])}]
     if {$trial_worst < $reference_worst - 0.5} {
@@ -186,7 +210,7 @@ proc ::port_align::candidates {register late} {
         lappend chain $up
     }
     set found {}
-    foreach cell $chain {
+    foreach cell [expr {$late ? $chain : [lrange $chain 0 0]}] {
         foreach steps {1 2} {
             set other [get_property $cell ref_name]
             for {set step 0} {$step < $steps && $other ne ""} {incr step} {
@@ -232,6 +256,9 @@ proc ::port_align::apply {change} {
     $input disconnect
     for {set i 0} {$i < $count} {incr i} {
         set name port_align_delay_[incr counter]
+        while {[$block findInst $name] ne "NULL" || [$block findNet ${name}_net] ne "NULL"} {
+            set name port_align_delay_[incr counter]
+        }
         set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $delay_master] $name]
         set output [odb::dbNet_create $block ${name}_net]
         $output setSigType CLOCK
@@ -267,8 +294,10 @@ proc ::port_align::undo {change} {
 proc ::port_align::run {} {
     variable target_ps
     variable max_changes
+    variable start_envelope
     set kept 0
     set worst [worst]
+    set start_envelope [lindex $worst 4]
     utl::report [format "Port registers: %d, worst %.1f ps at %s (%s), excess %.0f ps2" \
         [llength $::port_align::registers] {*}$worst]
     while {abs([lindex $worst 0]) > $target_ps && $kept < $max_changes} {
@@ -298,5 +327,57 @@ proc ::port_align::run {} {
         utl::report [format "Port registers: %s %s %s, worst now %.1f ps at %s (%s), excess %.0f ps2" \
             $kind [get_full_name $cell] $data {*}$worst]
     }
+
+    # The latest register of the top, port register or not, comes back under
+    # latest_ps by the same moves as a late port register, where the port
+    # registers stay within the target.
+    variable latest_ps
+    variable latest_register
+    set step 0
+    while {[lindex $worst 4 1] > $latest_ps && $step < $max_changes} {
+        incr step
+        set best ""
+        set best_worst $worst
+        foreach candidate [candidates $latest_register 1] {
+            set change [apply $candidate]
+            set trial [worst]
+            undo $change
+            if {abs([lindex $trial 0]) <= max($target_ps + 4.0, abs([lindex $worst 0])) &&
+                [lindex $trial 4 1] < [lindex $best_worst 4 1] - 0.5} {
+                set best $candidate
+                set best_worst $trial
+            }
+        }
+        if {$best eq ""} {
+            utl::report [format "Port registers: latest register %s at %.1f ps, no change helps" \
+                $latest_register [lindex $worst 4 1]]
+            break
+        }
+        apply $best
+        incr kept
+        set worst [worst]
+        utl::report [format "Port registers: %s %s for the latest register, now %.1f ps" \
+            [lindex $best 0] [get_full_name [lindex $best 1]] [lindex $worst 4 1]]
+    }
+
+    # Delay buffers that a later move left without a load go, up their chain
+    set block [ord::get_db_block]
+    set removed 0
+    set again 1
+    while {$again} {
+        set again 0
+        foreach inst [$block getInsts] {
+            if {![string match port_align_delay_* [$inst getName]] && ![string match clkalign_delay_* [$inst getName]]} continue
+            set output [[$inst findITerm Y] getNet]
+            if {$output ne "NULL" && [llength [$output getITerms]] > 1} continue
+            odb::dbInst_destroy $inst
+            if {$output ne "NULL"} {
+                odb::dbNet_destroy $output
+            }
+            incr removed
+            set again 1
+        }
+    }
+    utl::report "Port registers: $kept changes kept, $removed delay buffers without a load removed"
     return $kept
 }
