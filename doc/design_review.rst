@@ -12,7 +12,9 @@ Rankweil-SDM Design Review
 The plan was reviewed against the requirements before any design work, by
 working concrete cases through it, and only faults that a failing case shows
 were kept. Findings R1 to R9 came from that review, and
-C1 to C3 came from a second reading of the plan against the requirements. Each
+C1 to C3 came from a second reading of the plan against the requirements.
+Findings L1 to L5 came from a reading of the signed-off layout of run
+rebuild-4 and its reports. Each
 finding, its fix and the test or run that covers it are given in the next
 table.
 
@@ -87,8 +89,9 @@ table.
      - The SRAM area came from the Liberty area attribute (16,512 um2) instead
        of the LEF outlines (16,790 um2), which made the die too small.
      - minor
-     - The die is sized from the LEF outlines plus halos.
-     - die derivation of run top-B
+     - The die is sized from the LEF outlines. Halos are row keep-outs and are
+       not counted as occupied area, which gives about 337 x 281 um.
+     - die derivation of run rebuild-5, floorplan check
    * - R8
      - A symbol on an integer point with an odd coordinate sum has every
        rounding error zero, so the re-rounding direction was undefined. A
@@ -135,3 +138,55 @@ table.
        the same member outside the box. The fold takes two pipeline stages, so the latency at N = 12 is 22 cycles
        instead of 20.
      - model/test_model.py (every D4 point in -8..8), +test=fold
+   * - L1
+     - The top counted each tile and SRAM with its 2 um halo as occupied area
+       and divided by the die, while the tile counts its core without halos.
+       By the flow's own count the top started at 46.3% of its core, and the
+       die (106,236 um2) was about 12% larger than 52% allows.
+     - serious
+     - The core is sized from the blocks and cells at their outlines, the die
+       adds the core margin (336.96 x 280.80 um), and the bump arrays are
+       centred on it. The halos stay as row keep-outs.
+     - floorplan check (fails on rebuild-4's outline at 46.25%), die-area
+       goal of sign-off, run rebuild-5
+   * - L2
+     - The port registers of clk stood 34.0 ps from the clk mean after
+       routing, against 30 ps, although the tree step's estimate had them
+       within 18.3 ps. 53% of the routed clock wire lay on M2 and M3, at more
+       than twice the resistance that the estimate assumes.
+     - serious
+     - Open. Trunk and tap nets of the tree are routed on M4 to M7, and the
+       second ECO stage aligns the port registers leaf by leaf on the
+       sign-off parasitics, but its full route moves the leaves by 10 to
+       20 ps again (47.1 ps in rebuild-5). The next step keeps the clock
+       nets of the last round as routed.
+     - sign-off clocks check, run rebuild-5
+   * - L3
+     - About 6,900 hold buffers, a fifth of the top's cells, sat mostly on
+       scan shift paths between branches of the clock tree that arrive up to
+       190 ps apart.
+     - moderate
+     - Chains are reordered after the clock tree so that consecutive
+       registers share a branch, with a lockup latch where a chain crosses
+       between branches.
+     - make hold-classes, scan shift simulation
+   * - L4
+     - The full route of each ECO round moved the slew of nets that no repair
+       touched, by 55 ps at the 95th percentile of the pins over 240 ps, while
+       the repair aimed 16 ps under the limit. The second ECO stage also read
+       no parasitics for 742 gated-clock drivers with escaped names.
+     - moderate
+     - Slew and capacitance are repaired 15% under their limits and setup
+       with 10 ps of margin, and the escaped names are matched to the
+       parasitics.
+     - make top-route-variation, make top-margins, run rebuild-5
+   * - L5
+     - During a compute reset the divider's gate is held open and axi_clk
+       runs at the clk rate, while sign-off times axi_clk at 1,778 ps and the
+       flow gives paths between AXI registers two cycles.
+     - moderate
+     - None needed. With rst held, every reset AXI register has its reset
+       value as a constant at D, and rst reaches them within one clk period.
+       The testbench checks that the AXI outputs change only at axi_clk edges
+       outside a compute reset.
+     - make check-mode-change, every bench run

@@ -227,6 +227,47 @@ The margin keeps ``axi_in_reset`` high for at least five ``clk`` cycles, so a
 master that samples it once per ``axi_clk`` period sees it high at two of its
 edges at least.
 
+3.4 AXI clock during a compute reset
+------------------------------------
+
+While ``rst`` is high the divider's gate enable is held at 1, so ``axi_clk``
+passes every ``clk`` pulse and the AXI registers are clocked every 889 ps. The
+two-cycle paths between AXI registers do not apply in that state. Every reset
+AXI register still takes its reset value at each of these edges, because
+``rst`` forces its D input through its own reset gating. With ``rst`` held at 1
+by case analysis, static timing finds a constant at the D pin of all 342 reset
+registers on ``axi_clk``, each equal to its reset value. These are the
+handshake registers, CTRL, the DROPS clear, SCALE0, SCALE1, TABLE_CMD, ROW_BUF
+and the hold counter, so no path from another AXI register, a port or ``clk``
+reaches them. The edge at which ``rst`` rises is an ``axi_clk`` edge too, and
+``rst`` reaches every reset register and the gate enable within one ``clk``
+period. When ``rst`` falls, the enable drops before the next edge, and the hold
+counter keeps the AXI side in reset for four ``axi_clk`` edges at the normal
+rate.
+
+The response registers without reset (``s_axi_rdata``, ``s_axi_bresp``,
+``s_axi_rresp``) and the AXI reset synchronizer are clocked at the same rate and
+are not timed for it. Their contents after a compute reset are undefined until
+the next response loads them. They drive only the ports, their own load-enable
+feedback and the scan chain, and ``s_axi_rvalid`` and ``s_axi_bvalid`` stay low
+until that load.
+
+Outside a compute reset, ``axi_clk`` rises only at the ``clk`` edges that end a
+cycle with ``axi_phase`` high, and the testbench checks in every run that the
+AXI output registers change only there. The reset state is timed by
+``make check-mode-change`` on the top's sign-off layout and parasitics, with
+``axi_clk`` at the ``clk`` period (constraints/sdm_top_reset.sdc). Its worst
+slacks on the database of run rebuild-4 are given in the next table.
+
+=============================================== ========== ========== ==========
+Paths                                           Setup SS   Hold SS    Hold FF
+=============================================== ========== ========== ==========
+Reset held, into the reset registers            +611.95 ps +28.46 ps  +7.74 ps
+Entry edge, rst to the reset registers          +183.88 ps +62.86 ps  +14.89 ps
+Entry edge, rst to the gate enable              +167.90 ps +510.29 ps +281.67 ps
+Entry edge, every AXI reset source              +183.88 ps +47.71 ps  +14.89 ps
+=============================================== ========== ========== ==========
+
 4 Datapath arithmetic
 =====================
 
@@ -691,37 +732,46 @@ scan_out                                                   550 ps    5 fF
 7.4 Block sizes
 ---------------
 
-The top-level utilization of 52% counts the tiles and the SRAMs as placed
-blocks, each with a halo of 2 um on every side. The outline is a rectangle of
-about 1.2:1. Each side is rounded up to 2.16 um, the least common multiple of
-the row height (0.270 um), the site width (0.054 um) and the M4 and M5 pitch
-(0.048 um).
+The top-level utilization of 52% counts the tiles, the SRAMs and the top-level
+cells at their outlines over the core, as the tile counts its own core. The
+row keep-out of 2 um around each block is not part of the count. The core is
+a rectangle of about 1.2:1. Each side is rounded up to 2.16 um, the least
+common multiple of the row height (0.270 um), the site width (0.054 um) and
+the M4 and M5 pitch (0.048 um), and the die adds a margin of 2.16 um on every
+side.
 
 ::
 
-    A_die = (8 * (T + 4 um)^2 + A_sram_halo + A_top) / 0.52
-    W     = sqrt(1.2 * A_die), rounded up to 2.16 um
-    H     = sqrt(A_die / 1.2), rounded up to 2.16 um
+    A_core = (8 * T^2 + A_sram + A_top) / 0.52
+    W_core = sqrt(1.2 * A_core), rounded up to 2.16 um
+    H_core = sqrt(A_core / 1.2), rounded up to 2.16 um
+    W_die  = W_core + 4.32 um,   H_die = H_core + 4.32 um
 
-The derivation of run top-B, on the routed tile of run tile-1, is given in the
-next table.
+The derivation of run rebuild-5, on the routed tile of run rebuild-4, is given
+in the next table.
 
 =================================================== ==========================
 Item                                                Value
 =================================================== ==========================
-8 tiles with halo, 62.32 x 62.32 um each            31,070 um2
-4 fakeram_256x128 with halo, 20.72 x 88.0 um each   7,293 um2
-4 fakeram7_256x256 with halo, 37.25 x 88.0 um each  13,112 um2
-Blocks with halo                                    51,476 um2
-Top-level cells after synthesis (run top-A)         3,465 um2
-Die area at 52%                                     105,655 um2
-Die, exact                                          356.07 x 296.72 um
-Die, on the 2.16 um grid                            356.40 x 298.08 um
-Core, with a margin of 2.16 um                      2.16 to 354.24 x 2.16 to
-                                                    295.92 um
+8 tiles, 58.32 x 58.32 um each                      27,210 um2
+4 fakeram_256x128, 16.72 x 84.0 um each             5,618 um2
+4 fakeram7_256x256, 33.25 x 84.0 um each            11,172 um2
+Blocks at their outlines                            44,000 um2
+Top-level cells after synthesis (27,142 cells)      3,469 um2
+Core area at 52%                                    91,286 um2
+Core, exact                                         330.97 x 275.81 um
+Core, on the 2.16 um grid                           332.64 x 276.48 um
+Die, with a margin of 2.16 um                       336.96 x 280.80 um
+Die area                                            94,618 um2
 =================================================== ==========================
 
-The die is 1.196:1. Its width must also hold four tiles and three channels of
+With the scan registers in place the floorplan stands at 52.02% of the core
+(tiles 27,210 um2, SRAMs 16,790 um2, cells 3,840 um2, core 91,968 um2).
+Earlier runs, up to rebuild-4, counted each block with its halo over the die,
+which gave 356.40 x 298.08 um (106,236 um2) and only 46.3% of the core by the
+count above.
+
+The die is 1.200:1. Its width must also hold four tiles and three channels of
 at most 12 um, and its height two tiles and the table band (section 7.5).
 
 The planning estimates and the measured sizes are compared in the next table.
@@ -737,9 +787,8 @@ Top-level cells                 12,000                26,965                top-
 Top-level registers             not estimated         5,086, 44 clock gates top-A
 Top-level cell area             about 1,900 um2       3,464.6 um2           top-A
 SRAM LEF outlines               16,790 um2            16,790 um2
-SRAM outlines with halos        not estimated         20,405 um2            top-B
 Block cells                     188,000               about 138,300         tile-1, top-A
-Die outline                     about 366 x 305 um    356.40 x 298.08 um    top-B
+Die outline                     about 366 x 305 um    336.96 x 280.80 um    rebuild-5
 =============================== ===================== ===================== ===========
 
 The block count is eight tiles of 13,917 cells and the top level's 26,965. It
@@ -777,31 +826,33 @@ The band also carries the symbol bus from the west edge and the LLR bus to the
 east edge. Its standard-cell rows above and below the SRAMs hold all
 top-level logic, and the AXI4-Lite registers sit at its west end. Rows
 narrower than 14 um are removed, so the channels between tiles carry routing
-only. The placement of run top-B is given in the next table, in um.
+only. The placement of run rebuild-5 is given in the next table, in um.
 
 =============================== ====== ========= ========= ========= =========
 Instance                        Orient x0        y0        x1        y1
 =============================== ====== ========= ========= ========= =========
-u_tile0                         R0     43.584    237.504   101.904   295.824
-u_tile1                         MX     43.584    2.304     101.904   60.624
-u_tile2                         R0     113.856   237.504   172.176   295.824
-u_tile3                         MX     113.856   2.304     172.176   60.624
-u_tile4                         R0     184.128   237.504   242.448   295.824
-u_tile5                         MX     184.128   2.304     242.448   60.624
-u_tile6                         R0     254.400   237.504   312.720   295.824
-u_tile7                         MX     254.400   2.304     312.720   60.624
-u_lane0/u_index_ram.u_macro     MY     25.920    107.136   42.640    191.136
-u_lane0/u_neighbor_ram.u_macro  R0     62.592    107.136   95.842    191.136
-u_lane1/u_index_ram.u_macro     MY     99.840    107.136   116.560   191.136
-u_lane1/u_neighbor_ram.u_macro  R0     136.512   107.136   169.762   191.136
-u_lane2/u_index_ram.u_macro     MY     173.760   107.136   190.480   191.136
-u_lane2/u_neighbor_ram.u_macro  R0     210.624   107.136   243.874   191.136
-u_lane3/u_index_ram.u_macro     MY     247.872   107.136   264.592   191.136
-u_lane3/u_neighbor_ram.u_macro  R0     284.544   107.136   317.794   191.136
+u_tile0                         R0     33.984    220.224   92.304    278.544
+u_tile1                         MX     33.984    2.304     92.304    60.624
+u_tile2                         R0     104.256   220.224   162.576   278.544
+u_tile3                         MX     104.256   2.304     162.576   60.624
+u_tile4                         R0     174.528   220.224   232.848   278.544
+u_tile5                         MX     174.528   2.304     232.848   60.624
+u_tile6                         R0     244.800   220.224   303.120   278.544
+u_tile7                         MX     244.800   2.304     303.120   60.624
+u_lane0/u_index_ram.u_macro     MY     16.320    98.496    33.040    182.496
+u_lane0/u_neighbor_ram.u_macro  R0     52.992    98.496    86.242    182.496
+u_lane1/u_index_ram.u_macro     MY     90.240    98.496    106.960   182.496
+u_lane1/u_neighbor_ram.u_macro  R0     126.912   98.496    160.162   182.496
+u_lane2/u_index_ram.u_macro     MY     164.160   98.496    180.880   182.496
+u_lane2/u_neighbor_ram.u_macro  R0     201.024   98.496    234.274   182.496
+u_lane3/u_index_ram.u_macro     MY     238.272   98.496    254.992   182.496
+u_lane3/u_neighbor_ram.u_macro  R0     274.944   98.496    308.194   182.496
 =============================== ====== ========= ========= ========= =========
 
-The table band spans y = 60.624 to 237.504 um (176.9 um), and the west margin
-from the core edge to tile 0 is 41.424 um.
+The table band spans y = 60.624 to 220.224 um (159.6 um), with about 38 um of
+cell rows above and below the SRAMs. The west margin from the core edge to
+tile 0 is 31.824 um, and the strip west of lane 0's index SRAM, about 12 um
+wide, carries routing only.
 
 7.6 Pins
 --------
@@ -809,21 +860,25 @@ from the core edge to tile 0 is 41.424 um.
 The pins are placed by interface, and their regions follow from the tile
 positions. The clock pin sits at the south-west corner, where the clock spine
 of the DSP ends beside carrier recovery. Pins use M4 on the west and east edges
-and M5 on the north and south edges. The regions of run top-B are given in the
-next table, where the chains of lane i are scan bits 8i to 8i+7.
+and M5 on the north and south edges. Each tile's four chains leave at the die
+edge beside its own row, in the margin or channel west of its column, so that
+no chain of a north tile crosses the band. The pins of run rebuild-5 are given
+in the next table, where the chains of tile t are scan bits 4t to 4t+3.
 
 =================================== ======= ==========================================
-Pins                                Edge    Region (um)
+Pins                                Edge    Position (um)
 =================================== ======= ==========================================
 clk                                 south   x = 1.02
-rst_n, axi_rst_n                    south   x = 2 to 6
-test_mode, chains 32 to 39          south   x = 6 to 33.6
-chains of lanes 0, 1 and 3          south   x = 33.6 to 43.6, 101.9 to 113.9 and
-                                            242.4 to 254.4
-scan_en, chains of lane 2           south   x = 172.2 to 184.1, the middle channel
-sym_valid, sym_data                 west    y = 60.6 to 237.5, the band
-llr_valid, llr_data                 east    y = 60.6 to 237.5, the band
-s_axi_*, axi_phase, axi_in_reset    north   x = 0 to 43.6, above the west margin
+rst_n, axi_rst_n                    south   x = 5.9 to 6.0
+test_mode, chains 32 to 39          south   x = 6.1 to 23.9
+chains of tiles 1, 3, 5 and 7       south   x = 33.2 to 33.9, 103.5 to 104.2,
+                                            173.8 to 174.4 and 244.0 to 244.7
+chains of tiles 0, 2, 4 and 6       north   the same x as the south tile of the
+                                            column
+scan_en                             south   x = 162.6, the middle channel
+sym_valid, sym_data                 west    y = 150.3 to 197.2, in the band
+llr_valid, llr_data                 east    y = 196.1 to 217.7, in the band
+s_axi_*, axi_phase, axi_in_reset    north   x = 22.9 to 33.1, above the west margin
 =================================== ======= ==========================================
 
 8 Clock tree
@@ -841,6 +896,18 @@ arrival. The divider's clock gate is moved up its branch until the ``axi_clk``
 registers arrive with the ``clk`` registers, because the tree builder otherwise
 balances it as a sink of its own and delays ``axi_clk`` by several hundred ps.
 
+The tree's trunk and tap nets are routed on M4 to M7, close to the M5
+resistance that the tree step estimates with, and the leaf nets on the signal
+layers. The leaves still come out of the route up to about 40 ps away from the
+estimate, each by its own amount, while the registers of one leaf stay within
+2 ps of each other. The second ECO stage therefore measures the port registers
+of ``clk`` on the sign-off parasitics and resizes or reconnects the leaf and tap
+buffers above the worst of them, one change at a time, until every port
+register stands within 24 ps of the mean. The 6 ps under the target were
+meant for the route that follows, but in rebuild-5 the full route after the
+alignment moved the leaves by 10 to 20 ps again, and the worst port register
+stood 47.1 ps from the mean. The requirement is not yet met.
+
 The tile's tree starts at its clock pin, with the seven clock gates at its
 root and one subtree of LVT buffers (BUFx4 to BUFx12) below each.
 
@@ -857,10 +924,10 @@ Port registers of one clock from their mean     30 ps
 
 In the sign-off run of the tile (tile-1) the mean insertion delay at the slow
 corner is 189.7 ps and the skew 19.1 ps. Across the block, measured flat on
-run rebuild-4, the latest register is clocked at 575.5 ps at the slow corner
-and the skew is 76.2 ps. In the top's sign-off of that run the port
-registers of clk lie 34.0 ps from their mean, over the 30 ps above, and
-those of axi_clk 10.4 ps.
+run rebuild-5 after its third ECO round, the latest register is clocked at
+580.1 ps at the slow corner and the skew is 80.7 ps. In the top's sign-off
+of that run the port registers of clk lie up to 47.1 ps from their mean, over
+the 30 ps above.
 
 9 Power and layers
 ==================
@@ -910,14 +977,17 @@ Each rail is fed by a bump array of 50 um pitch. The VSS array is offset by
 half a pitch in x and y from the VDD array, so that each bump sits on a
 crossing of the M8 and M9 straps of its own net. A bump pad is taken as 16 um
 wide, so each bump feeds its M9 strap at three points (y - 6, y and y + 6 um).
-The sign-off configuration takes the bumps as its sources. The arrays on the
-die of run top-B are given in the next table.
+The sign-off configuration takes the bumps as its sources. Both arrays are
+centred on the die, VDD with as many columns and rows as fit with 7 um between
+a pad and the die edge, and VSS with one fewer of each, half a pitch away. Each
+line is moved to the nearest strap of its net, at most 5 um. The arrays on the
+die of run rebuild-5 are given in the next table.
 
 ===== ============================ ============================ =====
 Rail  x (um)                       y (um)                       Bumps
 ===== ============================ ============================ =====
-VDD   22.16 + 50 i, i = 0 to 6     22.16 + 50 j, j = 0 to 5     42
-VSS   47.16 + 50 i, i = 0 to 6     47.16 + 50 j, j = 0 to 4     35
+VDD   22.16 + 50 i, i = 0 to 6     12.16 + 50 j, j = 0 to 5     42
+VSS   47.16 + 50 i, i = 0 to 5     37.16 + 50 j, j = 0 to 4     30
 ===== ============================ ============================ =====
 
 9.4 Power and drop
@@ -930,14 +1000,17 @@ analysis counts 6 mW for each 256x256 macro and 4 mW for each 256x128 macro,
 the testbench. The measured figures are given in the next table.
 
 =================================== ====================== ======================
-Figure                              Tile (tile-1)          Block
+Figure                              Tile (tile-1)          Block (rebuild-5)
 =================================== ====================== ======================
-Power, workload, typical corner     0.97 mW                not yet measured
-Static IR drop, worst rail          0.076%                 not yet measured
+Power, workload, typical corner     0.97 mW                80.8 mW
+Static IR drop, VDD                 0.076%                 1.84%
+Static IR drop, VSS                 0.076%                 1.75%
 =================================== ====================== ======================
 
-The block's power and drop wait for the routed top level (see the README for
-status).
+The block's figures are estimates, because the SRAMs have typical views only.
+The top's drop peaks at cells of the input stage and at the clock trunk, in
+the lower grid: M8 and M9 straps of 2.0 um, the layers' maximum width, took
+it only from 1.85% to 1.76% on the same database (runs/rebuild_5.rst).
 
 10 Test
 =======
@@ -945,20 +1018,29 @@ status).
 The block has full scan. Every register is a scan register except the divider
 toggle and the first stage of each reset synchronizer. Each tile has four
 chains and the top level has eight, and every chain holds at most 1,000
-registers. Chains are stitched by location in layout, so the RTL leaves
-``scan_in`` unread and ties the top's ``scan_out`` bits to 0.
+registers. Chains are stitched in layout, so the RTL leaves ``scan_in`` unread
+and ties the top's ``scan_out`` bits to 0.
 
-In the tile the registers are split into four vertical stripes of equal
-count, one chain each, and each stripe is threaded upward in bands of eight
-rows, alternating direction. SDFH has only a QN output, so the data inverts at
-every stage of a chain. The chain lengths are given in the next table.
+After global placement the registers of each level are split into vertical
+stripes of equal count, one chain each, and each stripe is threaded in bands
+of eight rows, alternating direction. Once the clock tree is built, each chain
+is ordered again so that the registers of one leaf of the tree follow each
+other, with its registers, length and end points kept. Where a chain passes
+from a leaf to a later one by more than the shift path's own hold tolerance
+at the fast corner, a lockup latch (DLLx1, open while the launching clock is
+low) is placed beside the launching register and clocked from its leaf.
+Without the reordering most of the top's hold buffers sat on shift paths
+between leaves up to 190 ps apart. SDFH has only a QN output, so the data
+inverts at every stage of a chain. The chain lengths are given in the next
+table.
 
 =================== ================================= =========================
 Chains              Registers                         Source
 =================== ================================= =========================
 Tile, 0 to 3        334, 334, 334 and 331 (1,333)     scan shift simulation
                                                       (scripts/scan_shift.py)
-Top level, 32 to 39 not yet measured
+Top level, 32 to 39 636 in seven chains and 631       scan shift simulation
+                    (5,083)
 =================== ================================= =========================
 
 Clock gates are inserted behind ``sdm_clock_gate`` on every register group with
@@ -975,8 +1057,7 @@ shift     10 ns         1           1         setup SS, hold SS and FF
 
 SLVT cells make up at most 25% of all cells. LVT is the main threshold and is
 not restricted. The routed tile has 12.39% SLVT cells (tile-1, sign-off), and
-the top level 16.4% at synthesis (top-A). The share of the final block is not
-yet measured.
+the routed block 12.26% of its 158,848 cells (rebuild-4, SLVT check).
 
 11 Verification
 ===============

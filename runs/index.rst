@@ -209,6 +209,33 @@ estimated parasitics. The record of each run follows the table.
      - 0
      - 36,832
      - 4,804.4
+   * - rebuild-5
+     - detailed route (flow extraction), new outline
+     - +58.5
+     - n/a
+     - -11.5
+     - 0
+     - n/a
+     - n/a
+     - n/a
+   * - rebuild-5
+     - ECO stage 2, round 2 (full route), sign-off FAIL
+     - +58.3
+     - 0
+     - -14.1
+     - 0
+     - 0
+     - 37,547
+     - 4,874.4
+   * - rebuild-5
+     - ECO stage 2, round 3 (full route), sign-off FAIL
+     - +61.8
+     - 0
+     - -0.6
+     - 0
+     - 0
+     - 39,783
+     - n/a
 
 Cells and area of the top are its own standard cells after synthesis, without
 tiles and tables. The figures of tile-1 at sign-off come from
@@ -232,4 +259,5 @@ tiles and tables. The figures of tile-1 at sign-off come from
    rebuild_2
    rebuild_3
    rebuild_4
+   rebuild_5
    rtl_freeze

@@ -20,19 +20,20 @@ the next table.
 ==================================== ======================== ========================
 Figure                               Tile                     Top level
 ==================================== ======================== ========================
-Target                               58% of the core          52% of the die, 1.2:1
-Area counted                         cell area after scan     tiles and SRAMs with
-                                     replacement, 1,830.2 um2 2 um halos (51,476 um2)
+Target                               58% of the core          52% of the core, 1.2:1
+Area counted                         cell area after scan     tiles and SRAMs at their
+                                     replacement, 1,830.2 um2 outlines (44,000 um2)
                                                               and cell area after
-                                                              synthesis (3,465 um2)
-Outline                              58.32 x 58.32 um         356.40 x 298.08 um
-Rounding                             core side to 0.54 um,    each side up to 2.16 um
-                                     margin 1.08 um
-Utilization at the floorplan         58.03% (check_floorplan) 52.07% (check_floorplan)
-Utilization after routing            61.9% of the core        52.87% (rebuild, cell
-                                     (tile-1)                 area 4,693.6 um2)
-Aspect ratio                         1:1                      1.196:1
+                                                              synthesis (3,469 um2)
+Outline                              58.32 x 58.32 um         336.96 x 280.80 um
+Rounding                             core side to 0.54 um,    each core side up to
+                                     margin 1.08 um           2.16 um, margin 2.16 um
+Utilization at the floorplan         58.03% (check_floorplan) 52.02% (check_floorplan)
+Aspect ratio                         1:1                      1.200:1
 ==================================== ======================== ========================
 
-The top level's routed utilization counts the same blocks and halos with the
-routed cell area, which the clock tree and the hold buffers raise.
+Both levels count their blocks and cells at their outlines over the core.
+Up to rebuild-4 the top counted each tile and SRAM with its 2 um halo over
+the die (51,476 um2 of blocks), which gave 356.40 x 298.08 um and, by the
+count above, only 46.3% of the core; rebuild-5 is the first run on the
+outline in this table.

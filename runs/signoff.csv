@@ -19,18 +19,18 @@ sdm_top,bench_candidates_per_cycle,12
 sdm_top,bench_latency_max_cycles,22
 sdm_top,bench_latency_min_cycles,22
 sdm_top,bench_symbols_per_kcycle,4000
-sdm_top,cell_area_um2,4804.43
-sdm_top,core_area_um2,103427
-sdm_top,die_area_um2,106236
+sdm_top,cell_area_um2,5038.12
+sdm_top,core_area_um2,91968.3
+sdm_top,die_area_um2,94618.4
 sdm_top,excepted_endpoints,4
 sdm_top,exceptions,6
-sdm_top,hold_slack_ns,0.004797
+sdm_top,hold_slack_ns,-0.000595
 sdm_top,latency_spread_cycles,0
 sdm_top,max_delays_ns,0.889
 sdm_top,period_ns,0.889
-sdm_top,power_mw,80.3928
-sdm_top,setup_slack_ns,0.020612
+sdm_top,power_mw,80.8404
+sdm_top,setup_slack_ns,0.061798
 sdm_top,synth_cells,27142
 sdm_top,throughput_shortfall_per_kcycle,0
 sdm_top,timed_endpoints,29472
-sdm_top,wire_length_um,660675
+sdm_top,wire_length_um,640844

@@ -14,69 +14,78 @@ out-of-range fold and eight table SRAMs, AXI4-Lite registers, clock divider)
 and one hardened tile, placed eight times, that forms the candidate metrics
 and the per-bit minima of one symbol every two cycles.
 
-![sdm_top after placement](runs/sdm_top_placed.png)
+![sdm_top routed](runs/sdm_top_routed.png)
 
-The picture shows the top level after placement (run top-B): the eight tiles
-in blue, the eight table SRAMs in orange, and the top's cells in green. The
-routed top is in [runs/sdm_top_routed.png](runs/sdm_top_routed.png) and the
-routed tile in [runs/sdm_tile_routed.png](runs/sdm_tile_routed.png).
+The picture shows the routed top level of run rebuild-5: the eight tiles, the
+eight table SRAMs in the band between the tile rows, and the top's cells. The
+routed tile is in [runs/sdm_tile_routed.png](runs/sdm_tile_routed.png).
 
 ## Status
 
-Both levels pass sign-off. In run rebuild-4 ([runs/rebuild_4.rst](runs/rebuild_4.rst))
-`make signoff NUM_CORES=8`, at commit `c3bbeb8` with the ECO changes of
-`ef12556` and `e32d77c`, gave **SIGNOFF PASS** for the tile (27 checks) and,
-in the recorded run `signoff run signoff/sdm_top.toml --record`,
-**SIGNOFF PASS** for the top, again with the committed pending file at
-`9795f3e` (30 checks). Every project check passed on the same
-database: flat timing across tile and top (loop in all eight tiles), flat
-clock insertion and skew, SLVT share, scan shift through every chain and the
-four-state reset simulation. runs/signoff.csv holds the top's figures of
-that run, and `make views` wrote the hand-off views of both levels from it.
-The routed top is drawn in [runs/sdm_top_routed.png](runs/sdm_top_routed.png)
-(`make top-picture`).
+The tile passes sign-off; the top, on its specified outline, does not yet.
 
-The run was not made from an empty build. The tile and the top's synthesis
-and floorplan came from the build of rebuild-3 and, before it, of rebuild-2,
-a clean checkout at `09d49e1`; their inputs are the same in content, and the
-placement stamp redid placement and every later stage of the top.
+- **Tile:** rebuild-4's tile gives **SIGNOFF PASS** (28 checks) against the
+  current limits, its die-area goal included, and `signoff run
+  signoff/sdm_tile.toml --release` passes too (run rebuild-5,
+  [runs/rebuild_5.rst](runs/rebuild_5.rst)).
+- **Top:** run rebuild-5 built the top on the outline that the specification
+  derives, 336.96 x 280.80 um (94,618 um2, goal 91,000 to 96,000 um2), with
+  the ECO scripts of `a0ed1a4` and a third round at `afa8585`. Its sign-off
+  fails on three items, each listed in signoff/pending:
+  hold at FF (-0.60 ps, one endpoint), the port registers of clk at SS
+  (47.1 ps against the command's 44.45 ps and the specification's 30 ps), and
+  the gate-level simulation of the final netlist from one of the three random
+  starts (a null handle in the testbench's AXI check, not yet traced).
+  Setup (+61.8 ps), electrical (worst slew 271 ps), drop (1.84% VDD),
+  routing, DRC, LVS, power (80.8 mW) and the die-area goal pass (26 of 29
+  checks, `signoff run signoff/sdm_top.toml --record`).
+- **Project checks on that database:** flat clock insertion 580.1 ps and skew
+  80.7 ps pass, as do the loop in all eight tiles (+194.28 ps), SLVT share
+  (12.05%), scan shift through every chain, four-state reset, the mode-change
+  check, the workload on the final netlist and the floorplan check. Flat
+  timing fails on the same hold paths as sign-off (-2.34 ps at SS, -0.60 ps
+  at FF).
 
-One target of the specification is missed. The port registers of clk stand
-34.0 ps from their mean at the slow corner, against 30 ps in the
-specification; the sign-off command holds them to 5% of the period
-(44.45 ps) and passes them. At the tree step's estimate they stood within
-18.3 ps, and routing made the east branches of the output registers 28 ps
-faster against the west branches of the input registers. signoff/pending
-lists the item. The RTL is frozen at commit `457901c`
-([runs/rtl_freeze.rst](runs/rtl_freeze.rst)).
+The port registers are the open cause. On each full route of an ECO round
+the leaves of the tree move by 10 to 20 ps from the estimate on which the
+alignment chose its changes, so that three attempts (the tree step's
+alignment in rebuild-4, 34.0 ps; alignment on the sign-off parasitics with
+resizes and moved leaves, 47.8 ps; the same with the scan chain ends and a
+guard on the clock envelope, 47.1 ps) did not hold after the route. [runs/rebuild_5.rst](runs/rebuild_5.rst)
+gives the figures.
 
-Next: a correction of the east clock branches, or a clock repair in the
-second ECO stage on the command's parasitics, to bring the port registers
-within 30 ps.
+The flow at `8e5000b` and later also orders the scan chains by clock branch
+after the tree, with lockup latches, and rebuilds the tile's scan enable tree
+by location. On this run's placement that cut the top's hold buffers at the
+global route from 6,391 to 4,139, and the tile so built passed sign-off with
++29.7 ps of setup (rebuild-4's tile: +3.3 ps). The top has not yet been routed
+with it. The next step is one `make signoff` from an empty build at the
+current commit, with the clock nets of the last ECO round kept as routed.
+The RTL is frozen at commit `457901c` ([runs/rtl_freeze.rst](runs/rtl_freeze.rst)).
 
 The targets of the specification against the measured results are given in
 the next table.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Compute clock, setup at SS with OCV | 889 ps | tile +3.3 ps; top +20.6 ps | tile and top sign-off (rebuild-4) |
-| Hold at FF | met | tile +8.7 ps; top +4.80 ps | tile and top sign-off (rebuild-4) |
-| Running-minimum loop, flat, all 8 tiles | one cycle | +194.28 ps setup SS, +13.71 ps hold FF in each tile | flat timing (rebuild-4) |
-| Throughput | 8N/24 symbols a cycle | 4,000 symbols per kcycle at N = 12 | bench, +test=workload |
-| Latency | at most 24 cycles, constant | 22 cycles, minimum equal to maximum in every run | bench, all runs |
+| Compute clock, setup at SS with OCV | 889 ps | tile +3.3 ps; top +61.8 ps | tile and top sign-off (rebuild-5, afa8585) |
+| Hold at FF | met | tile +8.7 ps; top **-0.60 ps**, one endpoint | tile and top sign-off (rebuild-5, afa8585) |
+| Running-minimum loop, flat, all 8 tiles | one cycle | +194.28 ps setup SS in each tile | flat timing (rebuild-5, afa8585) |
+| Throughput | 8N/24 symbols a cycle | 4,000 symbols per kcycle at N = 12, RTL and final netlist | bench; make check-workload (rebuild-5) |
+| Latency | at most 24 cycles, constant | 22 cycles, minimum equal to maximum, RTL and final netlist | bench; make check-workload (rebuild-5) |
 | Candidates per cycle | 8 to 12 | 12 | runs/sizing.rst |
-| Clock insertion, flat | at most 595 ps (714 through the divider) | 575.5 ps clk, 554.4 ps axi_clk at SS | flat clock (rebuild-4) |
-| Clock skew, flat | at most 100 ps | 76.2 ps at SS, 72.7 ps at FF (tile alone 19.1 ps) | flat clock (rebuild-4) |
-| Port registers from their clock's mean | 30 ps | **missed**: 34.0 ps clk (sign-off limit 44.45 ps passes), 10.4 ps axi_clk at SS | top sign-off clocks (rebuild-4) |
-| SLVT share | at most 25% of cells | 12.26% of 158,848 cells | SLVT check (rebuild-4) |
-| Power, workload | none | 80.4 mW for the block at the typical corner (estimate, typical-only SRAM views) | top sign-off power (rebuild-4) |
-| Static IR drop | 1% tile, 2% top | tile 0.076%; top 1.33% VDD, 1.59% VSS (estimates, typical-only SRAM power) | sign-off ir (rebuild-4) |
+| Clock insertion, flat | at most 595 ps (714 through the divider) | 580.1 ps clk, 545.2 ps axi_clk at SS | flat clock (rebuild-5, afa8585) |
+| Clock skew, flat | at most 100 ps | 80.7 ps at SS, 77.1 ps at FF | flat clock (rebuild-5, afa8585) |
+| Port registers from their clock's mean | 30 ps | **missed**: 47.1 ps clk at SS (sign-off limit 44.45 ps, fails) | top sign-off clocks (rebuild-5, afa8585) |
+| SLVT share | at most 25% of cells | 12.05% of 161,799 cells | SLVT check (rebuild-5) |
+| Power, workload | none | 80.8 mW for the block at the typical corner (estimate, typical-only SRAM views) | top sign-off power (rebuild-5, afa8585) |
+| Static IR drop | 1% tile, 2% top | tile 0.076%; top 1.84% VDD, 1.75% VSS (estimates, typical-only SRAM power) | sign-off ir (rebuild-5, afa8585) |
 | Tile outline | square, 58% starting utilization | 58.32 um, 58.03% at the floorplan | tile-1 |
-| Die outline | about 1.2:1, 52% counting tiles and SRAMs | 356.40 x 298.08 um (1.196:1), 52.07% at the floorplan, 52.87% routed | top-B, check_floorplan, runs/rtl_freeze.rst |
-| Channels between tiles | at most 12 um | 11.952 um | top-B |
-| Routing layers | tile M1-M6, top M1-M7, power M8-M9 | both pass the sign-off routing check | sign-off routing |
-| Full scan | every register but divider toggle and synchronizer first stages | 15,747 scan flops on 40 chains, flushed | scan shift (rebuild-4) |
-| Cells | about 188,000 (estimate) | 158,848 in the block (8 x 15,252 + 36,832) | SLVT check (rebuild-4) |
+| Die outline | about 1.2:1, 52% of the core counting tiles and SRAMs at their outlines | 336.96 x 280.80 um (1.200:1, 94,618 um2), 52.02% at the floorplan | check_floorplan, sign-off goals (rebuild-5) |
+| Channels between tiles | at most 12 um | 11.952 um | rebuild-5 |
+| Routing layers | tile M1-M6, top M1-M7, power M8-M9 | both pass the sign-off routing check | sign-off routing (rebuild-5) |
+| Full scan | every register but divider toggle and synchronizer first stages | 15,747 scan flops on 40 chains, flushed | scan shift (rebuild-5) |
+| Cells | about 188,000 (estimate) | 161,799 in the block (8 x 15,252 + 39,783) | SLVT check (rebuild-5) |
 
 ## Use
 
