@@ -205,6 +205,23 @@ the last register of a top scan chain stood 47.1 ps from the mean, as in the
 second round. Every full route of a round moves the leaves of the tree by 10
 to 20 ps from the estimate on which the alignment chose its changes, so the
 alignment cannot hold as long as the clock nets are routed again after it.
+``make check-mode-change`` passed at SS and FF on this database (every reset
+AXI register held at its reset value; +109.30 ps setup from ``rst`` at SS,
++46.24 ps hold at SS). ``make top-margins`` gave the margin of each class:
+
+============ ====== ====== ================ ========================================
+Class        Corner Mode   Margin           Worst
+============ ====== ====== ================ ========================================
+Setup        SS     func   +61.80 ps        ``u_lane2/u_slicer.out_magnitude[13]``
+Hold         FF     func   -0.60 ps         ``u_input.input_data[57]``
+Hold         FF     shift  -0.60 ps         the same path
+Slew         SS     func   49.1 ps          ``u_lane0/_6868_/Y``, 270.9 of 320 ps
+Slew         FF     func   29.6 ps          ``_09996_/B``, 290.4 of 320 ps
+Capacitance  SS     func   14.2 fF          ``u_lane2/_6652_/Y``
+Capacitance  FF     func   12.9 fF          ``u_lane2/_6652_/Y``
+Fanout       SS     func   no limit set     94 pins at ``u_lane3/place5729/Y``
+============ ====== ====== ================ ========================================
+
 The gate-level failure appeared only on this round's netlist, which differs
 from the second round's by the 2,215 hold buffers, the slew buffers and the
 seven clock changes; the testbench stops on a null handle where an AXI write
@@ -243,7 +260,8 @@ location, the hold buffers at the tree step fell from 1,131 (137 shift) to
   flat checks with them wait for the next full build.
 - ``make views`` was not run on this database, and ``signoff run --release``
   was run on the tile only (SIGNOFF PASS, 28 passed).
-- The mode-change check and the margin table were run on the second round's
-  database (mode change passed at SS and FF; margins as in section 3); on the
-  third round's they were still running when this record was written.
+- The gate-level failure was not traced. The third round's clock changes
+  include a leaf moved past two delay buffers on the branch of the reset
+  synchronizer ``u_clock_reset.u_rst_sync``, which is where a search should
+  start.
 - The run was not made from an empty build folder.
