@@ -75,19 +75,25 @@ views: tile-views top-views
 OWN_CHECKS := check-slvt check-reset-xstate check-scan-tile check-scan-top check-flat-timing check-flat-clock \
               check-mode-change check-workload check-floorplan-top top-margins
 
+# Each sign-off run renews its rows of runs/signoff.csv, which the release
+# commits with the figures that it made (SIGNOFF_FLAGS= leaves the file as it is).
+SIGNOFF_FLAGS ?= --record
+
 signoff-tile: tile-final tile-abstract
-	signoff run signoff/sdm_tile.toml
+	signoff run signoff/sdm_tile.toml $(SIGNOFF_FLAGS)
 
 signoff-top: signoff-tile top-eco2
-	signoff run signoff/sdm_top.toml
+	signoff run signoff/sdm_top.toml $(SIGNOFF_FLAGS)
 
 signoff: signoff-tile top-eco2
 	@mkdir -p $(BUILD)/signoff
-	signoff run signoff/sdm_top.toml; echo $$? >$(BUILD)/signoff/sdm_top.exit
+	signoff run signoff/sdm_top.toml $(SIGNOFF_FLAGS); echo $$? >$(BUILD)/signoff/sdm_top.exit
 	$(MAKE) --no-print-directory -k $(OWN_CHECKS); echo $$? >$(BUILD)/signoff/own_checks.exit
+	$(MAKE) --no-print-directory views; echo $$? >$(BUILD)/signoff/views.exit
 	@top=$$(cat $(BUILD)/signoff/sdm_top.exit); own=$$(cat $(BUILD)/signoff/own_checks.exit); \
-	echo "make signoff: top sign-off exit $$top, own checks exit $$own"; \
-	test "$$top" = 0 -a "$$own" = 0
+	views=$$(cat $(BUILD)/signoff/views.exit); \
+	echo "make signoff: top sign-off exit $$top, own checks exit $$own, views exit $$views"; \
+	test "$$top" = 0 -a "$$own" = 0 -a "$$views" = 0
 
 # ------------------------------------------------------------------------------
 # Continuous integration
