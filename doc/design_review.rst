@@ -1,5 +1,5 @@
 .. -----------------------------------------------------------------------------
-.. design_review.rst    Review findings of the plan and their fixes
+.. design_review.rst    Review findings and their fixes
 .. -----------------------------------------------------------------------------
 
 ==========================
@@ -9,14 +9,13 @@ Rankweil-SDM Design Review
 1 Findings
 ==========
 
-The plan was reviewed against the requirements before any design work, by
-working concrete cases through it, and only faults that a failing case shows
-were kept. Findings R1 to R9 came from that review, and
-C1 to C3 came from a second reading of the plan against the requirements.
+The specification was reviewed against the requirements before any design
+work, by working concrete cases through it, and only faults that a failing
+case shows were kept. Findings R1 to R9 came from that review, and C1 to C3
+from a second reading of the specification against the requirements.
 Findings L1 to L5 came from a reading of the signed-off layout of run
-rebuild-4 and its reports. Each
-finding, its fix and the test or run that covers it are given in the next
-table.
+rebuild-4 and its reports. Each finding, its fix and the test or run that
+covers it are given in the next table.
 
 .. list-table::
    :header-rows: 1
@@ -58,9 +57,9 @@ table.
      - +test=drops, +test=workload
    * - R4
      - A neighbor of a folded member can lie nearer the symbol than the
-       member, which makes the gap negative. The plan gave the LLR the sign of
-       the decided bit regardless, and a magnitude saturated to six bits
-       overflowed once it was negated.
+       member, which makes the gap negative. The specification under review
+       gave the LLR the sign of the decided bit regardless, and a magnitude
+       saturated to six bits overflowed once it was negated.
      - serious
      - Metrics, running minima and gaps are signed, and masked candidates
        enter as 2047. The signed gap is scaled, rounded half up, saturated to
@@ -74,10 +73,9 @@ table.
      - The port registers of each clock hang on matched clock branches within
        30 ps of one arrival. The top's flow moves every branch of its tree to
        one arrival of its sinks (flow/sdm_top/clock_align.tcl).
-     - sign-off check clocks, runs top-E and the rebuild (runs/top_e.rst);
-       rebuild-4 passes the command's 44.45 ps limit but stands 34.0 ps from
-       the mean at SS, over 30 ps, and is listed in signoff/pending
-       (runs/rebuild_4.rst)
+     - sign-off check clocks, runs top-E to rebuild-5. The item is open,
+       because the worst port register of rebuild-5 stands 47.1 ps from the
+       mean at SS, over 30 ps and over the command's 44.45 ps limit (see L2).
    * - R6
      - Tile supply straps on M7 put tile metal above the M1 to M6 that the
        tiles may use, and took M7 away from the top level over every tile.
@@ -135,8 +133,8 @@ table.
      - A point outside the box is folded onto its nearest member, found by
        sign symmetry among the 39 members with no negative coordinate. The
        hardware scores only the 28 of squared norm 6 or more, which choose
-       the same member outside the box. The fold takes two pipeline stages, so the latency at N = 12 is 22 cycles
-       instead of 20.
+       the same member outside the box. The fold takes two pipeline stages,
+       so the latency at N = 12 is 22 cycles instead of 20.
      - model/test_model.py (every D4 point in -8..8), +test=fold
    * - L1
      - The top counted each tile and SRAM with its 2 um halo as occupied area
@@ -146,7 +144,7 @@ table.
      - serious
      - The core is sized from the blocks and cells at their outlines, the die
        adds the core margin (336.96 x 280.80 um), and the bump arrays are
-       centred on it. The halos stay as row keep-outs.
+       centered on it. The halos stay as row keep-outs.
      - floorplan check (fails on rebuild-4's outline at 46.25%), die-area
        goal of sign-off, run rebuild-5
    * - L2

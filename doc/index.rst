@@ -10,20 +10,17 @@ Rankweil-SDM is the four-dimensional soft demapper of a coherent optical DSP,
 a hard macro on ASAP7 at 1.125 GHz that turns four 4D symbols per cycle into
 eight LLRs each. Its documents are listed in the next table.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 35 65
-
-   * - Document
-     - Content
-   * - Rankweil-SDM Specification
-     - design, clocks and resets, arithmetic, pipeline, memories, sizes,
-       tile ports, floorplan, clock tree, power grid, test, verification,
-       targets
-   * - Rankweil-SDM Interface Specification
-     - ports, bus formats, stream timing, AXI4-Lite protocol, registers, table
-       access, resets at the ports
-   * - Rankweil-SDM Design Review
-     - findings on the plan, their fixes and the tests that cover them
-   * - Rankweil-SDM Integration Notes
-     - views, hookup, port budgets, power, scan
+===================================== ==========================================
+Document                              Content
+===================================== ==========================================
+Rankweil-SDM Specification            design, clocks and resets, arithmetic,
+                                      pipeline, memories, sizes, tile ports,
+                                      floorplan, clock tree, power grid, test,
+                                      verification, targets
+Rankweil-SDM Interface Specification  ports, bus formats, stream timing,
+                                      AXI4-Lite protocol, registers, table
+                                      access, resets at the ports
+Rankweil-SDM Design Review            review findings, their fixes and the tests
+                                      that cover them
+Rankweil-SDM Integration Notes        views, hookup, port budgets, power, scan
+===================================== ==========================================

@@ -10,106 +10,159 @@ Rankweil-SDM Integration Notes
 ========
 
 Rankweil-SDM is the four-dimensional soft demapper of the coherent DSP, a hard
-macro on ASAP7 for a compute clock of 1.125 GHz. The DSP places 32 of them for
-a 144 GBd dual-polarization line. Each block takes four 4D symbols per cycle
-from carrier recovery on its west edge and returns eight 6-bit LLRs per symbol
-to the FEC decoder on its east edge, with a constant latency and no
+macro on ASAP7 for a compute clock of 1.125 GHz (889 ps). The DSP places 32 of
+them for a 144 GBd dual-polarization line. Each block takes four 4D symbols
+per cycle from carrier recovery on its west edge and returns eight 6-bit LLRs
+per symbol to the FEC decoder on its east edge, 22 cycles later and with no
 back-pressure. An AXI4-Lite slave on the north edge loads its tables and
-scales. The ports, timing and registers are given in the Interface
-Specification.
+scales while the block is idle. The ports, bus formats and registers are given
+in the Interface Specification.
 
-2 Views delivered
-=================
+The figures in these notes come from the run named beside each of them. The
+runs table and records of the repository give the commit of each run, and
+the README gives the status of release 1.0.
 
-``make views`` builds the hand-off views of the block (``sdm_top``) and of the
-hardened tile (``sdm_tile``) from the routed databases, under
-``build/views/sdm_top`` and ``build/views/sdm_tile``. They are listed in the
-next table.
+2 Outline and pins
+==================
 
-=================== ============================================================
-View                Content
-=================== ============================================================
-GDS                 layout (the block's includes the tiles)
-LEF                 abstract with pins, blockages and supply straps
-Liberty, slow       timing model at SS, 0.63 V, 100 C
-Liberty, typical    timing model at TT, 0.70 V, 25 C
-Liberty, fast       timing model at FF, 0.77 V, 0 C
-Netlist             final Verilog netlist with scan
-SPEF                parasitics extracted from the final layout
-SDC                 functional-mode constraints as the flow wrote them
-=================== ============================================================
+The block is a rectangle of 336.96 x 280.80 um (94,618 um2). It contains
+eight hardened tiles of 58.32 x 58.32 um in two rows of four and the eight
+table SRAMs in the band between the rows. Signals are routed on M1 to M7
+inside the block, and M8 and M9 over the whole outline carry the supply mesh
+only. The LEF view blocks M1 to M9 over the whole block apart from the pins,
+and gives VDD and VSS as pins on the M9 mesh.
 
-Each Liberty view is written in a session of its own, because a session with
-several corners gives the fast view the slow corner's clock-to-output. The
-views are written without port drivers, so that the driver of the clock port
-is not counted into every arc. In the block's views every arc refers to
-``clk``, because a timing model relates its arcs to clock ports only. The AXI
-ports, which the block times against ``axi_clk``, therefore need a two-cycle
-path at the integrating level (setup 2, hold 1) when the block is timed from
-its view. The scan shift constraints are ``constraints/sdm_top_shift.sdc``.
+The pins are grouped in the next table. Pins on the west and east edges use
+M4, and pins on the north and south edges use M5. The positions are those of
+run rebuild-5 and are given in full in the LEF view.
 
-The views' setup and hold checks at the input pins are single values,
-characterized at a sharp input edge and not indexed by slew. At the block's
-own level the same kind of view, the tile's, read 43.7 ps more setup slack
-than flat timing on a tile input that saw 145 ps of slew (runs/eco2.rst). An
-integrating level should drive the block's inputs with sharp edges, or leave
-about that much setup margin on paths into the block, or time it flat from
-the netlist and SPEF.
+=================================== ======= ===== ===========================================
+Pins                                Edge    Layer Position (um)
+=================================== ======= ===== ===========================================
+clk                                 south   M5    x = 1.02, at the south-west corner
+rst_n, axi_rst_n                    south   M5    x = 5.9 to 6.0
+test_mode, scan chains 32 to 39     south   M5    x = 6.1 to 23.9
+scan chains of tiles 1, 3, 5, 7     south   M5    x = 33.2 to 33.9, 103.5 to 104.2,
+                                                  173.8 to 174.4, 244.0 to 244.7
+scan chains of tiles 0, 2, 4, 6     north   M5    the x of the south tile of the column
+scan_en                             south   M5    x = 162.6
+sym_valid, sym_data[127:0]          west    M4    y = 150.3 to 197.2
+llr_valid, llr_data[191:0]          east    M4    y = 196.1 to 217.7
+s_axi_*, axi_phase, axi_in_reset    north   M5    x = 22.9 to 33.1
+=================================== ======= ===== ===========================================
 
-The SRAM timing views are typical only. Paths through the SRAMs are timed with
-a derate of 10%, and every figure that rests on them is an estimate.
+3 Clocks
+========
 
-3 Clock and reset hookup
-========================
+3.1 Compute clock
+-----------------
 
-3.1 Clock
----------
+``clk`` enters at the south-west corner, where the clock spine of the DSP ends
+beside carrier recovery. The block contains its own tree from that pin to
+every register, tile and SRAM. The chip's tree must therefore deliver
+``clk`` to the pin with the block's insertion delay subtracted, so that the
+block's registers line up with their neighbors outside.
 
-``clk`` connects at the south-west corner, where the clock spine of the DSP ends
-beside carrier recovery. The insertion delay of the block's own tree, from
-that pin to its registers and SRAMs, is limited as the Specification, section
-8, states. Measured flat on the layout of run rebuild-4, from which the
-hand-off views are written, the latest register is clocked 575.5 ps after
-the pin at the slow corner and 402.3 ps at the fast corner, and the block's
-Liberty views carry the tree in their arcs. The block has no asynchronous clock. ``axi_clk`` is made inside from ``clk`` and never leaves the
-block.
+The insertion and skew seen at the block's registers, measured flat across the
+top level and all eight tiles on the final layout and sign-off parasitics, are
+given in the next table.
 
-3.2 Resets
-----------
+=============================================== ========== ========== =========
+Figure                                          SS         FF         Run
+=============================================== ========== ========== =========
+Latest register after the clk pin               580.1 ps   not given  rebuild-5
+Skew across the block                           80.7 ps    77.1 ps    rebuild-5
+Latest axi_clk register after the clk pin       545.2 ps   not given  rebuild-5
+Port registers of clk, worst from their mean    47.1 ps    not given  rebuild-5
+=============================================== ========== ========== =========
 
-``rst_n`` and ``axi_rst_n`` connect at the south-west corner. Both are synchronized
-inside, and both are timed as synchronous inputs, ``rst_n`` against ``clk`` and
-``axi_rst_n`` against ``axi_clk``. Each must be held low for at least its minimum
-length, given in the Specification, section 3.3. The compute reset also holds
-the AXI side in reset. The AXI reset
-alone leaves the symbol stream and the scales untouched. After either reset
-the block is disabled until CTRL.ENABLE is set again.
+The specification limits the insertion to 595 ps (714 ps through the divider),
+the skew to 100 ps and the port registers to 30 ps from their mean. The last
+limit is not met (section 9). The port budgets of section 6 are counted from
+the mean arrival at the port registers, so an integrating level that times
+the block from its netlist and SPEF gets the same figures as sign-off.
 
-3.3 AXI4-Lite master
---------------------
+3.2 Divided AXI clock
+---------------------
 
-The AXI4-Lite ports are timed against ``axi_clk``, the divided clock inside the
-block. The master must therefore launch and capture on the same ``clk`` edges
-as ``axi_clk``. Those edges end the ``clk`` cycles in which ``axi_phase`` is high,
-so the master can clock its AXI registers through its own clock gate with
-``axi_phase`` as the enable. At chip level the master's clock is then a generated
-clock of ``clk`` with the edges 1, 2 and 5, like ``axi_clk`` in the block's own
-constraints. The master also launches ``axi_rst_n`` on these edges.
+``axi_clk`` is made inside the block from ``clk`` by a clock gate that passes
+every second pulse, so it has a period of 1,778 ps and never leaves the block.
+The AXI ports are timed against it. ``axi_phase`` is high in the ``clk``
+cycles that end in an ``axi_clk`` rising edge. The master takes those ``clk``
+edges as its own clock edges, launching the AXI inputs and ``axi_rst_n`` there
+and sampling the AXI outputs there. It can clock its AXI registers through its
+own clock gate with ``axi_phase`` as the enable. At chip level its clock is
+then a generated clock of ``clk`` with the edges 1, 2 and 5, like ``axi_clk``
+in the block's own constraints.
 
-The divider restarts after every compute reset with a new phase, so the master
-follows ``axi_phase`` continuously and never counts cycles on its own. While
-``axi_in_reset`` is high, the master drops its valid outputs and abandons every
-access that has not completed its response handshake. After ``axi_in_reset``
-falls, it starts new accesses and repeats those that are still needed. The
-Interface Specification, section 8, gives the exact rules.
+The divider restarts after every compute reset with a new phase, so the
+master follows ``axi_phase`` continuously and never counts cycles on its own.
+While ``axi_in_reset`` is high, ``axi_phase`` has no meaning, because
+``axi_clk`` runs at the ``clk`` rate during a compute reset.
 
-4 Port budgets
+``axi_in_reset`` is high while the AXI side is in reset, for either reset, and
+no AXI ready or valid output is high meanwhile. The master then drops its
+valid outputs and abandons every access whose response handshake has not
+completed. An abandoned access may or may not have taken effect. After
+``axi_in_reset`` falls, the master finds the phase from ``axi_phase`` again,
+starts new accesses and repeats those that are still needed. The Interface
+Specification, section 8, gives the cycle-exact rules.
+
+4 Resets
+========
+
+``rst_n`` and ``axi_rst_n`` are active low and connect at the south-west
+corner. Each passes a two-stage synchronizer inside, and both are timed as
+synchronous inputs, ``rst_n`` against ``clk`` and ``axi_rst_n`` against
+``axi_clk``. The compute reset clears the pipeline, the tiles, the registers
+and the divider, and holds the AXI side in reset too. The AXI reset alone
+clears the AXI side and the table loader and leaves the symbol stream, the
+scales and the drop counter untouched. The tables keep their contents through
+either reset. After either reset the block is disabled until CTRL.ENABLE is
+set again.
+
+The minimum length of each reset is given in the next table.
+
+=========== ================================== ===================================
+Reset       Minimum low time                   Edges with the reset applied
+=========== ================================== ===================================
+rst_n       4 clk cycles                       at least 3 clk edges
+axi_rst_n   4 axi_clk cycles (8 clk cycles)    at least 3 axi_clk edges
+=========== ================================== ===================================
+
+At power-up both resets are asserted together with ``clk`` running. The AXI
+side leaves reset four ``axi_clk`` edges after the compute reset is released,
+or when the AXI reset is released if that is later, and ``axi_in_reset``
+falls then. The resets can be asserted and released in any order relative to
+each other.
+
+5 Tables and scales
+===================
+
+The index and neighbor tables and the two scales are loaded over AXI4-Lite
+while the block is idle, in the following steps:
+
+1. Write CTRL with 0, so that the block stops accepting words.
+2. Read STATUS until IDLE reads 1. Words in flight drain within 22 cycles.
+3. Write each row into ROW_BUF and then its command into TABLE_CMD. Every
+   response must be OKAY.
+4. Write SCALE0 and SCALE1.
+5. Write CTRL with 1.
+
+Both tables must be loaded in full after power-up before ENABLE is set, which
+takes 3,584 writes. The scales are 0 after a compute reset. The Interface
+Specification, section 7, gives the row layout, the commands and the
+read-back procedure. Words that arrive while the block is disabled are dropped
+and counted in DROPS.
+
+6 Port budgets
 ==============
 
-The budgets of the ports are given in the next table. Each delay is the part of
-the clock period used outside the block, counted from the mean clock arrival
-at the block's port registers. Inputs are driven by a ``BUFx4_ASAP7_75t_L``, and
-outputs carry 5 fF, or 10 fF on the LLR outputs.
+The budgets of the ports are given in the next table. Each delay is the part
+of the clock period used outside the block, counted from the mean clock
+arrival at the block's port registers. The block was timed with every input
+driven by a ``BUFx4_ASAP7_75t_L`` and with 5 fF on every output, or 10 fF on
+the LLR outputs.
 
 .. list-table::
    :header-rows: 1
@@ -156,37 +209,51 @@ outputs carry 5 fF, or 10 fF on the LLR outputs.
      - 445 ps
      - half the clk period, functional mode
 
-In scan shift every port takes 3 ns each way of the 10 ns clock.
+In scan shift every port takes 3 ns each way of the 10 ns shift clock.
 
-5 Power
+7 Power
 =======
 
-The block carries VDD and VSS on a mesh of M8 and M9, which the chip feeds from
-a bump array of 50 um pitch for each rail. The VSS array is offset by half a
-pitch in x and y from the VDD array, which gives 42 VDD and 35 VSS bumps on the
-356.40 x 298.08 um die (Specification, section 9.3). The block's IR-drop
-analysis takes these bumps as its sources and holds the static drop within 3%
-per rail, 2% in the top level and 1% in the tiles. Drop outside the block,
-from the chip's supply to the bumps, is not included. The tiles use M1 to M6
-and the top level routes signals up to M7, so M8 and M9 over the block carry
-power only.
+The block has two rails, VDD at 0.70 V nominal and VSS. Each is fed through a
+bump array of 50 um pitch that lands on crossings of the M8 and M9 mesh of its
+own net. The arrays are centred on the die, with the VSS array offset by half
+a pitch in x and y. They are given in the next table, in um from the die's
+lower-left corner.
 
-A tile draws 0.97 mW in the sustained workload at the typical corner, with a
-static drop of 0.076% (run tile-1). The power and the drop of the block are
-not yet measured (see the README for status). Their analysis counts 40 mW for
-the eight SRAMs (Specification, section 9.4).
+===== ============================ ============================ =====
+Rail  x                            y                            Bumps
+===== ============================ ============================ =====
+VDD   22.16 + 50 i, i = 0 to 6     12.16 + 50 j, j = 0 to 5     42
+VSS   47.16 + 50 i, i = 0 to 5     37.16 + 50 j, j = 0 to 4     30
+===== ============================ ============================ =====
 
-6 Scan
+The static IR drop is limited to 3% per rail from the bumps to the cells. The
+top level's grid takes 2% of it and the tiles' grids 1%, and drop outside the
+block, from the chip's supply to the bumps, is not included. The measured
+figures are given in the next table.
+
+=================================== ============ ===========
+Figure                              Block        Run
+=================================== ============ ===========
+Power, sustained workload, TT       80.8 mW      rebuild-5
+Static IR drop, top-level grid, VDD 1.84%        rebuild-5
+Static IR drop, top-level grid, VSS 1.75%        rebuild-5
+Static IR drop, tile grid           0.076%       tile-1
+=================================== ============ ===========
+
+The block's power and drop are estimates, because the SRAMs have typical
+timing and power views only. The analysis counts 40 mW for the eight SRAMs.
+
+8 Scan
 ======
 
 The block has full scan, with four chains per tile and eight in the top level,
-forty in all. Chain i of tile t uses ``scan_in[4t+i]`` and ``scan_out[4t+i]``, and
-the top level's chains use bits 32 to 39. Every chain holds at most 1,000
-registers. The chains of every tile hold 334, 334, 334 and 331 registers, as
-the scan shift simulation (``scripts/scan_shift.py``) shows, and the data
-inverts at every stage of a tile chain. The lengths of the top level's chains
-are not yet measured (see the README for status). The divider toggle and the
-first stage of each reset synchronizer are not on a chain.
+forty in all. Chain i of tile t uses ``scan_in[4t+i]`` and ``scan_out[4t+i]``,
+and the top level's chains use bits 32 to 39. Every chain holds at most 1,000
+registers. The divider toggle and the first stage of each reset synchronizer
+are not on a chain. After the clock tree, the chains are put in the order of
+their clock branches, and a lockup latch joins two branches where the shift
+path would otherwise need hold buffers.
 
 The modes are set as given in the next table.
 
@@ -198,10 +265,54 @@ shift      1           1         scan shift at 10 ns
 ========== =========== ========= =============================================
 
 ``test_mode`` holds the AXI clock divider open, so every register shifts on
-``clk``. ``scan_en`` is also the test enable of every other clock gate. Only the
-functional and the shift mode are timed, so capture runs at the shift clock.
+``clk``. ``scan_en`` is also the test enable of every other clock gate. Only
+the functional and the shift mode are timed, so capture runs at the shift
+clock.
 
-7 Sign-off
-==========
+9 Hand-off views
+================
 
-Sign-off status: see the README.
+``make views``, which ``make signoff`` also runs, writes the views of the
+block (``sdm_top``) and of the hardened tile (``sdm_tile``) from the routed
+databases under ``build/views``. They are listed in the next table.
+
+=================== ============================================================
+View                Content
+=================== ============================================================
+GDS                 layout (the block's includes the tiles)
+LEF                 abstract with pins, blockages and supply straps
+Liberty, slow       timing model at SS, 0.63 V, 100 C
+Liberty, typical    timing model at TT, 0.70 V, 25 C
+Liberty, fast       timing model at FF, 0.77 V, 0 C
+Netlist             final Verilog netlist with scan
+SPEF                parasitics extracted from the final layout
+SDC                 constraints as the flow wrote them
+=================== ============================================================
+
+Each Liberty view is written in a session of its own, because a session with
+several corners gives the fast view the slow corner's clock-to-output. The
+views are written without port drivers, so that the driver of the clock port
+is not counted into every arc. In the block's views every arc refers to
+``clk``, because a timing model relates its arcs to clock ports only. The AXI
+ports, which the block times against ``axi_clk``, therefore need a two-cycle
+path at the integrating level (setup 2, hold 1) when the block is timed from
+its view.
+
+The views' setup and hold checks at the input pins are single values,
+characterized at a sharp input edge and not indexed by slew. At the block's
+own level the tile's view read 43.7 ps more setup slack than flat timing on a
+tile input that saw 145 ps of slew. An integrating level should therefore
+drive the block's inputs with sharp edges, or leave about that much setup
+margin on paths into the block, or time it flat from the netlist and SPEF.
+
+The SRAM timing views are typical only. Paths through the SRAMs are timed with
+a derate of 10%, and every figure that rests on them is an estimate.
+
+10 Open items
+=============
+
+The README lists what release 1.0 leaves open, with the figure and cause of
+each. Items that an integrating level must allow for are the port registers
+of ``clk``, which stand up to 47.1 ps from their mean (run rebuild-5) against
+the 30 ps of the specification, so the port budgets carry that much more
+uncertainty.

@@ -13,9 +13,8 @@ Rankweil-SDM takes a word of four 4D symbols in every ``clk`` cycle on a 128-bit
 valid-qualified bus and returns eight 6-bit LLRs per symbol on a 192-bit bus a
 constant L cycles later. Neither stream has back-pressure. An AXI4-Lite slave
 on the divided clock ``axi_clk`` gives access to the control registers, the
-scale factors and the two lookup tables. This document gives what is seen at
-the ports of ``sdm_top``. The arithmetic that turns symbols into LLRs is given in
-the Specification, section 4.
+scale factors and the two lookup tables. The arithmetic that turns symbols
+into LLRs is given in the Specification, section 4.
 
 A clk cycle is the interval between two rising edges of ``clk``. Cycle c ends at
 edge c+1. An input that is high in cycle c is sampled at edge c+1.
@@ -27,196 +26,50 @@ The ports of ``sdm_top`` are listed in the next table. Every input is timed
 against the clock in the Clock column, and the Edge column gives the side of
 the die on which the pin lies.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 18 6 7 10 11 48
-
-   * - Port
-     - Dir
-     - Width
-     - Clock
-     - Edge
-     - Description
-   * - clk
-     - in
-     - 1
-     -
-     - south-west
-     - compute clock, 889 ps
-   * - rst_n
-     - in
-     - 1
-     - clk
-     - south-west
-     - compute reset, active low, synchronized inside
-   * - axi_rst_n
-     - in
-     - 1
-     - axi_clk
-     - south-west
-     - AXI reset, active low, synchronized on axi_clk inside
-   * - sym_valid
-     - in
-     - 1
-     - clk
-     - west
-     - sym_data holds a word of four symbols
-   * - sym_data
-     - in
-     - 128
-     - clk
-     - west
-     - four symbols (section 3)
-   * - llr_valid
-     - out
-     - 1
-     - clk
-     - east
-     - llr_data holds the LLRs of one accepted word
-   * - llr_data
-     - out
-     - 192
-     - clk
-     - east
-     - 32 LLRs (section 3)
-   * - s_axi_awvalid
-     - in
-     - 1
-     - axi_clk
-     - north
-     - write address valid
-   * - s_axi_awready
-     - out
-     - 1
-     - axi_clk
-     - north
-     - write address ready
-   * - s_axi_awaddr
-     - in
-     - 12
-     - axi_clk
-     - north
-     - write byte address
-   * - s_axi_wvalid
-     - in
-     - 1
-     - axi_clk
-     - north
-     - write data valid
-   * - s_axi_wready
-     - out
-     - 1
-     - axi_clk
-     - north
-     - write data ready
-   * - s_axi_wdata
-     - in
-     - 32
-     - axi_clk
-     - north
-     - write data
-   * - s_axi_wstrb
-     - in
-     - 4
-     - axi_clk
-     - north
-     - write byte strobes
-   * - s_axi_bvalid
-     - out
-     - 1
-     - axi_clk
-     - north
-     - write response valid
-   * - s_axi_bready
-     - in
-     - 1
-     - axi_clk
-     - north
-     - write response ready
-   * - s_axi_bresp
-     - out
-     - 2
-     - axi_clk
-     - north
-     - write response
-   * - s_axi_arvalid
-     - in
-     - 1
-     - axi_clk
-     - north
-     - read address valid
-   * - s_axi_arready
-     - out
-     - 1
-     - axi_clk
-     - north
-     - read address ready
-   * - s_axi_araddr
-     - in
-     - 12
-     - axi_clk
-     - north
-     - read byte address
-   * - s_axi_rvalid
-     - out
-     - 1
-     - axi_clk
-     - north
-     - read data valid
-   * - s_axi_rready
-     - in
-     - 1
-     - axi_clk
-     - north
-     - read data ready
-   * - s_axi_rdata
-     - out
-     - 32
-     - axi_clk
-     - north
-     - read data
-   * - s_axi_rresp
-     - out
-     - 2
-     - axi_clk
-     - north
-     - read response
-   * - axi_phase
-     - out
-     - 1
-     - clk
-     - north
-     - high in the clk cycles that end in an axi_clk rising edge (section 8)
-   * - axi_in_reset
-     - out
-     - 1
-     - clk
-     - north
-     - high while the AXI side is in reset (section 8)
-   * - test_mode
-     - in
-     - 1
-     - static
-     - south
-     - 1 in scan shift, which holds the AXI clock divider open, else 0
-   * - scan_en
-     - in
-     - 1
-     - clk
-     - south
-     - scan enable and test enable of every other clock gate, 0 in function
-   * - scan_in
-     - in
-     - 40
-     - clk
-     - south
-     - scan chain inputs
-   * - scan_out
-     - out
-     - 40
-     - clk
-     - south
-     - scan chain outputs
+============== ==== ====== ======== =========== ================================
+Port           Dir  Width  Clock    Edge        Description
+============== ==== ====== ======== =========== ================================
+clk            in   1               south-west  compute clock, 889 ps
+rst_n          in   1      clk      south-west  compute reset, active low,
+                                                synchronized inside
+axi_rst_n      in   1      axi_clk  south-west  AXI reset, active low,
+                                                synchronized on axi_clk inside
+sym_valid      in   1      clk      west        sym_data holds a word of four
+                                                symbols
+sym_data       in   128    clk      west        four symbols (section 3)
+llr_valid      out  1      clk      east        llr_data holds the LLRs of one
+                                                accepted word
+llr_data       out  192    clk      east        32 LLRs (section 3)
+s_axi_awvalid  in   1      axi_clk  north       write address valid
+s_axi_awready  out  1      axi_clk  north       write address ready
+s_axi_awaddr   in   12     axi_clk  north       write byte address
+s_axi_wvalid   in   1      axi_clk  north       write data valid
+s_axi_wready   out  1      axi_clk  north       write data ready
+s_axi_wdata    in   32     axi_clk  north       write data
+s_axi_wstrb    in   4      axi_clk  north       write byte strobes
+s_axi_bvalid   out  1      axi_clk  north       write response valid
+s_axi_bready   in   1      axi_clk  north       write response ready
+s_axi_bresp    out  2      axi_clk  north       write response
+s_axi_arvalid  in   1      axi_clk  north       read address valid
+s_axi_arready  out  1      axi_clk  north       read address ready
+s_axi_araddr   in   12     axi_clk  north       read byte address
+s_axi_rvalid   out  1      axi_clk  north       read data valid
+s_axi_rready   in   1      axi_clk  north       read data ready
+s_axi_rdata    out  32     axi_clk  north       read data
+s_axi_rresp    out  2      axi_clk  north       read response
+axi_phase      out  1      clk      north       high in the clk cycles that end
+                                                in an axi_clk rising edge
+                                                (section 8)
+axi_in_reset   out  1      clk      north       high while the AXI side is in
+                                                reset (section 8)
+test_mode      in   1      static   south       1 in scan shift, which holds the
+                                                AXI clock divider open, else 0
+scan_en        in   1      clk      south       scan enable and test enable of
+                                                every other clock gate, 0 in
+                                                functional mode
+scan_in        in   40     clk      south       scan chain inputs
+scan_out       out  40     clk      south       scan chain outputs
+============== ==== ====== ======== =========== ================================
 
 Scan bit 4t+i belongs to chain i (0 to 3) of tile t (0 to 7), and bits 32 to
 39 belong to the top level's own chains. Tile 2i is the north tile of lane i,
@@ -240,7 +93,7 @@ LLR of label bit b of symbol k            llr_data[48k+6b+5 : 48k+6b]
 ========================================= ==========================================
 
 An LLR is a 6-bit two's-complement number from -31 to +31. A positive LLR
-favours a 0 in its label bit. Bit 0 is the least significant bit of the label.
+favors a 0 in its label bit. Bit 0 is the least significant bit of the label.
 
 4 Stream timing
 ===============
@@ -330,7 +183,7 @@ A write answered with SLVERR or DECERR changes nothing. A read answered with
 DECERR returns 0. The address is a byte address and is decoded in full, so an
 address whose bits [1:0] are not 0 answers DECERR.
 
-Every RW register honours ``s_axi_wstrb`` per byte, and a byte whose strobe is
+Every RW register honors ``s_axi_wstrb`` per byte, and a byte whose strobe is
 low keeps its value. DROPS is cleared by any write, whatever its data and
 strobes. Bits that no field occupies read as 0 and ignore writes.
 
@@ -344,64 +197,18 @@ The registers are listed in the next table. The compute reset also holds the
 AXI side in reset, so a register that the AXI reset clears is cleared by either
 reset.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 14 16 8 16 18 28
-
-   * - Address
-     - Name
-     - Access
-     - Reset value
-     - Cleared by
-     - Function
-   * - 0x000
-     - CTRL
-     - RW
-     - 0x0000_0000
-     - either reset
-     - enable
-   * - 0x004
-     - STATUS
-     - RO
-     - 0x0000_0003
-     - derived
-     - drain and idle state
-   * - 0x008
-     - DROPS
-     - RW
-     - 0x0000_0000
-     - rst_n only
-     - dropped symbol count
-   * - 0x00C
-     - PARAMS
-     - RO
-     - 0x0000_160C at N = 12, 0x0000_1708 at N = 8
-     - constant
-     - build parameters
-   * - 0x010
-     - SCALE0
-     - RW
-     - 0x0000_0000
-     - rst_n only
-     - scales of label bits 0 to 3
-   * - 0x014
-     - SCALE1
-     - RW
-     - 0x0000_0000
-     - rst_n only
-     - scales of label bits 4 to 7
-   * - 0x020
-     - TABLE_CMD
-     - RW
-     - 0x0000_0000
-     - either reset
-     - table command
-   * - 0x100 + 4w
-     - ROW_BUF0 to ROW_BUF7
-     - RW
-     - 0x0000_0000
-     - either reset
-     - 256-bit row buffer, word w = 0 to 7
+=========== ===================== ======= ============ ============= ========================================
+Address     Name                  Access  Reset value  Cleared by    Function
+=========== ===================== ======= ============ ============= ========================================
+0x000       CTRL                  RW      0x0000_0000  either reset  enable
+0x004       STATUS                RO      0x0000_0003  derived       drain and idle state
+0x008       DROPS                 RW      0x0000_0000  rst_n only    dropped symbol count
+0x00C       PARAMS                RO      0x0000_160C  constant      build parameters (0x0000_1708 at N = 8)
+0x010       SCALE0                RW      0x0000_0000  rst_n only    scales of label bits 0 to 3
+0x014       SCALE1                RW      0x0000_0000  rst_n only    scales of label bits 4 to 7
+0x020       TABLE_CMD             RW      0x0000_0000  either reset  table command
+0x100 + 4w  ROW_BUF0 to ROW_BUF7  RW      0x0000_0000  either reset  256-bit row buffer, word w = 0 to 7
+=========== ===================== ======= ============ ============= ========================================
 
 Neither reset changes the table contents. After power-up the tables hold
 undefined data until they are loaded.
@@ -411,69 +218,30 @@ undefined data until they are loaded.
 
 The fields of every register are given in the next table.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 14 10 14 62
-
-   * - Register
-     - Bits
-     - Field
-     - Description
-   * - CTRL
-     - 0
-     - ENABLE
-     - 1 lets the block accept words (section 4.1)
-   * - STATUS
-     - 0
-     - DRAINED
-     - 1 when no accepted word is in flight. For a word accepted from cycle c,
-       DRAINED is 0 in cycles c+2 to c+L.
-   * - STATUS
-     - 1
-     - IDLE
-     - ENABLE is 0 and DRAINED is 1
-   * - DROPS
-     - 15:0
-     - COUNT
-     - dropped symbols, 4 per dropped word, saturating at 0xFFFF, cleared by any
-       write
-   * - PARAMS
-     - 3:0
-     - CANDIDATES
-     - N, the candidates per tile cycle
-   * - PARAMS
-     - 12:8
-     - LATENCY
-     - L, the latency in clk cycles
-   * - SCALE0
-     - 8b+7:8b
-     - SCALE_b
-     - scale of label bit b, for b = 0 to 3, 8-bit unsigned
-   * - SCALE1
-     - 8(b-4)+7:8(b-4)
-     - SCALE_b
-     - scale of label bit b, for b = 4 to 7, 8-bit unsigned
-   * - TABLE_CMD
-     - 7:0
-     - ROW
-     - table row
-   * - TABLE_CMD
-     - 8
-     - TABLE
-     - 0 index table, 1 neighbor table
-   * - TABLE_CMD
-     - 10:9
-     - COPY
-     - copy to read back (lane 0 to 3), ignored by a write command
-   * - TABLE_CMD
-     - 12
-     - READ
-     - 0 writes ROW_BUF to row ROW of all four copies, 1 reads row ROW of copy
-       COPY into ROW_BUF
-   * - ROW_BUFw
-     - 31:0
-     - DATA
-     - row bits 32w+31 to 32w, written at any time
+========== ================ =========== ================================================
+Register   Bits             Field       Description
+========== ================ =========== ================================================
+CTRL       0                ENABLE      1 lets the block accept words (section 4.1)
+STATUS     0                DRAINED     1 when no accepted word is in flight. For a word
+                                        accepted from cycle c, DRAINED is 0 in cycles
+                                        c+2 to c+L.
+STATUS     1                IDLE        ENABLE is 0 and DRAINED is 1
+DROPS      15:0             COUNT       dropped symbols, 4 per dropped word, saturating
+                                        at 0xFFFF, cleared by any write
+PARAMS     3:0              CANDIDATES  N, the candidates per tile cycle
+PARAMS     12:8             LATENCY     L, the latency in clk cycles
+SCALE0     8b+7:8b          SCALE_b     scale of label bit b, for b = 0 to 3, 8-bit
+                                        unsigned
+SCALE1     8(b-4)+7:8(b-4)  SCALE_b     scale of label bit b, for b = 4 to 7, 8-bit
+                                        unsigned
+TABLE_CMD  7:0              ROW         table row
+TABLE_CMD  8                TABLE       0 index table, 1 neighbor table
+TABLE_CMD  10:9             COPY        copy to read back (lane 0 to 3), ignored by a
+                                        write command
+TABLE_CMD  12               READ        0 writes ROW_BUF to row ROW of all four copies,
+                                        1 reads row ROW of copy COPY into ROW_BUF
+ROW_BUFw   31:0             DATA        row bits 32w+31 to 32w, written at any time
+========== ================ =========== ================================================
 
 A write to SCALE0 or SCALE1 is applied only if IDLE is 1, else it is answered
 with SLVERR. A write to TABLE_CMD executes the command with the register value
@@ -580,47 +348,33 @@ edge at which a reset input falls and R the edge at which it rises again.
 The compute reset (``rst_n`` low for R - T of at least 4 clk cycles) has the
 following effect at the ports:
 
-.. list-table::
-   :header-rows: 1
-   :widths: 30 70
-
-   * - Port
-     - Effect
-   * - sym_valid, sym_data
-     - words in cycles T+1 to R+1 are ignored. From cycle R+2 words are dropped
-       and counted, because ENABLE is 0.
-   * - llr_valid
-     - low from cycle T+3. The LLRs of every word that would have left in cycle
-       T+3 or later are discarded.
-   * - axi_in_reset
-     - high in cycles T+3 to R+10, low from cycle R+11
-   * - axi_phase
-     - low in cycles T+3 to R+2, then high in cycles R+3, R+5 and every second
-       cycle after
-   * - AXI outputs
-     - every ready and valid low while axi_in_reset is high
+==================== ============================================================
+Port                 Effect
+==================== ============================================================
+sym_valid, sym_data  words in cycles T+1 to R+1 are ignored. From cycle R+2 words
+                     are dropped and counted, because ENABLE is 0.
+llr_valid            low from cycle T+3. The LLRs of every word that would have
+                     left in cycle T+3 or later are discarded.
+axi_in_reset         high in cycles T+3 to R+10, low from cycle R+11
+axi_phase            low in cycles T+3 to R+2, then high in cycles R+3, R+5 and
+                     every second cycle after
+AXI outputs          every ready and valid low while axi_in_reset is high
+==================== ============================================================
 
 The AXI reset alone (``axi_rst_n`` low from the ``axi_clk`` edge T to the ``axi_clk``
 edge R, at least 8 clk cycles) has the following effect at the ports:
 
-.. list-table::
-   :header-rows: 1
-   :widths: 30 70
-
-   * - Port
-     - Effect
-   * - sym_valid, sym_data
-     - words from cycle T+5 on are dropped and counted, because ENABLE is
-       cleared at edge T+6
-   * - llr_valid, llr_data
-     - words accepted before leave at their normal cycle with the scales loaded
-       before the reset
-   * - axi_in_reset
-     - high in cycles T+6 to R+4, low from cycle R+5
-   * - axi_phase
-     - unchanged
-   * - AXI outputs
-     - every ready and valid low while axi_in_reset is high
+==================== ============================================================
+Port                 Effect
+==================== ============================================================
+sym_valid, sym_data  words from cycle T+5 on are dropped and counted, because
+                     ENABLE is cleared at edge T+6
+llr_valid, llr_data  words accepted before leave at their normal cycle with the
+                     scales loaded before the reset
+axi_in_reset         high in cycles T+6 to R+4, low from cycle R+5
+axi_phase            unchanged
+AXI outputs          every ready and valid low while axi_in_reset is high
+==================== ============================================================
 
 An ``axi_rst_n`` change launched at a ``clk`` edge that is not an ``axi_clk`` edge is
 sampled one ``clk`` cycle sooner, so each figure of the second table that
@@ -634,47 +388,57 @@ The outcome of every case in which two requests meet on one address or
 resource is given in the next table. W is the first ``clk`` cycle in which
 ``s_axi_bvalid`` is high for the write in question.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 35 65
-
-   * - Case
-     - Outcome
-   * - Table write or read-back while words are accepted or in flight
-     - refused with SLVERR, because IDLE is 0. A command never meets a lookup.
-   * - Scale write while words are accepted or in flight
-     - refused with SLVERR, because IDLE is 0
-   * - Write to CTRL.ENABLE while words arrive
-     - the word of cycle W-1 is the first decided with the new value. With
-       ENABLE set it is the first accepted, with ENABLE cleared the first
-       dropped and counted. Words accepted earlier drain normally.
-   * - Write to DROPS while words are dropped
-     - the clear wins. The count then holds exactly the drops of words from
-       cycle W+1 on, and drops of the words of cycles W-1 and W are not counted.
-   * - Read of DROPS or STATUS in the cycle of a drop or an accept
-     - the read returns the value of the cycle before its data edge. The
-       change shows in the next read.
-   * - AXI read and write of one register waiting in the same cycle
-     - the write is served first, and the read returns the value after the
-       write (the old value if the write was refused)
-   * - TABLE_CMD write while an earlier command runs
-     - cannot happen, because the command is complete before its response and
-       the slave serves one transaction at a time
-   * - ROW_BUF access while a command runs
-     - cannot happen, for the same reason
-   * - Compute reset during an AXI access
-     - the access is abandoned (section 8.2). CTRL, TABLE_CMD and ROW_BUF
-       return to 0, and SCALE0, SCALE1 and DROPS are 0 after the reset.
-   * - AXI reset during an AXI access
-     - the access is abandoned (section 8.2). A write to SCALE0, SCALE1 or
-       DROPS may have taken effect, and the rest returns to 0.
-   * - Either reset during a table write command
-     - the addressed row holds its old or its new content, alike in all four
-       copies. The master writes the row again.
-   * - AXI reset while words are in flight
-     - the words drain with their scales and leave at their normal cycle
-   * - Compute reset while words are in flight
-     - the words are discarded (section 8.3)
-   * - Both resets together
-     - as the compute reset, with the AXI side released at the later of the
-       two releases
++------------------------------------+----------------------------------------------------+
+| Case                               | Outcome                                            |
++====================================+====================================================+
+| Table write or read-back while     | refused with SLVERR, because IDLE is 0. A command  |
+| words are accepted or in flight    | never meets a lookup.                              |
++------------------------------------+----------------------------------------------------+
+| Scale write while words are        | refused with SLVERR, because IDLE is 0             |
+| accepted or in flight              |                                                    |
++------------------------------------+----------------------------------------------------+
+| Write to CTRL.ENABLE while words   | the word of cycle W-1 is the first decided with    |
+| arrive                             | the new value. With ENABLE set it is the first     |
+|                                    | accepted, with ENABLE cleared the first dropped    |
+|                                    | and counted. Words accepted earlier drain          |
+|                                    | normally.                                          |
++------------------------------------+----------------------------------------------------+
+| Write to DROPS while words are     | the clear wins. The count then holds exactly the   |
+| dropped                            | drops of words from cycle W+1 on, and drops of the |
+|                                    | words of cycles W-1 and W are not counted.         |
++------------------------------------+----------------------------------------------------+
+| Read of DROPS or STATUS in the     | the read returns the value of the cycle before its |
+| cycle of a drop or an accept       | data edge. The change shows in the next read.      |
++------------------------------------+----------------------------------------------------+
+| AXI read and write of one register | the write is served first, and the read returns    |
+| waiting in the same cycle          | the value after the write (the old value if the    |
+|                                    | write was refused)                                 |
++------------------------------------+----------------------------------------------------+
+| TABLE_CMD write while an earlier   | cannot happen, because the command is complete     |
+| command runs                       | before its response and the slave serves one       |
+|                                    | transaction at a time                              |
++------------------------------------+----------------------------------------------------+
+| ROW_BUF access while a command     | cannot happen, for the same reason                 |
+| runs                               |                                                    |
++------------------------------------+----------------------------------------------------+
+| Compute reset during an AXI access | the access is abandoned (section 8.2). CTRL,       |
+|                                    | TABLE_CMD and ROW_BUF return to 0, and SCALE0,     |
+|                                    | SCALE1 and DROPS are 0 after the reset.            |
++------------------------------------+----------------------------------------------------+
+| AXI reset during an AXI access     | the access is abandoned (section 8.2). A write to  |
+|                                    | SCALE0, SCALE1 or DROPS may have taken effect, and |
+|                                    | the rest returns to 0.                             |
++------------------------------------+----------------------------------------------------+
+| Either reset during a table write  | the addressed row holds its old or its new         |
+| command                            | content, alike in all four copies. The master      |
+|                                    | writes the row again.                              |
++------------------------------------+----------------------------------------------------+
+| AXI reset while words are in       | the words drain with their scales and leave at     |
+| flight                             | their normal cycle                                 |
++------------------------------------+----------------------------------------------------+
+| Compute reset while words are in   | the words are discarded (section 8.3)              |
+| flight                             |                                                    |
++------------------------------------+----------------------------------------------------+
+| Both resets together               | as the compute reset, with the AXI side released   |
+|                                    | at the later of the two releases                   |
++------------------------------------+----------------------------------------------------+

@@ -157,37 +157,33 @@ in reset, and no AXI ready or valid output is high while it is high.
 
 What each reset does alone is shown in the next table.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 26 37 37
-
-   * - Item
-     - Compute reset (rst_n alone)
-     - AXI reset (axi_rst_n alone)
-   * - Compute pipeline and tiles
-     - cleared, the LLRs of every accepted word still in flight are discarded
-     - untouched, accepted words drain and leave at their normal cycle
-   * - Symbol port
-     - ignores words, which are neither accepted nor counted
-     - drops and counts words, because ENABLE is cleared
-   * - DROPS, SCALE0, SCALE1
-     - cleared
-     - kept, so words in flight keep their scales
-   * - CTRL, TABLE_CMD, ROW_BUF, table loader
-     - cleared
-     - cleared
-   * - AXI handshake state
-     - cleared, an outstanding access is abandoned
-     - cleared, an outstanding access is abandoned
-   * - Divider toggle and axi_phase
-     - cleared, axi_clk restarts with a new phase
-     - untouched
-   * - axi_in_reset
-     - high, and for four axi_clk periods after rst falls
-     - high while the synchronized request is high
-   * - Table contents
-     - kept
-     - kept
++-----------------------------+-------------------------------+-------------------------------+
+| Item                        | Compute reset (rst_n alone)   | AXI reset (axi_rst_n alone)   |
++=============================+===============================+===============================+
+| Compute pipeline and tiles  | cleared, the LLRs of every    | untouched, accepted words     |
+|                             | accepted word still in flight | drain and leave at their      |
+|                             | are discarded                 | normal cycle                  |
++-----------------------------+-------------------------------+-------------------------------+
+| Symbol port                 | ignores words, which are      | drops and counts words,       |
+|                             | neither accepted nor counted  | because ENABLE is cleared     |
++-----------------------------+-------------------------------+-------------------------------+
+| DROPS, SCALE0, SCALE1       | cleared                       | kept, so words in flight keep |
+|                             |                               | their scales                  |
++-----------------------------+-------------------------------+-------------------------------+
+| CTRL, TABLE_CMD, ROW_BUF,   | cleared                       | cleared                       |
+| table loader                |                               |                               |
++-----------------------------+-------------------------------+-------------------------------+
+| AXI handshake state         | cleared, an outstanding       | cleared, an outstanding       |
+|                             | access is abandoned           | access is abandoned           |
++-----------------------------+-------------------------------+-------------------------------+
+| Divider toggle and          | cleared, axi_clk restarts     | untouched                     |
+| axi_phase                   | with a new phase              |                               |
++-----------------------------+-------------------------------+-------------------------------+
+| axi_in_reset                | high, and for four axi_clk    | high while the synchronized   |
+|                             | periods after rst falls       | request is high               |
++-----------------------------+-------------------------------+-------------------------------+
+| Table contents              | kept                          | kept                          |
++-----------------------------+-------------------------------+-------------------------------+
 
 When both resets are asserted, the compute reset acts as above, and the AXI
 side leaves reset at the later of its two releases. Each reset can be asserted
@@ -268,6 +264,10 @@ Entry edge, rst to the gate enable              +167.90 ps +510.29 ps +281.67 ps
 Entry edge, every AXI reset source              +183.88 ps +47.71 ps  +14.89 ps
 =============================================== ========== ========== ==========
 
+The check passed again at SS and FF on the third ECO round of run rebuild-5,
+with every reset AXI register held at its reset value, +109.30 ps of setup
+from ``rst`` at SS and +46.24 ps of hold at SS.
+
 4 Datapath arithmetic
 =====================
 
@@ -285,7 +285,7 @@ to 3.
 The slicer rounds each coordinate to the nearest integer with ties toward
 minus infinity. On an odd coordinate sum it re-rounds the coordinate with the
 largest rounding error the other way, and the lowest index wins ties. A zero
-error is re-rounded upward. The procedure is exact as follows.
+error is re-rounded upward. The exact procedure is as follows.
 
 ::
 
@@ -440,7 +440,7 @@ lie nearer to the symbol than the member itself.
 For each label bit b (bit 0 is the label's LSB) the tile keeps the smallest
 metric among the valid neighbors whose label differs from the member's label
 in that bit. The scale register value ``scale_b`` then turns the gap into the
-LLR, with rounding half up and saturation. The procedure is exact as follows.
+LLR, with rounding half up and saturation. The exact procedure is as follows.
 
 ::
 
@@ -551,24 +551,27 @@ so they are not part of the loop.
 5.3 Timing
 ----------
 
-The estimates of the plan and the measured figures are given in the next
-table. The budget of a register path is the 889 ps period less the 27 ps setup
+The planning estimates and the measured figures are given in the next table.
+The budget of a register path is the 889 ps period less the 27 ps setup
 uncertainty.
 
-============================= ============ ========== ==============================
+============================= ============ ========== ==================================
 Path                          Estimate     Budget     Measured
-============================= ============ ========== ==============================
-Running-minimum loop          about 310 ps 862 ps     slack +200.0 ps at placement,
-                                                      run tile-1
-SRAM read with 10% derate     218 ps       862 ps     not yet measured
-Clock insertion, far tile     about 410 ps 595 ps     not yet measured
-============================= ============ ========== ==============================
+============================= ============ ========== ==================================
+Running-minimum loop          about 310 ps 862 ps     slack +194.28 ps flat, all eight
+                                                      tiles, run rebuild-5
+SRAM read with 10% derate     218 ps       862 ps     not measured on its own
+Clock insertion, far tile     about 410 ps 595 ps     latest register of the block
+                                                      580.1 ps flat, run rebuild-5
+============================= ============ ========== ==================================
 
-In its sign-off run (tile-1) the routed tile has a worst setup slack of
-+3.3 ps at SS, from ``scan_en`` into the SE pins of the tree registers, and a
-worst hold slack of +8.7 ps at FF. Register to register, the flow's report of
-the same layout gives +78.4 ps. Flat timing across tile and top is not yet
-measured (see the README for status).
+In its sign-off run (tile-1) the routed tile has a worst setup slack of +3.3
+ps at SS, from ``scan_en`` into the SE pins of the tree registers, and a worst
+hold slack of +8.7 ps at FF. Register to register, the flow's report of the
+same layout gives +78.4 ps. Every later rebuild up to rebuild-5 uses a tile
+with these same figures. Flat timing across tile and top, on the third ECO
+round of run rebuild-5, gives a setup slack of +61.80 ps at SS and a hold
+slack of -2.34 ps at SS and -0.60 ps at FF, so hold is not yet met.
 
 6 Memories
 ==========
@@ -643,9 +646,9 @@ Core side C                        56.16 um (104 x 0.54 um, 56.17 um exact)
 Die side T                         58.32 um
 ================================== ============================================
 
-The plan estimated a side of about 70 um from 22,000 cells at about 0.13 um2
-each. The RTL synthesizes to fewer cells, at about 0.125 um2 a cell. With its
-clock tree and repair buffers the routed tile holds 15,252 cells and
+The planning estimate was a side of about 70 um, from 22,000 cells at about
+0.13 um2 each. The RTL synthesizes to fewer cells, at about 0.125 um2 a cell.
+With its clock tree and repair buffers the routed tile holds 15,252 cells and
 1,952.9 um2, which is 61.9% of the core (run tile-1, sign-off).
 
 7.2 Tile pins
@@ -653,7 +656,7 @@ clock tree and repair buffers the routed tile holds 15,252 cells and
 
 Every signal pin and the clock pin lie on the south edge of the tile, which
 faces the table band. The pins are on M5, 0.024 um wide and 0.192 um long,
-centred on M5 tracks (0.048 um pitch, 0.012 um offset) and spread evenly over
+centered on M5 tracks (0.048 um pitch, 0.012 um offset) and spread evenly over
 their range. Their order from west to east is given in the next table, where T
 is the die side.
 
@@ -793,7 +796,7 @@ Die outline                     about 366 x 305 um    336.96 x 280.80 um    rebu
 
 The block count is eight tiles of 13,917 cells and the top level's 26,965. It
 falls short of the estimate at either candidate rate, and N = 12 comes nearest
-(a tile has 11,173 cells at N = 8 in the sizing record of the runs), so
+(a tile has 11,173 cells at N = 8, Sizing at the First Synthesis), so
 ``CANDIDATES_PER_CYCLE`` is 12. The estimate is not reached by adding logic.
 The top level is larger than planned, because the out-of-range fold (about
 1,390 cells a lane) and the 256-bit read-back multiplexer of the table loader
@@ -819,7 +822,7 @@ tiles, where the tile's 216 neighbor pins are. The index SRAM faces the slicer
 and fold logic, and the neighbor SRAM faces the row capture and tile feed, so
 no 216-bit row crosses a channel between tiles. A band column needs 73.97 um,
 more than the tile pitch, so the band columns step 73.97 um and the band is
-centred on the west quarter lines of the tiles. The SRAM origins lie on a
+centered on the west quarter lines of the tiles. The SRAM origins lie on a
 multiple of 0.048 um in y, so every M4 pin of an SRAM lies on an M4 track.
 
 The band also carries the symbol bus from the west edge and the LLR bus to the
@@ -978,7 +981,7 @@ half a pitch in x and y from the VDD array, so that each bump sits on a
 crossing of the M8 and M9 straps of its own net. A bump pad is taken as 16 um
 wide, so each bump feeds its M9 strap at three points (y - 6, y and y + 6 um).
 The sign-off configuration takes the bumps as its sources. Both arrays are
-centred on the die, VDD with as many columns and rows as fit with 7 um between
+centered on the die, VDD with as many columns and rows as fit with 7 um between
 a pad and the die edge, and VSS with one fewer of each, half a pitch away. Each
 line is moved to the nearest strap of its net, at most 5 um. The arrays on the
 die of run rebuild-5 are given in the next table.
@@ -1009,8 +1012,9 @@ Static IR drop, VSS                 0.076%                 1.75%
 
 The block's figures are estimates, because the SRAMs have typical views only.
 The top's drop peaks at cells of the input stage and at the clock trunk, in
-the lower grid: M8 and M9 straps of 2.0 um, the layers' maximum width, took
-it only from 1.85% to 1.76% on the same database (runs/rebuild_5.rst).
+the lower grid rather than in the mesh. Widening the M8 and M9 straps to
+2.0 um, the layers' maximum width, lowered it only from 1.85% to 1.76% on the
+same database (Rebuild 5: The Top at Its Specified Outline, section 2).
 
 10 Test
 =======
@@ -1057,7 +1061,7 @@ shift     10 ns         1           1         setup SS, hold SS and FF
 
 SLVT cells make up at most 25% of all cells. LVT is the main threshold and is
 not restricted. The routed tile has 12.39% SLVT cells (tile-1, sign-off), and
-the routed block 12.26% of its 158,848 cells (rebuild-4, SLVT check).
+the routed block 12.05% of its 161,799 cells (rebuild-5, third ECO round).
 
 11 Verification
 ===============
@@ -1093,9 +1097,9 @@ The testbench prints the figures ``candidates_per_cycle``, ``symbols_per_kcycle`
 ``latency_min_cycles`` and ``latency_max_cycles``. Sign-off requires a sustained
 rate no more than one symbol per 1,000 cycles below 8000 N / 24 symbols per
 1,000 cycles, a latency of at most 24 cycles and no spread between the smallest
-and the largest latency. The figures measured in the sign-off run of the tile
-(tile-1), which runs the testbench on the whole block, are given in the next
-table.
+and the largest latency. The testbench always runs on the whole block, and
+the figures measured in the sign-off runs of the tile (tile-1) and of the
+block (rebuild-5) are given in the next table.
 
 =================================== ====================== ======================
 Figure                              Required               Measured
@@ -1117,44 +1121,31 @@ the scan shift through every chain and the four-state reset simulation.
 The targets of the block are listed in the next table. Measured results are
 kept with the runs.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 30 70
-
-   * - Target
-     - Value
-   * - Compute clock
-     - 1.125 GHz (889 ps) at SS, 0.63 V, 100 C with 5% OCV, hold also at FF
-   * - AXI4-Lite clock
-     - 562.5 MHz, divided 2:1 from clk inside the block, no asynchronous clock
-   * - Clock uncertainty
-     - 27 ps setup, 8 ps hold
-   * - Symbol input delay
-     - 360 ps, because carrier recovery abuts the west edge
-   * - LLR output delay
-     - 420 ps, because the FEC decoder sits east beyond a channel
-   * - AXI4-Lite port delays
-     - half the axi_clk period each way, on the north edge
-   * - Modes
-     - functional, and scan shift at 100 MHz, full scan and clock gating throughout
-   * - Outline
-     - rectangle of about 1.2:1 holding eight square tiles
-   * - Starting utilization
-     - 58% in the tiles, 52% at the top level
-   * - Channels
-     - plain channels between tiles at most 12 um wide
-   * - Layers
-     - M1 to M6 in the tiles, M1 to M7 at the top level, M8 and M9 for power
-   * - Clock insertion delay
-     - at most 595 ps, 714 ps through the divider, clock pin at the south-west corner
-   * - Clock skew
-     - at most 100 ps across the block
-   * - Threshold mix
-     - SLVT at most 25% of cells, LVT unrestricted
-   * - Static IR drop
-     - at most 3% per rail (2% top level, 1% tile), with 6 mW per 256x256 and 4 mW
-       per 256x128 macro
-   * - Latency
-     - at most 24 clk cycles from symbol in to LLRs out, and constant
-   * - Throughput
-     - 8 N / 24 symbols per cycle, four at N = 12
+====================== ===========================================================
+Target                 Value
+====================== ===========================================================
+Compute clock          1.125 GHz (889 ps) at SS, 0.63 V, 100 C with 5% OCV, hold
+                       also at FF
+AXI4-Lite clock        562.5 MHz, divided 2:1 from clk inside the block, no
+                       asynchronous clock
+Clock uncertainty      27 ps setup, 8 ps hold
+Symbol input delay     360 ps, because carrier recovery abuts the west edge
+LLR output delay       420 ps, because the FEC decoder sits east beyond a channel
+AXI4-Lite port delays  half the axi_clk period each way, on the north edge
+Modes                  functional, and scan shift at 100 MHz, full scan and clock
+                       gating throughout
+Outline                rectangle of about 1.2:1 holding eight square tiles
+Starting utilization   58% in the tiles, 52% at the top level
+Channels               plain channels between tiles at most 12 um wide
+Layers                 M1 to M6 in the tiles, M1 to M7 at the top level, M8 and M9
+                       for power
+Clock insertion delay  at most 595 ps, 714 ps through the divider, clock pin at the
+                       south-west corner
+Clock skew             at most 100 ps across the block
+Threshold mix          SLVT at most 25% of cells, LVT unrestricted
+Static IR drop         at most 3% per rail (2% top level, 1% tile), with 6 mW per
+                       256x256 and 4 mW per 256x128 macro
+Latency                at most 24 clk cycles from symbol in to LLRs out, and
+                       constant
+Throughput             8 N / 24 symbols per cycle, four at N = 12
+====================== ===========================================================

@@ -5,15 +5,14 @@
 Second ECO Stage
 ================
 
-The rebuild from a clean checkout (runs/rebuild.rst) left the top open on
-one hold endpoint at -0.54 ps and 15 pins over the 320 ps slew limit, and
-the flat timing of the block failed by -25.4 ps on a path from ``scan_in[3]``
-into a scan input of tile 0. The first ECO stage had repaired on the flow's
-own extraction, before its full reroute, and the route then lengthened a few
-nets. A second stage, ``flow/sdm_top/eco2.tcl`` (``make top-eco2``), repairs
-the routed database on the parasitics that the sign-off command extracts from
-it, one file a corner, and runs in rounds until a round finds nothing to
-repair.
+The rebuild from a clean checkout left the top open on one hold endpoint at
+-0.54 ps and 15 pins over the 320 ps slew limit, and the flat timing of the
+block failed by -25.4 ps on a path from ``scan_in[3]`` into a scan input of
+tile 0. The first ECO stage had repaired on the flow's own extraction, before
+its full reroute, and the route then lengthened a few nets. A second stage,
+``flow/sdm_top/eco2.tcl`` (``make top-eco2``), repairs the routed database on
+the parasitics that the sign-off command extracts from it, one file a corner,
+and runs in rounds until a round finds nothing to repair.
 
 1 Cause of the flat timing miss
 -------------------------------
@@ -46,33 +45,33 @@ in 58 minutes. In the ECO's view (both corners, the extra margin at the
 tiles, the reset inputs timed as scan shift times them) it started at
 -22.19 ps setup (the ``scan_in[3]`` path), -5.67 ps hold and 15 pins over
 the slew limit. It inserted 51 buffers in 74 nets for slew, resized 9 cells
-for slew and 5 for setup, and inserted 101 hold buffers: 164 cells new,
-resized or moved. Only the other cells were locked while the placement was
-legalised. The router took up the 322 nets of those cells and the nets of
+for slew and 5 for setup, and inserted 101 hold buffers, so 164 cells were
+new, resized or moved. Only the other cells were locked while the placement
+was legalized. The router took up the 322 nets of those cells and the nets of
 every cell within 2 um by 1 um of one, 5,373 nets in all, and ended with 0
 violations after four iterations.
 
 ``signoff run signoff/sdm_top.toml --record`` on that database gave setup
 +26.6 ps and hold +4.36 ps, so that ``slack`` failed only on its pending row,
-which nothing failed under any more. ``electrical`` stayed open on 6 pins
-over 320 ps at SS, worst 332.1 ps at ``_06884_/A2``. Four of the six had
-been over the limit before the round: the repair buffers a net by its
-estimated tree, which is shorter than these routed nets (about 45 fF of wire
-on 200 um nets into the tiles), so it saw nothing to do. Flat timing passed
-at both corners: setup +4.02 ps (``scan_in[10]`` into tile 2), hold +4.36 ps.
+which nothing failed under any more. ``electrical`` stayed open on 6 pins over
+320 ps at SS, worst 332.1 ps at ``_06884_/A2``. Four of the six had been over
+the limit before the round. The repair buffers a net by its estimated tree,
+which is shorter than these routed nets (about 45 fF of wire on 200 um nets
+into the tiles), so it saw nothing to do. Flat timing passed at both corners,
+with setup +4.02 ps (``scan_in[10]`` into tile 2) and hold +4.36 ps.
 
 3 Round 2, commit ``6e06889``
 -----------------------------
 
 The stage then repaired slew to 95% of the limit (304 ps) and sized up, one
 drive step a pass, each driver that the routed parasitics still showed over
-that target. This version was run by hand, as one round with the make
-recipe's arguments on four threads, on the database of round 1. It started
+that target. This version ran as a single round outside make, with the make
+recipe's arguments, on four threads and on the database of round 1. It started
 at +5.86 ps setup and +4.49 ps hold in the ECO's view, with the same 6 pins
 over the limit. It inserted 246 buffers in 154 nets, sized up 5 drivers and
 inserted 7 hold buffers, 257 cells in all, with 4,057 nets to route again.
 One output port, ``llr_data[49]``, stayed over the ECO's target of 304 ps at
-374 ps: its slew comes from the load that the constraints put on the port,
+374 ps. Its slew comes from the load that the constraints put on the port,
 which no limit of Liberty or the SDC covers.
 
 The local route stopped in its 2nd optimization iteration with DRT-1231 on a
@@ -87,7 +86,8 @@ result of record. Commit ``c08351a`` changed the stage so that a round whose
 route stops or ends with violations fails, and the make recipe runs it again
 from the same database with ``ECO2_FULL_ROUTE=1`` in a session of its own,
 where every signal net is routed from the guides as in the first ECO. That
-path was first run in rebuild-2, where it routed clean (runs/rebuild_2.rst).
+path was first run in rebuild-2, where it routed clean (Rebuild 2: Slew
+Margin in the Flow's Repair, section 2).
 
 4 Result of record
 ------------------
@@ -133,9 +133,9 @@ of ``llr_data[0]`` at the smallest load of its tables is 720.7 ps slow,
 
 The six pins over the slew limit stay open in signoff/pending. A round of
 the stage as committed now, with the routed slew repair and the full route
-in a session of its own, is the next step. The better cure lies earlier:
-the flow's own repair buffers to the limit on estimated wires, so that
-many nets into the tiles reach the routed database between 304 and 320 ps,
-where any reroute can carry them over. A slew margin in the flow's repair
-after placement and after global routing would leave the ECO little to do;
-it needs a new run of the top.
+in a session of its own, is the next step. The better cure lies earlier.
+The flow's own repair buffers to the limit on estimated wires, so many nets
+into the tiles reach the routed database between 304 and 320 ps, where any
+reroute can carry them over. A slew margin in the flow's repair after
+placement and after global routing would leave the ECO little to do, and it
+needs a new run of the top.

@@ -1,5 +1,5 @@
 .. -----------------------------------------------------------------------------
-.. flat.rst    Flat timing, clock, scan and SLVT across tile and top
+.. flat.rst    Flat timing, clock, scan and SLVT of run top-D
 .. -----------------------------------------------------------------------------
 
 Flat Results of Run top-D
@@ -10,26 +10,36 @@ tile (run tile-1) together: the top's final netlist and parasitics, and the
 tile's netlist and parasitics once for each of its eight instances, with no
 net left unannotated. The results are given in the next table.
 
-=====================================  =================  ================  ======
-Check (script)                         Slow corner        Fast corner       Result
-=====================================  =================  ================  ======
-Running-minimum loop, setup, all 8     +194.28 ps         +505.78 ps        pass
-tiles (flat_timing.tcl)
-Running-minimum loop, hold, all 8      +38.95 ps          +13.61 ps         pass
-tiles (flat_timing.tcl)
-Whole block, setup                     -104.98 ps         n/a               fail
-Whole block, hold                      -13.14 ps          -14.58 ps         fail
-Clock insertion, clk (flat_clock.tcl)  645.3 ps (595)     413.8 ps          fail
-Clock insertion, axi_clk               644.3 ps (714)     424.6 ps          pass
-Clock skew, clk (flat_clock.tcl)       147.2 ps (100)     104.7 ps          fail
-Scan shift, 40 chains (scan_shift.py)  15,747 scan flops, every chain        pass
-                                       length and pattern right
-SLVT share (slvt_share.py)             11.80% of 160,705 cells (limit 25%)   pass
-Floorplan and scan targets             utilization 52.07%, aspect 1.1957,    pass
-(check_floorplan.tcl)                  5,083 of 5,083 top registers scan
-=====================================  =================  ================  ======
++----------------------------------+-------------------+-------------------+--------+
+| Check (script)                   | Slow corner       | Fast corner       | Result |
++==================================+===================+===================+========+
+| Running-minimum loop, setup, all | +194.28 ps        | +505.78 ps        | pass   |
+| 8 tiles (flat_timing.tcl)        |                   |                   |        |
++----------------------------------+-------------------+-------------------+--------+
+| Running-minimum loop, hold, all  | +38.95 ps         | +13.61 ps         | pass   |
+| 8 tiles (flat_timing.tcl)        |                   |                   |        |
++----------------------------------+-------------------+-------------------+--------+
+| Whole block, setup               | -104.98 ps        | n/a               | fail   |
++----------------------------------+-------------------+-------------------+--------+
+| Whole block, hold                | -13.14 ps         | -14.58 ps         | fail   |
++----------------------------------+-------------------+-------------------+--------+
+| Clock insertion, clk             | 645.3 ps (595)    | 413.8 ps          | fail   |
+| (flat_clock.tcl)                 |                   |                   |        |
++----------------------------------+-------------------+-------------------+--------+
+| Clock insertion, axi_clk         | 644.3 ps (714)    | 424.6 ps          | pass   |
++----------------------------------+-------------------+-------------------+--------+
+| Clock skew, clk (flat_clock.tcl) | 147.2 ps (100)    | 104.7 ps          | fail   |
++----------------------------------+-------------------+-------------------+--------+
+| Scan shift, 40 chains            | 15,747 scan flops, every chain length | pass   |
+| (scan_shift.py)                  | and pattern right                     |        |
++----------------------------------+---------------------------------------+--------+
+| SLVT share (slvt_share.py)       | 11.80% of 160,705 cells (limit 25%)   | pass   |
++----------------------------------+---------------------------------------+--------+
+| Floorplan and scan targets       | utilization 52.07%, aspect 1.1957,    | pass   |
+| (check_floorplan.tcl)            | 5,083 of 5,083 top registers scan     |        |
++----------------------------------+---------------------------------------+--------+
 
-The loop is closed at one cycle in all eight instances: every path into and
+The loop is closed at one cycle in all eight instances. Every path into and
 around the running-minimum registers launches at 0 ps and is captured at
 889 ps, with the same slack in each tile, since the tiles are one layout.
 

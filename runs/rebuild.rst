@@ -68,7 +68,7 @@ from before the reroute, with a hold margin of 5 ps, and the reroute then
 lengthened a few nets. A second ECO round, or a repair on the rerouted
 parasitics before the final report, is the next step. The flat view's setup
 miss is a path from ``scan_in[3]`` into a scan input of tile 0, which
-sign-off, timing the tile by its Liberty view, passes. It was not analysed
+sign-off, timing the tile by its Liberty view, passes. It was not analyzed
 further.
 
 ``make views`` then wrote the hand-off views of both levels from the rebuilt
@@ -77,5 +77,5 @@ pins, and the clock-to-output of ``llr_data[0]`` at the smallest load of its
 tables is 720.8 ps slow, 561.5 ps typical and 473.9 ps fast, each corner
 written in a session of its own.
 
-The second ECO stage later ran in the same clone, on this database. Its
-record is in runs/eco2.rst.
+The second ECO stage later ran in the same clone, on this database, as
+recorded in Second ECO Stage.

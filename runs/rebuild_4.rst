@@ -5,24 +5,23 @@
 Rebuild 4: Scan Ports Beside Their Tiles
 ========================================
 
-Run rebuild-3 (runs/rebuild_3.rst) failed at the top on the north tiles' scan
-paths, whose ports sat on the south edge of the die. Commit ``c3bbeb8`` puts
-each tile's scan ports on the edge beside its own row. This run took that
-commit through ``make signoff NUM_CORES=8``, with two changes to the ECO
-stages made while it ran (section 2). Both levels passed sign-off, and every
-project check passed.
+Run rebuild-3 failed at the top on the north tiles' scan paths, whose ports
+sat on the south edge of the die. Commit ``c3bbeb8`` puts each tile's scan
+ports on the edge beside its own row. This run took that commit through ``make
+signoff NUM_CORES=8``, with two changes to the ECO stages made while it ran
+(section 2). Both levels passed sign-off, and every project check passed.
 
 0 How the run was made
 ----------------------
 
 The clone was made at ``c3bbeb8``, and its build folder was a copy of
 rebuild-3's. The placement stamp saw the changed ``pins.tcl``, so
-``make signoff`` redid placement and every later stage of the top; the tile
+``make signoff`` redid placement and every later stage of the top. The tile
 and the top's synthesis and floorplan are rebuild-3's, whose inputs are the
-same in content. That make was cut off by the end of a working session
-during the detailed route, after placement, the tree step and global
-routing were written. It was started again with the same command, which kept
-those stages and redid the detailed route.
+same in content. That make was interrupted during the detailed route, after
+placement, the tree step and global routing were written. It was started
+again with the same command, which kept those stages and redid the detailed
+route.
 
 During that route the clone was brought to ``ef12556``, and to ``e32d77c``
 as the route ended and before the first ECO stage began. Both change only
@@ -47,17 +46,17 @@ Tile, synthesis to GDS           rebuild-3's (inputs unchanged)                 
 Tile sign-off                    SIGNOFF PASS, 27 passed                          7 min
 Top, synthesis and floorplan     rebuild-3's (inputs unchanged)                   --
 Top, placement                   scan ports beside their tiles                    4 min
-Top, clock tree                  11 tap nets split, then none; no clock input     2.5 min
-                                 over 150 ps estimated; 5,634 hold buffers
-Top, global route                174 slew violations, 112 buffers; 1,145 hold     9 min
-                                 buffers; setup +9.40 ps (flow, estimated);
+Top, clock tree                  11 tap nets split, then none, no clock input     2.5 min
+                                 over 150 ps estimated, 5,634 hold buffers
+Top, global route                174 slew violations, 112 buffers, 1,145 hold     9 min
+                                 buffers, setup +9.40 ps (flow, estimated),
                                  overflow 0
 Top, detailed route              0 violations, 22.3 GB peak                       38 min
-First ECO                        start +23.86 ps setup, -19.84 ps hold; 19        43 min
-                                 buffers for slew, 119 hold buffers; full
-                                 reroute, 0 violations
-Second ECO, round 1              section 2; full route, 0 violations              44 min
-Second ECO, round 2              section 2; full route, 0 violations              46 min
+First ECO                        start +23.86 ps setup, -19.84 ps hold, 19        43 min
+                                 buffers for slew, 119 hold buffers, full
+                                 reroute with 0 violations
+Second ECO, round 1              full route, 0 violations (section 2)             44 min
+Second ECO, round 2              full route, 0 violations (section 2)             46 min
 ================================ ================================================ =================
 
 2 ECO stages
@@ -75,7 +74,7 @@ rebuild-3's records.
   Both stages read extracted parasitics and had set no source, so the
   resizer timed each net that it added or changed at wire load, with no
   wire. On rebuild-3's final database a split of the 140 um net into
-  ``_07025_/A2`` read 0 fF and 14.6 ps of slew on the new half; with the
+  ``_07025_/A2`` read 0 fF and 14.6 ps of slew on the new half, and with the
   source set it reads 17.0 fF and 73.5 ps. Buffer removal is left out of
   the setup repair, because the merge of two nets in the incremental global
   route stopped with GRT-0703 on that database.
@@ -145,13 +144,13 @@ Routing, DRC, LVS                            0 router violations, all pass      
 ============================================ ===================================== ========
 
 The top's own cells came to 36,832 and 4,804.4 um2. The scan ports' move
-removed every miss of rebuild-3 on the north tiles' scan paths: the worst
+removed every miss of rebuild-3 on the north tiles' scan paths. The worst
 scan path now has +153 ps of setup at TT, and the worst setup path at SS is
 internal to a lane.
 
 The port registers of clk pass the command's limit of 5% of the period, but
 they stand 34.0 ps from their mean at SS, over the 30 ps that the
-specification sets for them (section 8 of the specification). At the tree
+specification sets for them (Specification, section 8). At the tree
 step's estimate the input registers (mean 529.8 ps) and the output
 registers (mean 531.2 ps) were level, and the worst stood 18.3 ps from the
 mean. On the extracted parasitics before the second ECO stage the input
@@ -160,7 +159,7 @@ the east's branches lost 28 ps against the west's in routing. The item
 stands in signoff/pending under a key of its own, added after the recorded
 run. A further run of the command on the same database at commit
 ``9795f3e``, with that pending file and the recorded figures, ended
-``SIGNOFF PASS sdm_top: 30 passed``. A tree that meets 30 ps after routing needs
-either a correction of the east branches by that measured offset or a clock
-repair in the second ECO stage on the command's parasitics; neither has
-been built or run.
+``SIGNOFF PASS sdm_top: 30 passed``. A tree that meets 30 ps after routing
+needs either a correction of the east branches by that measured offset or a
+clock repair in the second ECO stage on the command's parasitics. The second
+was built for run rebuild-5.

@@ -10,8 +10,9 @@ since, and every layout of this record was built from it. The last change
 kept the LLR output register from loading while a reset clears
 ``llr_valid`` (the clock gate of the output stage now takes
 ``transport_valid & ~rst`` as its enable). The runs after it, top-C to the
-rebuild from a clean checkout, called for no further RTL change: their misses
-lay in the clock tree and in the flow's constraints, and were fixed there.
+rebuild from a clean checkout, called for no further RTL change, because
+their misses lay in the clock tree and in the flow's constraints and were
+fixed there.
 
 The outlines follow from the frozen RTL as the Specification, sections 7.1 and
 7.4, derives them. Their figures and the measured utilization are given in
@@ -35,5 +36,5 @@ Aspect ratio                         1:1                      1.200:1
 Both levels count their blocks and cells at their outlines over the core.
 Up to rebuild-4 the top counted each tile and SRAM with its 2 um halo over
 the die (51,476 um2 of blocks), which gave 356.40 x 298.08 um and, by the
-count above, only 46.3% of the core; rebuild-5 is the first run on the
+count above, only 46.3% of the core. Run rebuild-5 is the first run on the
 outline in this table.

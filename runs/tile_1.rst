@@ -8,7 +8,8 @@ Run tile-1: First Tile Implementation
 The tile was taken from synthesis to GDS at N = 12 on four threads, in about
 30 minutes, of which detailed routing took 21. The outline follows from the
 cell area after scan replacement (1,830.2 um2 at 58%), which gives a core of
-56.16 um and a die of 58.32 um square, against the plan's 70 um.
+56.16 um and a die of 58.32 um square, against the planning estimate of
+70 um.
 
 Three changes were made during the run, each from the tool's own report.
 

@@ -1,5 +1,5 @@
 .. -----------------------------------------------------------------------------
-.. top_a.rst    Top floorplan and clock tree trial on a planned tile
+.. top_a.rst    Top floorplan and clock tree trial
 .. -----------------------------------------------------------------------------
 
 Run top-A: Floorplan and Clock Tree Trial

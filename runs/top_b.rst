@@ -5,12 +5,12 @@
 Run top-B: Placement on the Tile's Views
 ========================================
 
-The die was derived again from the routed tile's LEF (58.32 um): 51,476 um2
-of tiles and tables with 2 um halos and 3,465 um2 of cells at 52% and 1.2:1
-give 356.40 x 298.08 um. The tiles stand in two rows of four with channels
-of 11.952 um, and the tables in the band between them, each lane's index and
-neighbor table facing a 20 um logic channel under the west half of its
-tiles, where the tile's 216 neighbor pins lie.
+The die was derived again from the routed tile's LEF (58.32 um). Tiles and
+tables of 51,476 um2 with 2 um halos and 3,465 um2 of cells, at 52% and 1.2:1,
+give 356.40 x 298.08 um. The tiles stand in two rows of four with channels of
+11.952 um, and the tables in the band between them, each lane's index and
+neighbor table facing a 20 um logic channel under the west half of its tiles,
+where the tile's 216 neighbor pins lie.
 
 With the flow's SDC the worst setup slack at placement was -147.1 ps, from
 ``scan_en`` into the tiles' ``scan_en`` pins and the clock gates' test

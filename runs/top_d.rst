@@ -18,7 +18,7 @@ After the first tree, hold repair stopped at its buffer limit (RSZ-0060 at
 7,703 buffers), on shift paths from QN to SI between branches arriving up to
 190 ps apart. Run top-D raised the limit (``-max_buffer_percent 35``) and hung
 each table's clock pin on the register leaf net within 60 um whose arrival
-is nearest the register mean; one table had been hung behind a delay chain
+is nearest the register mean. One table had been hung behind a delay chain
 at 1,052 ps. The divider's gate fix moved 505 ps of lateness to 0 ps and
 removed 20 delay buffers. Hold then closed at +10 ps in the flow, with 9,303
 hold buffers, about 24% of the top's cells.
@@ -41,7 +41,9 @@ Latest arrival, register or table         645.3 ps         413.8 ps
 Latest arrival on axi_clk                 644.3 ps         424.6 ps
 Worst clk port register from its mean     -73.5 ps         -53.5 ps
 Cells / area                              38,680 / 4,897 um2
+----------------------------------------  --------------------------------
 Wire length / vias                        693,876 um / 385,611
+----------------------------------------  --------------------------------
 DRC markers after detailed routing        0
 ========================================  ===============  ===============
 
