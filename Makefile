@@ -62,6 +62,7 @@ include scripts/margins.mk
 include scripts/mode_change.mk
 include scripts/workload.mk
 include scripts/hold.mk
+include scripts/views.mk
 
 views: tile-views top-views
 
@@ -90,10 +91,11 @@ signoff: signoff-tile top-eco2
 	signoff run signoff/sdm_top.toml $(SIGNOFF_FLAGS); echo $$? >$(BUILD)/signoff/sdm_top.exit
 	$(MAKE) --no-print-directory -k $(OWN_CHECKS); echo $$? >$(BUILD)/signoff/own_checks.exit
 	$(MAKE) --no-print-directory views; echo $$? >$(BUILD)/signoff/views.exit
+	$(MAKE) --no-print-directory check-views; echo $$? >$(BUILD)/signoff/views_check.exit
 	@top=$$(cat $(BUILD)/signoff/sdm_top.exit); own=$$(cat $(BUILD)/signoff/own_checks.exit); \
-	views=$$(cat $(BUILD)/signoff/views.exit); \
-	echo "make signoff: top sign-off exit $$top, own checks exit $$own, views exit $$views"; \
-	test "$$top" = 0 -a "$$own" = 0 -a "$$views" = 0
+	views=$$(cat $(BUILD)/signoff/views.exit); check=$$(cat $(BUILD)/signoff/views_check.exit); \
+	echo "make signoff: top sign-off exit $$top, own checks exit $$own, views exit $$views, view check exit $$check"; \
+	test "$$top" = 0 -a "$$own" = 0 -a "$$views" = 0 -a "$$check" = 0
 
 # ------------------------------------------------------------------------------
 # Continuous integration

@@ -14,7 +14,8 @@ work, by working concrete cases through it, and only faults that a failing
 case shows were kept. Findings R1 to R9 came from that review, and C1 to C3
 from a second reading of the specification against the requirements.
 Findings L1 to L5 came from a reading of the signed-off layout of run
-rebuild-4 and its reports. Each finding, its fix and the test or run that
+rebuild-4 and its reports, and V1 from the gate-level simulation of run
+rebuild-5. Each finding, its fix and the test or run that
 covers it are given in the next table.
 
 .. list-table::
@@ -188,3 +189,13 @@ covers it are given in the next table.
        The testbench checks that the AXI outputs change only at axi_clk edges
        outside a compute reset.
      - make check-mode-change, every bench run
+   * - V1
+     - The testbench judged AXI handshakes from the first cycle, before the
+       power-up reset had reached the AXI registers. A random start with
+       s_axi_bvalid high (seed 2 on the final netlist of rebuild-5, seed 13
+       on the RTL) then stopped the run on a null handle in the testbench.
+     - minor
+     - Handshakes are judged from the cycle in which the power-up reset has
+       acted, as every other port check is, and a response with no access
+       waiting is reported as a fault.
+     - sign-off gatesim with seeds 1 to 3, and the RTL bench with seed 13

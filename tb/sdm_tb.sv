@@ -482,7 +482,9 @@ module sdm_tb;
     end
 
     // AXI master
-    master.step(cycle, phase_prev, reset_prev, reset_now, generator);
+    // Handshakes are judged only once the power-up reset has acted, because the
+    // AXI outputs come from the random start state until then.
+    master.step(cycle, phase_prev, reset_prev || !monitor_on, reset_now, generator);
     if (master.fault != "")
       fail(master.fault);
     if (master.started_now && first_start_after_fall < 0 && reset_fall_cycle >= 0)

@@ -301,8 +301,12 @@ package sdm_tb_pkg;
         ar_handshake = arvalid && arready_seen;
         r_handshake  = rready && rvalid_seen;
 
+        // Null test on its own, because Verilator evaluated the whole chain and
+        // stopped on the null handle instead of reporting the fault.
         if (b_handshake) begin
-          if (active == null || !active.do_write || !address_sent || !data_sent || response_taken)
+          if (active == null)
+            fault = "s_axi_bvalid high with no write waiting for its response";
+          else if (!active.do_write || !address_sent || !data_sent || response_taken)
             fault = "s_axi_bvalid high with no write waiting for its response";
           else begin
             response_taken        = 1'b1;
@@ -310,7 +314,9 @@ package sdm_tb_pkg;
           end
         end
         if (r_handshake) begin
-          if (active == null || !active.do_read || !read_sent || read_taken)
+          if (active == null)
+            fault = "s_axi_rvalid high with no read waiting for its data";
+          else if (!active.do_read || !read_sent || read_taken)
             fault = "s_axi_rvalid high with no read waiting for its data";
           else begin
             read_taken           = 1'b1;

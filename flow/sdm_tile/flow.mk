@@ -109,16 +109,49 @@ $(TILE_ABSTRACTS) &: $(TILE_RESULTS)/$(TILE_ABSTRACT_SOURCE).odb $(TILE_SDC) $(T
 # Hand-off views
 # ==============================================================================
 
-TILE_HANDOFF ?= $(abspath build/views/sdm_tile)
+TILE_HANDOFF    ?= $(abspath build/views/sdm_tile)
+TILE_CORNERS    := slow typical fast
+TILE_MODES      := func shift
+TILE_SDC_VIEWS  := $(foreach mode,$(TILE_MODES),$(TILE_HANDOFF)/sdm_tile_$(mode).sdc)
+TILE_SPEF_VIEWS := $(foreach corner,$(TILE_CORNERS),$(TILE_HANDOFF)/sdm_tile_$(corner).spef)
+TILE_EXTRACTION := $(TILE_WORK)/views_signoff
 
-tile-views: $(addprefix $(TILE_HANDOFF)/sdm_tile.,gds v spef sdc) \
+# Mode constraints as the sign-off configuration pairs them
+TILE_MODE_SDC_func  := $(TILE_SDC)
+TILE_MODE_SDC_shift := constraints/sdm_tile_shift.sdc
+
+tile-views: $(addprefix $(TILE_HANDOFF)/sdm_tile.,gds v) $(TILE_SDC_VIEWS) $(TILE_SPEF_VIEWS) \
             $(patsubst $(TILE_VIEWS)/%,$(TILE_HANDOFF)/%,$(TILE_ABSTRACTS))
 
-# The flow's written SDC stands alone, while the source file needs sign-off procedures.
-$(addprefix $(TILE_HANDOFF)/sdm_tile.,gds v spef sdc): $(TILE_HANDOFF)/sdm_tile.%: $(TILE_RESULTS)/6_final.%
+$(addprefix $(TILE_HANDOFF)/sdm_tile.,gds v): $(TILE_HANDOFF)/sdm_tile.%: $(TILE_RESULTS)/6_final.%
 	@mkdir -p $(@D)
 	cp $< $@
 
 $(patsubst $(TILE_VIEWS)/%,$(TILE_HANDOFF)/%,$(TILE_ABSTRACTS)): $(TILE_HANDOFF)/%: $(TILE_VIEWS)/%
 	@mkdir -p $(@D)
 	cp $< $@
+
+# Each mode's constraints in a session of their own on the built tree, as
+# sign-off reads them
+$(TILE_SDC_VIEWS) &: $(addprefix $(TILE_RESULTS)/$(TILE_ABSTRACT_SOURCE).,odb spef) $(TILE_FLOW)/mode_sdc.tcl \
+                     $(foreach mode,$(TILE_MODES),$(TILE_MODE_SDC_$(mode)))
+	@mkdir -p $(TILE_HANDOFF)
+	set -o pipefail; for mode in $(TILE_MODES); do \
+	    rm -f $(TILE_HANDOFF)/sdm_tile_$$mode.sdc; \
+	    sdc=$$(case $$mode in func) echo $(abspath $(TILE_MODE_SDC_func));; shift) echo $(abspath $(TILE_MODE_SDC_shift));; esac); \
+	    $(TILE_MAKE) run CORNERS=slow RUN_SCRIPT=$(abspath $(TILE_FLOW)/mode_sdc.tcl) \
+	        RUN_LOG_NAME_STEM=views_$$mode SIGNOFF_MODE=$$mode TILE_HANDOFF_SDC=$$sdc \
+	        TILE_ABSTRACT_SOURCE=$(TILE_ABSTRACT_SOURCE) TILE_VIEWS=$(TILE_VIEWS) TILE_HANDOFF=$(TILE_HANDOFF) \
+	        2>&1 | tee $(TILE_WORK)/tile-views-$$mode.log || exit 1; \
+	    test -s $(TILE_HANDOFF)/sdm_tile_$$mode.sdc || exit 1; \
+	done
+
+# Parasitics at each corner from the sign-off command's own extraction
+$(TILE_SPEF_VIEWS) &: $(TILE_RESULTS)/6_final.odb signoff/sdm_tile.toml
+	@mkdir -p $(TILE_HANDOFF)
+	set -o pipefail; signoff run signoff/sdm_tile.toml --only parasitics --out $(TILE_EXTRACTION) -j $(NUM_CORES) \
+	    2>&1 | tee $(TILE_WORK)/tile-views-parasitics.log
+	for pair in slow:SS typical:TT fast:FF; do \
+	    test -s $(TILE_EXTRACTION)/parasitics/$${pair#*:}.spef || exit 1; \
+	    cp $(TILE_EXTRACTION)/parasitics/$${pair#*:}.spef $(TILE_HANDOFF)/sdm_tile_$${pair%:*}.spef || exit 1; \
+	done

@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------------------
-# abstract.tcl    Block LEF, timing view and SDC at one corner
+# abstract.tcl    Block LEF, timing view or mode SDC
 # ------------------------------------------------------------------------------
 
 source $::env(SCRIPTS_DIR)/util.tcl
@@ -12,6 +12,23 @@ file mkdir $views
 
 read_db $results/6_final.odb
 read_spef $results/6_final.spef
+
+# ==============================================================================
+# Constraints of one mode
+# ==============================================================================
+
+# A session started with SIGNOFF_MODE writes that mode's constraints alone.
+# They are read on the built tree, so that the written SDC holds the port
+# budgets against the mean register arrival, as sign-off times them.
+if {[info exists ::env(SIGNOFF_MODE)]} {
+    set mode $::env(SIGNOFF_MODE)
+    set ::clock_tree_built 1
+    source $::env(TOP_HANDOFF_SDC)
+    set_propagated_clock [all_clocks]
+    write_sdc -no_timestamp $views/sdm_top_$mode.sdc
+    utl::report "Wrote the $mode constraints of $results to $views"
+    exit
+}
 
 # ==============================================================================
 # Timing view
@@ -38,18 +55,10 @@ delete_generated_clock [get_clocks axi_clk]
 write_timing_model -library_name sdm_top_$corner $views/sdm_top_$corner.lib
 
 # ==============================================================================
-# Layout view and constraints
+# Layout view
 # ==============================================================================
 
-# The constraints are read again on the built tree, so that the written SDC
-# holds the port budgets against the mean register arrival, as sign-off
-# times them.
 if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $views/sdm_top.lef
-
-    set ::clock_tree_built 1
-    source $::env(TOP_SDC_FILE)
-    set_propagated_clock [all_clocks]
-    write_sdc -no_timestamp $views/sdm_top.sdc
 }
 utl::report "Wrote the $corner view of $results to $views"

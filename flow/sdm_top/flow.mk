@@ -177,24 +177,63 @@ TOP_HANDOFF_SOURCE ?= $(TOP_RESULTS)
 TOP_HANDOFF        ?= $(BUILD)/views/sdm_top
 TOP_HANDOFF_WORK   ?= $(TOP_WORK)
 TOP_CORNERS        := slow typical fast
-TOP_SESSION_VIEWS  := $(addprefix $(TOP_HANDOFF)/sdm_top,.lef .sdc $(foreach corner,$(TOP_CORNERS),_$(corner).lib))
+TOP_MODES          := func shift
+TOP_LIB_VIEWS      := $(addprefix $(TOP_HANDOFF)/sdm_top,.lef $(foreach corner,$(TOP_CORNERS),_$(corner).lib))
+TOP_SDC_VIEWS      := $(foreach mode,$(TOP_MODES),$(TOP_HANDOFF)/sdm_top_$(mode).sdc)
+TOP_SPEF_VIEWS     := $(foreach corner,$(TOP_CORNERS),$(TOP_HANDOFF)/sdm_top_$(corner).spef)
+TOP_EXTRACTION     := $(TOP_HANDOFF_WORK)/views_signoff
+
+# Mode constraints as the sign-off configuration pairs them
+TOP_MODE_SDC_func  := constraints/sdm_top.sdc
+TOP_MODE_SDC_shift := constraints/sdm_top_shift.sdc
 
 TOP_HANDOFF_ORFS = $(MAKE) --no-print-directory -C $(abspath $(TOP_HANDOFF_WORK)) -f $(FLOW_HOME)/Makefile \
                    DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(abspath $(TOP_HANDOFF_WORK)) NUM_CORES=$(NUM_CORES)
 
-top-views: $(TOP_SESSION_VIEWS) $(addprefix $(TOP_HANDOFF)/sdm_top.,gds v spef)
+top-views: $(TOP_LIB_VIEWS) $(TOP_SDC_VIEWS) $(TOP_SPEF_VIEWS) $(addprefix $(TOP_HANDOFF)/sdm_top.,gds v)
 
-$(addprefix $(TOP_HANDOFF)/sdm_top.,gds v spef): $(TOP_HANDOFF)/sdm_top.%: $(TOP_HANDOFF_SOURCE)/6_final.%
+$(addprefix $(TOP_HANDOFF)/sdm_top.,gds v): $(TOP_HANDOFF)/sdm_top.%: $(TOP_HANDOFF_SOURCE)/6_final.%
 	@mkdir -p $(@D)
 	cp $< $@
 
 # One session a corner, because a session with several corners gives the fast
 # view the slow clock-to-output and hides hold misses.
-$(TOP_SESSION_VIEWS) &: $(addprefix $(TOP_HANDOFF_SOURCE)/6_final.,odb spef) constraints/sdm_top.sdc \
-                        flow/sdm_top/abstract.tcl $(foreach corner,$(TOP_CORNERS),$(TILE_VIEWS)/sdm_tile_$(corner).lib)
+$(TOP_LIB_VIEWS) &: $(addprefix $(TOP_HANDOFF_SOURCE)/6_final.,odb spef) constraints/sdm_top.sdc \
+                    flow/sdm_top/abstract.tcl $(foreach corner,$(TOP_CORNERS),$(TILE_VIEWS)/sdm_tile_$(corner).lib)
 	@mkdir -p $(TOP_HANDOFF) $(TOP_HANDOFF_WORK)
 	set -o pipefail; for corner in $(TOP_CORNERS); do \
 	    $(TOP_HANDOFF_ORFS) run CORNERS=$$corner RUN_SCRIPT=$(abspath flow/sdm_top/abstract.tcl) \
 	        RUN_LOG_NAME_STEM=views_$$corner TOP_HANDOFF_SOURCE=$(abspath $(TOP_HANDOFF_SOURCE)) \
 	        TOP_HANDOFF=$(abspath $(TOP_HANDOFF)) 2>&1 | tee $(TOP_HANDOFF_WORK)/top-views-$$corner.log || exit 1; \
+	done
+
+# Each mode's constraints are read in a session of their own on the built
+# tree, as sign-off reads them, and written with the reference registers of
+# the port budgets resolved.
+$(TOP_SDC_VIEWS) &: $(addprefix $(TOP_HANDOFF_SOURCE)/6_final.,odb spef) flow/sdm_top/abstract.tcl \
+                    $(foreach mode,$(TOP_MODES),$(TOP_MODE_SDC_$(mode))) \
+                    $(TILE_VIEWS)/sdm_tile_slow.lib
+	@mkdir -p $(TOP_HANDOFF) $(TOP_HANDOFF_WORK)
+	set -o pipefail; for mode in $(TOP_MODES); do \
+	    rm -f $(TOP_HANDOFF)/sdm_top_$$mode.sdc; \
+	    sdc=$$(case $$mode in func) echo $(abspath $(TOP_MODE_SDC_func));; shift) echo $(abspath $(TOP_MODE_SDC_shift));; esac); \
+	    $(TOP_HANDOFF_ORFS) run CORNERS=slow RUN_SCRIPT=$(abspath flow/sdm_top/abstract.tcl) \
+	        RUN_LOG_NAME_STEM=views_$$mode SIGNOFF_MODE=$$mode TOP_HANDOFF_SDC=$$sdc \
+	        TOP_HANDOFF_SOURCE=$(abspath $(TOP_HANDOFF_SOURCE)) TOP_HANDOFF=$(abspath $(TOP_HANDOFF)) \
+	        2>&1 | tee $(TOP_HANDOFF_WORK)/top-views-$$mode.log || exit 1; \
+	    test -s $(TOP_HANDOFF)/sdm_top_$$mode.sdc || exit 1; \
+	done
+
+# Parasitics at each corner from the sign-off command's own extraction. Its
+# configuration names the database in TOP_RESULTS, so a hand-off from another
+# folder must hold the same database.
+$(TOP_SPEF_VIEWS) &: $(TOP_HANDOFF_SOURCE)/6_final.odb signoff/sdm_top.toml
+	@mkdir -p $(TOP_HANDOFF) $(TOP_HANDOFF_WORK)
+	@cmp -s $(TOP_HANDOFF_SOURCE)/6_final.odb $(TOP_RESULTS)/6_final.odb || \
+	    { echo "top-views: $(TOP_HANDOFF_SOURCE)/6_final.odb differs from $(TOP_RESULTS)/6_final.odb, which sign-off extracts"; exit 1; }
+	set -o pipefail; signoff run signoff/sdm_top.toml --only parasitics --out $(TOP_EXTRACTION) -j $(NUM_CORES) \
+	    2>&1 | tee $(TOP_HANDOFF_WORK)/top-views-parasitics.log
+	for pair in slow:SS typical:TT fast:FF; do \
+	    test -s $(TOP_EXTRACTION)/parasitics/$${pair#*:}.spef || exit 1; \
+	    cp $(TOP_EXTRACTION)/parasitics/$${pair#*:}.spef $(TOP_HANDOFF)/sdm_top_$${pair%:*}.spef || exit 1; \
 	done

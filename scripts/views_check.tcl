@@ -1,0 +1,260 @@
+# ------------------------------------------------------------------------------
+# views_check.tcl    Port slack of a block view or netlist
+# ------------------------------------------------------------------------------
+
+proc stop {text} {
+    puts "VIEWS ERROR $text"
+    exit 1
+}
+
+proc setting {name} {
+    if {![info exists ::env($name)] || [string trim $::env($name)] eq ""} {
+        stop "$name is not set"
+    }
+    return [string trim $::env($name)]
+}
+
+proc readable {path} {
+    if {![file isfile $path] || ![file readable $path]} {
+        stop "cannot read $path"
+    }
+    return $path
+}
+
+set side      [setting VIEWS_SIDE]
+set corner    [setting VIEWS_CORNER]
+set block     [setting VIEWS_BLOCK]
+set sdc_file  [readable [setting VIEWS_SDC]]
+set rows_file [setting VIEWS_ROWS]
+file delete $rows_file
+if {$side ni {view netlist}} {
+    stop "VIEWS_SIDE is '$side', not view or netlist"
+}
+
+# ==============================================================================
+# Libraries and design
+# ==============================================================================
+
+# Output arcs on the kit's output pins, and its tap cells
+if {[info commands suppress_msg] ne ""} {
+    suppress_msg 1212 198
+} else {
+    suppress_message STA 1212
+    suppress_message STA 198
+}
+
+foreach library [setting VIEWS_LIBS] {
+    read_liberty [readable $library]
+}
+
+if {$side eq "view"} {
+    set view_lib [readable [setting VIEWS_LIB]]
+    read_liberty $view_lib
+    set cell [get_lib_cells -quiet */$block]
+    if {[llength $cell] != 1} {
+        stop "$view_lib and the other libraries hold [llength $cell] cells $block, not one"
+    }
+
+    # One instance of the view, with a port for every signal pin
+    set widths {}
+    set directions {}
+    foreach pin [get_lib_pins -of_objects $cell] {
+        set name [get_name $pin]
+        if {$name in {VDD VSS}} {
+            continue
+        }
+        if {[regexp {^(\w+)\[(\d+)\]$} $name -> base bit]} {
+            set width [expr {[dict exists $widths $base] ? [dict get $widths $base] : 0}]
+            dict set widths $base [expr {max($width, $bit + 1)}]
+        } else {
+            dict set directions $name [get_property $pin direction]
+        }
+    }
+    set wrapper [file rootname $rows_file].v
+    set handle [open $wrapper w]
+    puts $handle "module ${block}_view ([join [dict keys $directions] {, }]);"
+    dict for {name direction} $directions {
+        set range [expr {[dict exists $widths $name] ? "\[[expr {[dict get $widths $name] - 1}]:0\] " : ""}]
+        puts $handle "    $direction $range$name;"
+    }
+    set connections [lmap name [dict keys $directions] {format ".%s(%s)" $name $name}]
+    puts $handle "    $block u_block ([join $connections {, }]);"
+    puts $handle "endmodule"
+    close $handle
+    read_verilog $wrapper
+    link_design ${block}_view
+} else {
+    read_verilog [readable [setting VIEWS_NETLIST]]
+    link_design $block
+}
+puts "VIEWS $side session, $corner corner"
+
+# ==============================================================================
+# Parasitics
+# ==============================================================================
+
+# The netlist is flat, and its names keep the slashes of the lanes and of the
+# clock buffers under them. The session's divider stays '/', so that a name
+# that the SPEF divides by '|' finds the flat name with its slash.
+if {$side eq "netlist"} {
+    set spef [readable [setting VIEWS_SPEF]]
+    read_spef $spef
+
+    # Every driver with a load must be annotated. A driver without one, such
+    # as a tree's dummy load, has nothing to annotate.
+    sta::redirect_string_begin
+    report_parasitic_annotation -report_unannotated
+    set text [sta::redirect_string_end]
+    if {[regexp -all {Found \d+ (?:partially )?unannotated drivers} $text] != 2} {
+        stop "unparsed parasitic annotation report: $text"
+    }
+    set bare 0
+    foreach line [split $text "\n"] {
+        set name [string trim $line]
+        if {$name eq "" || [string match "Found *" $name] || [string match "  *" $line]} {
+            continue
+        }
+        set pin [get_pins -quiet $name]
+        if {$pin eq ""} {
+            set pin [get_ports -quiet $name]
+        }
+        if {$pin eq ""} {
+            stop "unparsed parasitic annotation line '$line'"
+        }
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net ni {"" NULL} && [llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] > 1} {
+            incr bare
+        }
+    }
+    if {$bare} {
+        stop "$bare drivers with loads are not annotated by $spef"
+    }
+}
+
+# ==============================================================================
+# Constraints
+# ==============================================================================
+
+# Sign-off's functional mode. The port budgets are read before the clocks are
+# propagated, so that both sides count them from the clock edge at the clk
+# port. A view has no registers from which to take the mean arrival.
+set ::env(SIGNOFF_MODE) func
+
+# The view times the AXI registers on clk through the divider's gate, as it
+# was written, so both sides take the constraints' own branch for that, and
+# the AXI ports get two cycles, as in the flow.
+set ::sdm_top_flow_clk_only 1
+
+# The divider's gate is inside the view, so there the generated clock that the
+# branch removes again is put on the clk port for the moment between.
+if {$side eq "view"} {
+    rename create_generated_clock views_create_generated_clock
+    proc create_generated_clock {args} {
+        if {[llength [lindex $args end]] == 0} {
+            set args [concat [lrange $args 0 end-1] -add -master_clock clk [list [get_ports clk]]]
+        }
+        return [views_create_generated_clock {*}$args]
+    }
+}
+
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+
+if {$side eq "view"} {
+    rename create_generated_clock {}
+    rename views_create_generated_clock create_generated_clock
+}
+foreach ports [list $axi_inputs $axi_outputs] direction {-from -to} {
+    set_multicycle_path 2 -setup $direction $ports
+    set_multicycle_path 1 -hold  $direction $ports
+}
+
+if {$side eq "netlist"} {
+    read_spef $spef
+}
+set sta_recovery_removal_checks_enabled 1
+
+# ==============================================================================
+# Port groups
+# ==============================================================================
+
+set groups {
+    sym    {sym_*}
+    llr    {llr_*}
+    s_axi  {s_axi_*}
+    scan   {scan_* test_mode}
+    reset  {rst_n axi_rst_n}
+    status {axi_phase axi_in_reset}
+}
+
+# Every port but the clock belongs to exactly one group.
+set members {}
+foreach port [get_ports *] {
+    set name [get_full_name $port]
+    if {$name eq "clk"} {
+        continue
+    }
+    set found {}
+    dict for {group patterns} $groups {
+        foreach pattern $patterns {
+            if {[string match $pattern $name]} {
+                lappend found $group
+                break
+            }
+        }
+    }
+    if {[llength $found] != 1} {
+        stop "port $name is in [llength $found] groups"
+    }
+    dict lappend members [lindex $found 0] $port
+}
+
+# Worst slack over every path end that the ports start or end, in ps
+proc worst {side direction ports} {
+    set ends [find_timing_paths $direction $ports -path_delay $side -sort_by_slack \
+                  -group_path_count 1 -endpoint_path_count 1]
+    set slacks {}
+    foreach end $ends {
+        set slack [$end slack]
+        if {abs($slack) < 1e-6} {
+            lappend slacks [expr {$slack * 1e12}]
+        }
+    }
+    if {![llength $slacks]} {
+        return none
+    }
+    return [format %.2f [tcl::mathfunc::min {*}$slacks]]
+}
+
+set rows {}
+dict for {group ports} $members {
+    set inputs {}
+    set outputs {}
+    foreach port $ports {
+        if {[get_property $port direction] eq "input"} {
+            lappend inputs $port
+        } else {
+            lappend outputs $port
+        }
+    }
+    set figures [list [llength $inputs] [llength $outputs]]
+    foreach {direction ports_of} [list -from $inputs -to $outputs] {
+        foreach check {max min} {
+            lappend figures [expr {[llength $ports_of] ? [worst $check $direction $ports_of] : "-"}]
+        }
+    }
+    lappend rows [join [concat $corner $side $group $figures] "\t"]
+
+    # Worst paths of the group, for the log
+    foreach {direction ports_of} [list -from $inputs -to $outputs] {
+        if {[llength $ports_of]} {
+            report_checks $direction $ports_of -path_delay min_max -fields {slew cap input_pins} -digits 2
+        }
+    }
+    puts "VIEWS [format {%-7s %-7s %-6s %3d in %3d out  input setup %8s hold %8s  output setup %8s hold %8s} \
+        $corner $side $group {*}$figures]"
+}
+
+set handle [open $rows_file w]
+puts $handle [join $rows "\n"]
+close $handle

@@ -1,0 +1,63 @@
+#!/usr/bin/env bash
+# ------------------------------------------------------------------------------
+# views_fault.sh    Bad inputs that the view check must fail
+# ------------------------------------------------------------------------------
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+OUT=$PWD/build/views_fault
+rm -rf "$OUT"
+mkdir -p "$OUT"
+failures=0
+cases=0
+
+# Inputs under test: the block's hand-off views
+VIEWS_TOP=${VIEWS_TOP:-build/views/sdm_top}
+for input in "$VIEWS_TOP/sdm_top_slow.lib" "$VIEWS_TOP/sdm_top_fast.lib" "$VIEWS_TOP/sdm_top.v" \
+             "$VIEWS_TOP/sdm_top_slow.spef" "$VIEWS_TOP/sdm_top_fast.spef"; do
+    if [[ ! -f $input ]]; then
+        echo "FAIL views_fault cannot run: $input is missing"
+        exit 1
+    fi
+done
+
+# expect NAME PATTERN VARIABLE=VALUE...: make check-views exits non-zero and prints PATTERN
+expect() {
+    local name=$1 pattern=$2
+    shift 2
+    cases=$((cases + 1))
+    make --no-print-directory check-views VIEWS_TOP="$VIEWS_TOP" VIEWS_OUT="$OUT/$name" "$@" >"$OUT/$name.log" 2>&1
+    local actual=$?
+    if [[ $actual -ne 0 ]] && grep -qE "$pattern" "$OUT/$name.log"; then
+        echo "ok     $name: exit $actual, $(grep -m1 -E "$pattern" "$OUT/$name.log" | cut -c1-150)"
+    else
+        echo "error  $name: exit $actual, expected non-zero and /$pattern/"
+        tail -n 20 "$OUT/$name.log" | sed 's/^/       /'
+        failures=$((failures + 1))
+    fi
+}
+
+# ==============================================================================
+# Bad inputs
+# ==============================================================================
+
+# No view
+expect no_view "^VIEWS ERROR cannot read .*none\.lib" VIEWS_CORNERS=slow VIEWS_LIB_slow="$OUT/none.lib"
+
+# The slow view timed at the fast corner
+expect slow_at_fast "^VIEWS FAIL fast (llr|s_axi|scan|status) output setup: .*difference" \
+    VIEWS_CORNERS=fast VIEWS_LIB_fast="$VIEWS_TOP/sdm_top_slow.lib"
+
+# LLR ports without output delays leave their group untimed on both sides.
+sed '/^set_output_delay .*\$llr_ports/d' constraints/sdm_top.sdc >"$OUT/no_llr.sdc"
+expect no_llr "^VIEWS FAIL slow llr: no check timed" VIEWS_CORNERS=slow VIEWS_SDC="$OUT/no_llr.sdc"
+
+# ==============================================================================
+# Result
+# ==============================================================================
+
+if [[ $failures -ne 0 ]]; then
+    echo "FAIL views_fault $failures of $cases cases wrong"
+    exit 1
+fi
+echo "PASS views_fault $cases cases"
