@@ -34,31 +34,32 @@ proc fail {text} {
 # the escaped names, 742 drivers of the lanes' gated clocks got no parasitics
 # in rebuild-4's rounds and were timed at wire load. Those nets and instances
 # take the plain names while the files are read, and their own names after.
-set block [ord::get_db_block]
-set escaped {}
-foreach object [concat [$block getNets] [$block getInsts]] {
-    set name [$object getName]
-    if {[regsub -all {\\/} $name / plain]} {
-        $object rename $plain
-        lappend escaped $object $name
+proc read_signoff_parasitics {} {
+    set block [ord::get_db_block]
+    set escaped {}
+    foreach object [concat [$block getNets] [$block getInsts]] {
+        set name [$object getName]
+        if {[regsub -all {\\/} $name / plain]} {
+            $object rename $plain
+            lappend escaped $object $name
+        }
     }
-}
-
-set parasitics $::env(ECO_PARASITICS)
-foreach {corner file} {slow SS.spef fast FF.spef} {
-    set path [file join $parasitics $file]
-    if {![file readable $path]} {
-        fail "cannot read $path"
+    foreach {corner file} {slow SS.spef fast FF.spef} {
+        set path [file join $::env(ECO_PARASITICS) $file]
+        if {![file readable $path]} {
+            fail "cannot read $path"
+        }
+        set divider [lindex [exec grep -m1 {^\*DIVIDER} $path] 1]
+        sta::set_path_divider $divider
+        read_spef -corner $corner $path
+        sta::set_path_divider /
     }
-    set divider [lindex [exec grep -m1 {^\*DIVIDER} $path] 1]
-    sta::set_path_divider $divider
-    read_spef -corner $corner $path
-    sta::set_path_divider /
+    foreach {object name} $escaped {
+        $object rename $name
+    }
+    utl::report "ECO round 2: [expr {[llength $escaped] / 2}] escaped names matched to the parasitics"
 }
-foreach {object name} $escaped {
-    $object rename $name
-}
-utl::report "ECO round 2: [expr {[llength $escaped] / 2}] escaped names matched to the parasitics"
+read_signoff_parasitics
 
 # A net that the repair adds or changes has no extracted parasitics. With no
 # source of estimates set, the resizer takes such a net at wire load, with no
@@ -281,6 +282,11 @@ global_route -start_incremental
 
 set_dont_use $::env(DONT_USE_CELLS)
 utl::report "ECO round 2: [::port_align::run] clock buffers resized for the port registers"
+
+# The alignment leaves every net on its estimate, so the repairs below start
+# again from the extracted parasitics, and only the nets that it created stay
+# estimated.
+read_signoff_parasitics
 
 # Slew is repaired to 85% of the kit's Liberty limit of 320 ps. A full route
 # moves the slew of nets that no repair touched: between the last two routes

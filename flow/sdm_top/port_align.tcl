@@ -34,6 +34,47 @@ namespace eval ::port_align {
     variable start_envelope {}
     variable registers   {}
     variable excluded    {}
+    variable bias        {}
+}
+
+# Trials are timed on estimated parasitics throughout, each clk pin corrected
+# by its difference between the loaded parasitics and the estimate at the
+# start. A change re-estimates only its own nets, and set against the routed
+# parasitics around them that mix put rebuild-5's third round 40 ps off at
+# the leaf it changed (predicted 6.5 ps, routed 47.1 ps). Replayed on the same
+# database, the corrected estimate came within 4.1 ps of the routed result at
+# every port register.
+proc ::port_align::calibrate {} {
+    variable bias
+    set loaded [::clock_arrival::latencies [::clock_arrival::macros]]
+    estimate_parasitics -placement
+    set estimated [::clock_arrival::latencies [::clock_arrival::macros]]
+    set bias {}
+    set sum 0.0
+    set count 0
+    dict for {pin corners} [dict get $loaded clk] {
+        if {![dict exists $estimated clk $pin]} continue
+        dict for {corner time} $corners {
+            if {![dict exists $estimated clk $pin $corner]} continue
+            set difference [expr {$time - [dict get $estimated clk $pin $corner]}]
+            dict set bias $pin $corner $difference
+            set sum [expr {$sum + $difference}]
+            incr count
+        }
+    }
+    if {!$count} {
+        utl::error FLW 943 "Port registers: no clk pin timed on both parasitics."
+    }
+    utl::report [format "Port registers: estimate calibrated at %d clk pins, mean correction %.1f ps" \
+        [dict size $bias] [expr {$sum / $count * 1e12}]]
+}
+
+proc ::port_align::corrected {pin corner time} {
+    variable bias
+    if {[dict exists $bias $pin $corner]} {
+        return [expr {$time + [dict get $bias $pin $corner]}]
+    }
+    return $time
 }
 
 # Registers below the divider's gate. The flow times them on clk, and
@@ -121,6 +162,8 @@ proc ::port_align::worst {} {
     dict for {pin corners} [dict get $latencies clk] {
         if {[dict exists $excluded [[sta::sta_to_db_inst [$pin instance]] getName]]} continue
         dict for {corner time} $corners {
+            set time [corrected $pin $corner $time]
+            dict set corners $corner $time
             dict incr counts $corner
             dict set sums $corner [expr {[dict exists $sums $corner] ? [dict get $sums $corner] + $time : $time}]
         }
@@ -141,6 +184,7 @@ proc ::port_align::worst {} {
         set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
         if {![dict exists $times clk]} continue
         dict for {corner time} [dict get $times clk] {
+            set time [corrected $pin $corner $time]
             set mean [expr {[dict get $sums $corner] / [dict get $counts $corner]}]
             set offset [expr {($time - $mean) * 1e12}]
             if {abs($offset) > abs([lindex $worst 0])} {
@@ -235,6 +279,26 @@ proc ::port_align::candidates {register late} {
     return $found
 }
 
+# A net whose connections change through the database loses its parasitics
+# until the next repair command, so the nets of each change are estimated
+# again at once. Left without, a tap net that a tried resize had touched
+# timed its sinks 111 ps early.
+proc ::port_align::refresh {nets} {
+    foreach net $nets {
+        if {$net ne ""} {
+            est::estimate_parasitic_net $net
+        }
+    }
+}
+
+proc ::port_align::cell_nets {cell} {
+    return [get_nets -quiet -of_objects [get_pins -quiet -of_objects $cell]]
+}
+
+proc ::port_align::input_net {cell} {
+    return [get_nets -quiet -of_objects [get_pins -quiet [get_full_name $cell]/A]]
+}
+
 # Resizes a buffer, or drives a leaf buffer from a net through a chain of
 # delay buffers placed at the leaf. Returns the change that undoes it.
 proc ::port_align::apply {change} {
@@ -244,9 +308,11 @@ proc ::port_align::apply {change} {
     if {$kind eq "resize"} {
         set old [get_property $cell ref_name]
         replace_cell $cell $data
+        refresh [cell_nets $cell]
         return [list resize $cell $old]
     }
     lassign $data net count
+    set old_sta_net [input_net $cell]
     set block [ord::get_db_block]
     set input [[sta::sta_to_db_inst $cell] findITerm A]
     set old_net [$input getNet]
@@ -270,6 +336,11 @@ proc ::port_align::apply {change} {
         lappend created $buffer $output
     }
     $input connect $source
+    set touched [list $old_sta_net $net]
+    foreach {buffer output} $created {
+        lappend touched [get_nets -quiet -of_objects [get_pins -quiet [$buffer getName]/Y]]
+    }
+    refresh $touched
     return [list restore $cell [list $old_net $created]]
 }
 
@@ -277,9 +348,14 @@ proc ::port_align::undo {change} {
     lassign $change kind cell data
     if {$kind eq "resize"} {
         replace_cell $cell $data
+        refresh [cell_nets $cell]
         return
     }
     lassign $data old_net created
+    set touched {}
+    if {[llength $created]} {
+        lappend touched [get_nets -quiet -of_objects [get_pins -quiet [[lindex $created 0] getName]/A]]
+    }
     set input [[sta::sta_to_db_inst $cell] findITerm A]
     $input disconnect
     $input connect $old_net
@@ -287,6 +363,8 @@ proc ::port_align::undo {change} {
         odb::dbInst_destroy $buffer
         odb::dbNet_destroy $output
     }
+    lappend touched [input_net $cell]
+    refresh $touched
 }
 
 # Greedy changes until the worst offset is within the target; returns the
@@ -296,6 +374,7 @@ proc ::port_align::run {} {
     variable max_changes
     variable start_envelope
     set kept 0
+    calibrate
     set worst [worst]
     set start_envelope [lindex $worst 4]
     utl::report [format "Port registers: %d, worst %.1f ps at %s (%s), excess %.0f ps2" \
@@ -370,7 +449,9 @@ proc ::port_align::run {} {
             if {![string match port_align_delay_* [$inst getName]] && ![string match clkalign_delay_* [$inst getName]]} continue
             set output [[$inst findITerm Y] getNet]
             if {$output ne "NULL" && [llength [$output getITerms]] > 1} continue
+            set feed [input_net [get_cells [$inst getName]]]
             odb::dbInst_destroy $inst
+            refresh [list $feed]
             if {$output ne "NULL"} {
                 odb::dbNet_destroy $output
             }
