@@ -260,4 +260,5 @@ tiles and tables. The figures of tile-1 at sign-off come from
    rebuild_3
    rebuild_4
    rebuild_5
+   port_model
    rtl_freeze
