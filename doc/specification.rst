@@ -906,10 +906,12 @@ estimate, each by its own amount, while the registers of one leaf stay within
 2 ps of each other. The second ECO stage therefore measures the port registers
 of ``clk`` on the sign-off parasitics and resizes or reconnects the leaf and tap
 buffers above the worst of them, one change at a time, until every port
-register stands within 24 ps of the mean. The 6 ps under the target were
-meant for the route that follows, but in rebuild-5 the full route after the
-alignment moved the leaves by 10 to 20 ps again, and the worst port register
-stood 47.1 ps from the mean. The requirement is not yet met.
+register stands within 24 ps of the mean. The 6 ps under the target are left
+for the route that follows. Each trial is timed on estimated parasitics for
+every net, with each clk pin corrected by its difference between extraction
+and estimate, because a trial timed on a mix of extracted and estimated nets
+was up to 40.6 ps off the routed result, and the corrected estimate 4.1 ps
+(Port Register Alignment on One Parasitics Source, section 3).
 
 The tile's tree starts at its clock pin, with the seven clock gates at its
 root and one subtree of LVT buffers (BUFx4 to BUFx12) below each.

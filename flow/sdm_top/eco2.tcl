@@ -285,8 +285,10 @@ utl::report "ECO round 2: [::port_align::run] clock buffers resized for the port
 
 # The alignment leaves every net on its estimate, so the repairs below start
 # again from the extracted parasitics, and only the nets that it created stay
-# estimated.
+# estimated. The source is set again after the read, because the resizer
+# otherwise stops with EST-0104 on the mixed state.
 read_signoff_parasitics
+est::set_parasitics_src placement
 
 # Slew is repaired to 85% of the kit's Liberty limit of 320 ps. A full route
 # moves the slew of nets that no repair touched: between the last two routes

@@ -280,9 +280,9 @@ proc ::port_align::candidates {register late} {
 }
 
 # A net whose connections change through the database loses its parasitics
-# until the next repair command, so the nets of each change are estimated
-# again at once. Left without, a tap net that a tried resize had touched
-# timed its sinks 111 ps early.
+# until the next repair command, so the nets of a change are estimated again
+# at once. After an undo that is not enough, and the delays of the undone
+# change stayed stale until the whole design was estimated again (2.3 s).
 proc ::port_align::refresh {nets} {
     foreach net $nets {
         if {$net ne ""} {
@@ -348,14 +348,10 @@ proc ::port_align::undo {change} {
     lassign $change kind cell data
     if {$kind eq "resize"} {
         replace_cell $cell $data
-        refresh [cell_nets $cell]
+        estimate_parasitics -placement
         return
     }
     lassign $data old_net created
-    set touched {}
-    if {[llength $created]} {
-        lappend touched [get_nets -quiet -of_objects [get_pins -quiet [[lindex $created 0] getName]/A]]
-    }
     set input [[sta::sta_to_db_inst $cell] findITerm A]
     $input disconnect
     $input connect $old_net
@@ -363,8 +359,7 @@ proc ::port_align::undo {change} {
         odb::dbInst_destroy $buffer
         odb::dbNet_destroy $output
     }
-    lappend touched [input_net $cell]
-    refresh $touched
+    estimate_parasitics -placement
 }
 
 # Greedy changes until the worst offset is within the target; returns the
@@ -449,9 +444,7 @@ proc ::port_align::run {} {
             if {![string match port_align_delay_* [$inst getName]] && ![string match clkalign_delay_* [$inst getName]]} continue
             set output [[$inst findITerm Y] getNet]
             if {$output ne "NULL" && [llength [$output getITerms]] > 1} continue
-            set feed [input_net [get_cells [$inst getName]]]
             odb::dbInst_destroy $inst
-            refresh [list $feed]
             if {$output ne "NULL"} {
                 odb::dbNet_destroy $output
             }
@@ -459,6 +452,7 @@ proc ::port_align::run {} {
             set again 1
         }
     }
+    estimate_parasitics -placement
     utl::report "Port registers: $kept changes kept, $removed delay buffers without a load removed"
     return $kept
 }
