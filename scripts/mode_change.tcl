@@ -219,6 +219,7 @@ foreach {register bits value} $reset_registers {
 
 set reset_cells {}
 set plain_cells {}
+set latch_cells {}
 set found [dict create]
 foreach cell [all_registers -clock axi_clk] {
     set name [get_full_name $cell]
@@ -233,6 +234,8 @@ foreach cell [all_registers -clock axi_clk] {
         lappend reset_cells [list $cell $register $bit]
     } elseif {$register in $plain_registers} {
         lappend plain_cells $cell
+    } elseif {[string match scan_lockup_* $register]} {
+        lappend latch_cells $cell
     } else {
         judge FAIL "register $name on axi_clk is in neither list of this check"
     }
@@ -246,6 +249,25 @@ foreach {register bits value} $reset_registers {
 judge [expr {[llength $reset_cells] == $reset_bits ? "PASS" : "FAIL"}] \
     "[llength $reset_cells] reset registers and [llength $plain_cells] registers without reset on axi_clk"
 
+# Lockup latches between scan chain branches hold no state of their own. Each
+# must drive only scan inputs or scan outputs, which scan_en held at 0 leaves
+# unused while rst is high.
+set latch_loads 0
+set other_loads 0
+foreach cell $latch_cells {
+    foreach pin [get_pins -of_objects $cell -filter "direction==output"] {
+        foreach load [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==input"] {
+            incr latch_loads
+            if {[get_property $load lib_pin_name] ne "SI"} {
+                incr other_loads
+                puts "      [get_full_name $cell] drives [get_full_name $load]"
+            }
+        }
+    }
+}
+judge [expr {$other_loads || !$latch_loads && [llength $latch_cells] ? "FAIL" : "PASS"}] \
+    "[llength $latch_cells] lockup latches on axi_clk, $other_loads of $latch_loads loads not a scan input"
+
 proc pin_of {cell port} {
     foreach pin [get_pins -of_objects $cell] {
         if {[get_property $pin lib_pin_name] eq $port} {
@@ -255,11 +277,11 @@ proc pin_of {cell port} {
     return ""
 }
 
-proc input_pins {cells} {
+proc input_pins {cells {skip {CLK}}} {
     set pins {}
     foreach cell $cells {
         foreach pin [get_pins -of_objects $cell] {
-            if {[get_property $pin direction] eq "input" && [get_property $pin lib_pin_name] ne "CLK"} {
+            if {[get_property $pin direction] eq "input" && [get_property $pin lib_pin_name] ni $skip} {
                 lappend pins $pin
             }
         }
@@ -267,7 +289,9 @@ proc input_pins {cells} {
     return $pins
 }
 
-set reset_pins [input_pins [lmap entry $reset_cells {lindex $entry 0}]]
+# The reset registers are judged at their data inputs. Their scan inputs
+# carry the shift paths, which scan_en held at 0 leaves unused.
+set reset_pins [input_pins [lmap entry $reset_cells {lindex $entry 0}] {CLK SI SE}]
 set plain_pins [input_pins $plain_cells]
 set gate_enable [pin_of $axi_gate ENA]
 set gate_output [pin_of $axi_gate GCLK]
@@ -383,8 +407,16 @@ foreach entry $reset_cells {
 }
 judge [expr {$unforced ? "FAIL" : "PASS"}] "$forced of [llength $reset_cells] reset registers have D held at the reset value"
 
+# With every data input held at its reset value no path reaches them, which
+# the count above has shown pin by pin. A path that is found is judged.
 foreach side [sides] {
-    judge_worst $side held "into the reset registers" $reset_pins
+    set check [expr {$side eq "max" ? "setup" : "hold"}]
+    if {![llength [find_timing_paths -path_delay $side -group_path_count 1 -to $reset_pins]] &&
+        !$unforced && $forced == [llength $reset_cells]} {
+        judge PASS [format "%-5s %-5s %-34s no timed path, every data input constant" $check held "into the reset registers"]
+    } else {
+        judge_worst $side held "into the reset registers" $reset_pins
+    }
 }
 
 # Registers without reset take whatever their inputs give while rst is high.
