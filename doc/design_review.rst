@@ -74,9 +74,8 @@ covers it are given in the next table.
      - The port registers of each clock hang on matched clock branches within
        30 ps of one arrival. The top's flow moves every branch of its tree to
        one arrival of its sinks (flow/sdm_top/clock_align.tcl).
-     - sign-off check clocks, runs top-E to rebuild-5. The item is open,
-       because the worst port register of rebuild-5 stands 47.1 ps from the
-       mean at SS, over 30 ps and over the command's 44.45 ps limit (see L2).
+     - sign-off check clocks, runs top-E to release-1. In release-1 the
+       worst port register of clk stands 18.8 ps from the mean (see L2).
    * - R6
      - Tile supply straps on M7 put tile metal above the M1 to M6 that the
        tiles may use, and took M7 away from the top level over every tile.
@@ -154,12 +153,11 @@ covers it are given in the next table.
        within 18.3 ps. 53% of the routed clock wire lay on M2 and M3, at more
        than twice the resistance that the estimate assumes.
      - serious
-     - Open. Trunk and tap nets of the tree are routed on M4 to M7, and the
-       second ECO stage aligns the port registers leaf by leaf on the
-       sign-off parasitics, but its full route moves the leaves by 10 to
-       20 ps again (47.1 ps in rebuild-5). The next step keeps the clock
-       nets of the last round as routed.
-     - sign-off clocks check, run rebuild-5
+     - The second ECO stage aligns the port registers on the sign-off
+       parasitics, timing each trial on one corrected estimate, because a
+       mix of extracted and estimated nets missed the routed result by up
+       to 40.6 ps.
+     - sign-off clocks check, runs rebuild-5 and release-1 (18.8 ps)
    * - L3
      - About 6,900 hold buffers, a fifth of the top's cells, sat mostly on
        scan shift paths between branches of the clock tree that arrive up to
@@ -168,7 +166,8 @@ covers it are given in the next table.
      - Chains are reordered after the clock tree so that consecutive
        registers share a branch, with a lockup latch where a chain crosses
        between branches.
-     - make hold-classes, scan shift simulation
+     - make hold-classes (4,272 in release-1, 1,177 on shift paths), scan
+       shift simulation
    * - L4
      - The full route of each ECO round moved the slew of nets that no repair
        touched, by 55 ps at the 95th percentile of the pins over 240 ps, while

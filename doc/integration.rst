@@ -67,18 +67,17 @@ The insertion and skew seen at the block's registers, measured flat across the
 top level and all eight tiles on the final layout and sign-off parasitics, are
 given in the next table.
 
-=============================================== ========== ========== =========
+=============================================== ========== ========== ==========
 Figure                                          SS         FF         Run
-=============================================== ========== ========== =========
-Latest register after the clk pin               580.1 ps   not given  rebuild-5
-Skew across the block                           80.7 ps    77.1 ps    rebuild-5
-Latest axi_clk register after the clk pin       545.2 ps   not given  rebuild-5
-Port registers of clk, worst from their mean    47.1 ps    not given  rebuild-5
-=============================================== ========== ========== =========
+=============================================== ========== ========== ==========
+Latest clk register after the clk pin           551.9 ps   384.0 ps   release-1
+Latest axi_clk register after the clk pin       556.7 ps   385.3 ps   release-1
+Skew across the block                           78.3 ps    69.9 ps    release-1
+Port registers of clk, worst from their mean    18.4 ps    18.0 ps    release-1
+=============================================== ========== ========== ==========
 
 The specification limits the insertion to 595 ps (714 ps through the divider),
-the skew to 100 ps and the port registers to 30 ps from their mean. The last
-limit is not met (section 9). The port budgets of section 6 are counted from
+the skew to 100 ps and the port registers to 30 ps from their mean. The port budgets of section 6 are counted from
 the mean arrival at the port registers, so an integrating level that times
 the block from its netlist and SPEF gets the same figures as sign-off.
 
@@ -235,10 +234,10 @@ figures are given in the next table.
 =================================== ============ ===========
 Figure                              Block        Run
 =================================== ============ ===========
-Power, sustained workload, TT       80.8 mW      rebuild-5
-Static IR drop, top-level grid, VDD 1.84%        rebuild-5
-Static IR drop, top-level grid, VSS 1.75%        rebuild-5
-Static IR drop, tile grid           0.076%       tile-1
+Power, sustained workload, TT       80.5 mW      release-1
+Static IR drop, top-level grid, VDD 1.37%        release-1
+Static IR drop, top-level grid, VSS 1.93%        release-1
+Static IR drop, tile grid           0.076%       release-1
 =================================== ============ ===========
 
 The block's power and drop are estimates, because the SRAMs have typical
@@ -285,9 +284,20 @@ Liberty, slow       timing model at SS, 0.63 V, 100 C
 Liberty, typical    timing model at TT, 0.70 V, 25 C
 Liberty, fast       timing model at FF, 0.77 V, 0 C
 Netlist             final Verilog netlist with scan
-SPEF                parasitics extracted from the final layout
-SDC                 constraints as the flow wrote them
+SPEF, slow          parasitics of the final layout at SS
+SPEF, typical       parasitics of the final layout at TT
+SPEF, fast          parasitics of the final layout at FF
+SDC, functional     constraints of the functional mode
+SDC, scan shift     constraints of the scan shift mode
 =================== ============================================================
+
+The files are named after the level with the corner or mode appended, for
+example ``sdm_top_slow.lib``, ``sdm_top_fast.spef`` and ``sdm_top_shift.sdc``.
+The SPEF files are the sign-off command's own extraction of the final
+database. The kit has one set of extraction rules, so the three files carry
+the same values. Each mode's SDC is read in a session of its own on the built
+tree, with the mode selected as sign-off selects it, and written with every
+port budget referred to the register nearest the mean clock arrival.
 
 Each Liberty view is written in a session of its own, because a session with
 several corners gives the fast view the slow corner's clock-to-output. The
@@ -305,14 +315,40 @@ tile input that saw 145 ps of slew. An integrating level should therefore
 drive the block's inputs with sharp edges, or leave about that much setup
 margin on paths into the block, or time it flat from the netlist and SPEF.
 
+``make check-views`` times the block's ports from its Liberty view in a
+one-cell wrapper and from its netlist with the SPEF of the same corner, both
+under the functional constraints with the budgets counted from the clock edge
+at ``clk``. It fails where a port group's worst slack differs by more than
+10 ps, which pin capacitances and table interpolation stay well within. The
+view reads more slack than the netlist at every corner, as the next table
+gives in ps for the database of run release-1.
+
+======= ============= ============= ============== ============ =============
+Corner  Input setup   Input hold    Output setup   Output hold  Reset inputs
+======= ============= ============= ============== ============ =============
+slow    36.6 to 47.9  20.3 to 27.3  within 10      15.0 to 19.4 447.2
+typical 30.1 to 37.2  15.7 to 20.7  within 10      11.5 to 15.3 359.5
+fast    23.0 to 31.2  13.5 to 15.0  up to 10.5     10.7 to 11.9 312.4
+======= ============= ============= ============== ============ =============
+
+The view's setup and hold values at the inputs carry no on-chip variation.
+On the database of rebuild-5 the input checks at the slow corner agreed
+within 4 ps once the 5% derates were removed from both sides. Its output delays take the integrating
+level's derate like any cell arc, so output setup agrees. The output hold
+difference stays without the derates and has not been traced. The reset
+inputs are bounded from the pin with the clock latency ignored, which a check
+arc relative to ``clk`` cannot express, so the view gives them the internal
+latency as extra slack. An integrating level must therefore time the block's
+inputs and resets from the netlist and SPEF, or add the differences above as
+margin.
+
 The SRAM timing views are typical only. Paths through the SRAMs are timed with
 a derate of 10%, and every figure that rests on them is an estimate.
 
 10 Open items
 =============
 
-The README lists what release 1.0 leaves open, with the figure and cause of
-each. Items that an integrating level must allow for are the port registers
-of ``clk``, which stand up to 47.1 ps from their mean (run rebuild-5) against
-the 30 ps of the specification, so the port budgets carry that much more
-uncertainty.
+The block passes every check of the sign-off in release 1.0. The README
+lists what the release leaves open. The one item that an integrating level
+must allow for is the accuracy of the Liberty views (section 9), so the block
+is best timed flat from its netlist and SPEF.

@@ -927,12 +927,12 @@ Skew across the block                           100 ps
 Port registers of one clock from their mean     30 ps
 =============================================== ===================
 
-In the sign-off run of the tile (tile-1) the mean insertion delay at the slow
-corner is 189.7 ps and the skew 19.1 ps. Across the block, measured flat on
-run rebuild-5 after its third ECO round, the latest register is clocked at
-580.1 ps at the slow corner and the skew is 80.7 ps. In the top's sign-off
-of that run the port registers of clk lie up to 47.1 ps from their mean, over
-the 30 ps above.
+In the sign-off of run release-1 the tile's mean insertion delay at the slow
+corner is 189.4 ps and its skew 19.6 ps. Across the block, measured flat on
+the same run, the latest register is clocked at 551.9 ps at the slow corner
+and the skew is 78.3 ps. In the top's sign-off of that run the port
+registers of clk lie up to 18.8 ps from their mean (TT), within the 30 ps
+above.
 
 9 Power and layers
 ==================
@@ -1005,16 +1005,17 @@ analysis counts 6 mW for each 256x256 macro and 4 mW for each 256x128 macro,
 the testbench. The measured figures are given in the next table.
 
 =================================== ====================== ======================
-Figure                              Tile (tile-1)          Block (rebuild-5)
+Figure                              Tile (release-1)       Block (release-1)
 =================================== ====================== ======================
-Power, workload, typical corner     0.97 mW                80.8 mW
-Static IR drop, VDD                 0.076%                 1.84%
-Static IR drop, VSS                 0.076%                 1.75%
+Power, workload, typical corner     0.97 mW                80.5 mW
+Static IR drop, VDD                 0.076%                 1.37%
+Static IR drop, VSS                 0.057%                 1.93%
 =================================== ====================== ======================
 
 The block's figures are estimates, because the SRAMs have typical views only.
-The top's drop peaks at cells of the input stage and at the clock trunk, in
-the lower grid rather than in the mesh. Widening the M8 and M9 straps to
+The top's drop peaks at buffers of the clock tree, on VDD at a tap in the
+band and on VSS at a buffer of the trunk near the south-west corner (run
+release-1), in the lower grid rather than in the mesh. Widening the M8 and M9 straps to
 2.0 um, the layers' maximum width, lowered it only from 1.85% to 1.76% on the
 same database (Rebuild 5: The Top at Its Specified Outline, section 2).
 

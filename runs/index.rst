@@ -236,6 +236,24 @@ estimated parasitics. The record of each run follows the table.
      - 0
      - 39,783
      - n/a
+   * - release-1
+     - tile, routed, sign-off PASS
+     - +29.7
+     - 0
+     - +9.0
+     - 0
+     - 0
+     - 15,192
+     - 1,954.4
+   * - release-1
+     - ECO stage 2, round 2 (full route), every sign-off check passes
+     - +58.5
+     - 0
+     - +13.4
+     - 0
+     - 0
+     - 36,262
+     - 4,769.2
 
 Cells and area of the top are its own standard cells after synthesis, without
 tiles and tables. The figures of tile-1 at sign-off come from
@@ -261,4 +279,5 @@ tiles and tables. The figures of tile-1 at sign-off come from
    rebuild_4
    rebuild_5
    port_model
+   release_1_0
    rtl_freeze
