@@ -70,9 +70,9 @@ views: tile-views top-views
 # Sign-off of both levels, from a clean checkout
 # ------------------------------------------------------------------------------
 
-# The tile first, because the top reads its views and its report. A verdict
-# of FAIL at the top still lets the project's own checks run on the same
-# database; the target then fails with the command's exit status.
+# The tile runs first, because the top reads its views and its report. A
+# verdict of FAIL at the top still lets the project's own checks run on the
+# same database, and the target then fails with the command's exit status.
 OWN_CHECKS := check-slvt check-reset-xstate check-scan-tile check-scan-top check-flat-timing check-flat-clock \
               check-mode-change check-workload check-floorplan-top top-margins
 

@@ -59,9 +59,8 @@ proc ::scan_restitch::arrival {inst corner} {
     utl::error FLW 941 "No $corner clock arrival at [$inst getName]/CLK."
 }
 
-# Hold tolerance of a shift path at the fast corner, in ps: the path's own
-# minimum delay less hold time and uncertainty, as its hold slack plus the
-# fast-corner skew between its two registers.
+# Hold tolerance of a shift path at the fast corner in ps, which is its hold
+# slack plus the fast-corner skew between its two registers
 proc ::scan_restitch::tolerance {launch capture_pin} {
     set ends [find_timing_paths -path_delay min -corner fast \
         -from [get_pins [$launch getName]/CLK] -to [get_pins [$capture_pin getName]]]
@@ -124,8 +123,8 @@ proc ::scan_restitch::trace {in_port out_port} {
             }
         }
 
-        # One way on: a register, a buffer toward one, or the output buffer.
-        # Buffers that lead nowhere on the chain are dropped from the choice.
+        # Next step along the chain. Buffers that lead nowhere on the chain
+        # are dropped from the choice.
         set choice {}
         foreach entry $next {
             lassign $entry kind object
@@ -195,8 +194,7 @@ proc ::scan_restitch::reaches_chain {net out_port} {
     return 0
 }
 
-# Scan wire length of a chain: Manhattan distance of every link from the
-# driving pin to the pin it feeds, in um
+# Manhattan scan wire length of a chain, in um
 proc ::scan_restitch::wire_length {first_net registers end_pin} {
     set total 0
     set source [location [$first_net getFirstOutput]]
@@ -240,7 +238,7 @@ proc ::scan_restitch::serpentine {members axis} {
 }
 
 # Shorter path between the same two ends, by reversing any run of members
-# that crosses its neighbours (2-opt)
+# that crosses its neighbors (2-opt)
 proc ::scan_restitch::untangle {path} {
     set count [llength $path]
     set xs [lmap member $path {lindex $member 1}]
@@ -273,8 +271,7 @@ proc ::scan_restitch::untangle {path} {
     return $path
 }
 
-# Ways through a group: each serpentine forward and backward, as entry
-# point, exit point, length inside and register order
+# Serpentine ways through a group, as {entry exit length order}
 proc ::scan_restitch::group_ways {members} {
     set ways {}
     foreach axis {1 2} {
@@ -293,14 +290,11 @@ proc ::scan_restitch::group_ways {members} {
     return $ways
 }
 
-# Cost of a group sequence and the way through each group: lengths inside
-# and between groups, plus a latch cost for every step to a group that
-# arrives later by more than the threshold. The ways are chosen by dynamic
-# programming along the sequence. The links to the chain's two ports count
+# Cost of a group sequence, with the ways through each group chosen by
+# dynamic programming. Every step to a group that arrives later by more than
+# the threshold adds a latch cost. The links to the chain's two ports count
 # four times, so that the chain ends stay near the ports, whose budgets
-# leave them about half a period. A first reorder of the top without the
-# weight, which also dropped the repair buffers on the port links, missed
-# setup at scan_out[38] by 5.8 ps.
+# leave them about half a period.
 proc ::scan_restitch::sequence_cost {sequence} {
     upvar #0 ::scan_restitch::plan_ways ways
     upvar #0 ::scan_restitch::plan_arrival arrival
@@ -446,7 +440,7 @@ proc ::scan_restitch::plan {first_net registers end_pin threshold} {
 # Restitch
 # ==============================================================================
 
-# chains: list of {scan input port, scan output port}
+# Chains as {scan input port, scan output port} pairs
 proc ::scan_restitch::run {chains max_length} {
     variable latch_master
     variable sample_pairs
@@ -457,7 +451,7 @@ proc ::scan_restitch::run {chains max_length} {
         set margin $::env(HOLD_SLACK_MARGIN)
     }
 
-    # The latch must be a cell that the flow may use
+    # Latch master check
     foreach pattern $::env(DONT_USE_CELLS) {
         if {[string match $pattern $latch_master]} {
             utl::error FLW 946 "Lockup latch $latch_master matches DONT_USE_CELLS pattern $pattern."
@@ -524,8 +518,7 @@ proc ::scan_restitch::run {chains max_length} {
         dict set orders $in_port [list $ordered $group_count]
     }
 
-    # Rewire: the first register on the input net, each next one on the
-    # previous register's QN, the output buffer on the last QN
+    # Rewire in the new order
     dict for {in_port entry} $orders {
         lassign $entry ordered
         lassign [dict get $traced $in_port] out_port first_net registers end_pin buffers before

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ------------------------------------------------------------------------------
-# generate.py    tables, scales and test vectors for tests/cases
+# generate.py    Tables, scales and test vectors for tests/cases
 # ------------------------------------------------------------------------------
 """Writes the tables, scale sets and expected LLRs of tests/cases from the reference model.
 

@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------------------
-# sdm_model.py    bit-exact reference model of the soft demapper
+# sdm_model.py    Bit-exact reference model of the soft demapper
 # ------------------------------------------------------------------------------
 
 from dataclasses import dataclass

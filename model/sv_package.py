@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------------------
-# sv_package.py    fold candidate list read from sdm_pkg.sv
+# sv_package.py    Fold candidate list read from sdm_pkg.sv
 # ------------------------------------------------------------------------------
 
 import re

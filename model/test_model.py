@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------------------
-# test_model.py    reference model, tables and vector file tests
+# test_model.py    Reference model, tables and vector file tests
 # ------------------------------------------------------------------------------
 
 import filecmp

@@ -378,10 +378,9 @@ proc check_top {} {
             [format "%.4f (%.2f x %.2f um)" $ratio [um [$die dx]] [um [$die dy]]] "1.2 +- 0.05"
     }
 
-    # Specification section on sizes: tiles, tables and the top's own cells at
-    # their outlines over the core, as the tile counts its core. The count
-    # with the row keep-outs over the die, as earlier outlines were sized, is
-    # printed for comparison.
+    # Tiles, tables and the top's own cells at their outlines over the core,
+    # as the tile counts its core. The count with the row keep-outs over the
+    # die is printed for comparison.
     item "utilization at floorplan" "52 +- 3 %" {
         set halo_x [config_value MACRO_ROWS_HALO_X]
         set halo_y [config_value MACRO_ROWS_HALO_Y]

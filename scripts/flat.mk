@@ -16,7 +16,7 @@ FLAT_TILE_NETLIST ?= $(FLAT_TILE_RESULTS)/6_final.v
 FLAT_TILE_SPEF    ?= $(FLAT_TILE_RESULTS)/6_final.spef
 FLAT_SDC          ?= constraints/sdm_top.sdc
 
-# Set to 1 only while the top has no SPEF; its wires then go unannotated.
+# Set to 1 only while the top has no SPEF. Its wires then go unannotated.
 FLAT_ALLOW_NO_TOP_SPEF ?= 0
 
 FLAT_STA := sta -no_splash -threads 2 -exit

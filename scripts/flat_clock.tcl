@@ -12,7 +12,7 @@ set skew_limit      100.0
 # Sinks
 # ==============================================================================
 
-# Register clock pins by the helper that the SDC sources for its port budgets,
+# Register clock pins by the procedure that the SDC sources for its port budgets,
 # so that the midpoint of early and late arrival is the sign-off command's own.
 # Clock gates are no sinks there. The SRAMs' clock pins are added, because
 # their views hold no register.

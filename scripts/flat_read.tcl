@@ -111,7 +111,7 @@ if {[llength $tiles] != 8} {
 # Parasitics
 # ==============================================================================
 
-# A SPEF's own divider holds for its names; the session's stays '/'.
+# A SPEF is read with its own divider, and the session's divider stays '/'.
 proc read_parasitics {path args} {
     set divider [lindex [exec grep -m1 {^\*DIVIDER} $path] 1]
     sta::set_path_divider $divider

@@ -2,17 +2,6 @@
 # hold_classes.tcl    Hold buffers of a database by path class
 # ------------------------------------------------------------------------------
 
-# repair_timing names every hold buffer that it inserts hold<N>, at the clock
-# tree, global route and ECO stages alike. Each one is traced through buffers
-# to the pin that drives its path and to the pins that it feeds, and counted
-# once, in the first class that fits:
-#   shift       feeds the SI pin of a scan register, the D pin of a latch,
-#               or the scan_in pin of a hardened block
-#   ports       starts at an input port or feeds an output port
-#   functional  every other buffer with a driver and at least one load
-# A buffer with no driver, no load or a master that is no buffer fails the
-# script, as does a database that cannot be read.
-
 proc fail {message} {
     puts "FAIL hold_classes $message"
     exit 1
@@ -63,7 +52,7 @@ proc buffer_pins {inst} {
 # Trace through buffers
 # ==============================================================================
 
-# Pins fed through buffers from a net: iterm objects and port names
+# Pins fed through buffers from a net, as iterms and port names
 proc loads_of {net} {
     set found {}
     set pending [list $net]
@@ -139,6 +128,11 @@ proc is_shift_load {iterm} {
 # Classes
 # ==============================================================================
 
+# Every hold buffer counts once, in the first class that fits:
+#   shift       feeds a scan SI pin, a latch D pin or a tile's scan_in pin
+#   ports       starts at an input port or feeds an output port
+#   functional  any other buffer with a driver and a load
+# repair_timing names the hold buffers hold<N> at every stage of the flow.
 set counts [dict create shift 0 ports 0 functional 0]
 set masters [dict create]
 set unclassified {}

@@ -181,7 +181,7 @@ puts "rst     $reset_name held at 1"
 # Registers on axi_clk
 # ==============================================================================
 
-# Reset registers by netlist name: bits and reset value. The row buffer
+# Reset registers by netlist name, with bits and reset value. The row buffer
 # keeps the name of its output, table_wdata, and each handshake register the
 # name of the port that it drives.
 set reset_registers {
@@ -325,8 +325,8 @@ proc edges {text} {
 }
 
 # Worst path of one side into the pins, judged on its slack and on the
-# separation of its launch and capture edges: one clk period for setup, the
-# same edge for hold.
+# separation of its launch and capture edges. That separation must be one clk
+# period for setup and zero for hold.
 proc judge_worst {side state title pins args} {
     global period
     set check [expr {$side eq "max" ? "setup" : "hold"}]

@@ -2,16 +2,12 @@
 # port_model.tcl    Port register arrivals under each parasitics source
 # ------------------------------------------------------------------------------
 
-# PORT_MODEL_MODE=measure writes the arrivals on the parasitics in
-# PORT_MODEL_SPEF. PORT_MODEL_MODE=replay also runs the alignment script
-# PORT_MODEL_ALIGN on them and writes the arrivals before and after it, on the
-# loaded parasitics and on a full estimate.
-
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_final.odb 6_final.sdc
 source $::env(PRE_GLOBAL_ROUTE_TCL)
 set_propagated_clock [all_clocks]
 
+# Extracted parasitics, read under plain names
 proc read_parasitics {} {
     set block [ord::get_db_block]
     set escaped {}
@@ -61,11 +57,13 @@ source /opt/signoff/sdc.tcl
 source $::env(PORT_MODEL_ALIGN)
 ::port_align::find_registers
 
+# Arrivals on the parasitics in PORT_MODEL_SPEF
 if {$::env(PORT_MODEL_MODE) eq "measure"} {
     write_arrivals measured
     exit
 }
 
+# Replay of the alignment, on loaded and on estimated parasitics
 write_arrivals loaded_before
 estimate_parasitics -placement
 write_arrivals estimated_before

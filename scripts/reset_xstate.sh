@@ -44,7 +44,7 @@ rm -f "$OUT/reset_xstate.vvp" "$OUT/compile.log" "$OUT/simulation.log"
 
 # Icarus 13 rejects the edge-sensitive path of the SRAM models' specify blocks
 # (line 58, "Invalid simple path"). The block is blanked on the fly, which keeps
-# the models' behaviour and line numbers, and nothing is copied.
+# the models' behavior and line numbers, and nothing is copied.
 without_specify() {
     sed -E '/^[[:space:]]*specify[[:space:]]*$/,/^[[:space:]]*endspecify/s/.*//' "$1"
 }

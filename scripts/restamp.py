@@ -2,21 +2,8 @@
 # ------------------------------------------------------------------------------
 # restamp.py    Give committed files the dates of their content
 # ------------------------------------------------------------------------------
-#
-# make and the flow decide by file dates whether a stage is out of date. A
-# checkout laid anew gives every file the date of the checkout, so that a kept
-# build folder would be rebuilt from synthesis although no input changed.
-#
-# This script keeps a table of each committed file's content hash and the
-# date at which that content was first seen. A file whose hash matches the
-# table gets the table's date back; a file with new content keeps its own date
-# and enters the table. A stage is thus redone when its inputs' content
-# changes, and not when only their dates do.
-#
+
 # Usage: restamp.py TABLE [--root DIR]
-# The files are those that git lists in DIR. Without git, or outside a
-# checkout, the script stops with an error and changes nothing.
-# ------------------------------------------------------------------------------
 
 import argparse
 import hashlib
@@ -71,6 +58,9 @@ def main():
     parser.add_argument("--root", default=".")
     args = parser.parse_args()
 
+    # A fresh checkout dates every file at the checkout, and make would then
+    # rebuild a kept build folder from synthesis. A file whose content is in
+    # the table gets back the date at which that content was first seen.
     table = read_table(args.table)
     restored = entered = 0
     for name in committed_files(args.root):

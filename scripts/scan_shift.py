@@ -16,7 +16,7 @@ TESTBENCH = os.path.join(REPOSITORY, "tests", "scan_shift_tb.sv")
 LIBRARY_GROUPS = ("AO", "INVBUF", "OA", "SIMPLE", "SEQ")
 LIBRARY_FLAVORS = ("LVT", "SLVT")
 
-# The ASAP7 clock gate is a positive-edge precontrol gate: its enable latch
+# The ASAP7 clock gate is a positive-edge precontrol gate, whose enable latch
 # is open while CLK is low. read_liberty drops it, because its latch is a
 # statetable.
 CLOCK_GATE_MODEL = """\

@@ -64,7 +64,7 @@ start=$SECONDS
 
 # The bench needs Verilator, because Icarus cannot compile it. The kit's
 # Verilog cell models are RVT only and built on UDP tables, which Verilator does
-# not read, so the netlist cells are modelled from the functions in the LVT and
+# not read, so the netlist cells are modeled from the functions in the LVT and
 # SLVT Liberty files instead, as the scan shift simulation does.
 CELL_MODELS=()
 if [[ $LEVEL == netlist ]]; then
@@ -86,7 +86,7 @@ if [[ $LEVEL == netlist ]]; then
 fi
 
 # Liberty gives the clock gate as a statetable, which read_liberty drops, so
-# each gate is modelled here. Its enable latch is open while CLK is low.
+# each gate is modeled here. Its enable latch is open while CLK is low.
 gates=$(grep -ohE '\bICGx[0-9]+[a-z0-9]*_ASAP7_75t_[A-Z]+\b' "${DESIGN_FILES[@]}" | sort -u)
 [[ -n $gates ]] || fail "no clock gate cell found in the design"
 for gate in $gates; do

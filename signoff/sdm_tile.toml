@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------------------
-# sdm_tile.toml    candidate tile, sign-off configuration
+# sdm_tile.toml    Candidate tile, sign-off configuration
 # ------------------------------------------------------------------------------
 
 include = "signoff/sdm_tile.limits.toml"

@@ -1,5 +1,5 @@
 // -----------------------------------------------------------------------------
-// sdm_tb.sv    self-checking top-level testbench of sdm_top
+// sdm_tb.sv    Self-checking top-level testbench of sdm_top
 // -----------------------------------------------------------------------------
 
 `timescale 1ns/1ps
@@ -1165,7 +1165,7 @@ module sdm_tb;
     load_tables();
     load_scales(scale_words[0]);
 
-    // disabled: every word dropped and counted
+    // Disabled, every word dropped and counted
     run_stream(SET_RANDOM, 100, PATTERN_EVERY);
     check_register(ADDR_DROPS, 400);
     polled_stream(SET_RANDOM, 37, PATTERN_RANDOM_ANY, 50, 12);
@@ -1188,7 +1188,7 @@ module sdm_tb;
       check_drops();
     end
 
-    // enabled at every rate: at N = 12 nothing is dropped, at N = 8 the accept rule decides
+    // Enabled at every rate. At N = 12 nothing is dropped, and at N = 8 the accept rule decides.
     set_enable(1'b1);
     write_register(ADDR_DROPS, 32'h0);
     dropped_before = scoreboard.dropped;

@@ -1,5 +1,5 @@
 // -----------------------------------------------------------------------------
-// sdm_tb_pkg.sv    testbench AXI4-Lite master and LLR scoreboard
+// sdm_tb_pkg.sv    Testbench AXI4-Lite master and LLR scoreboard
 // -----------------------------------------------------------------------------
 
 package sdm_tb_pkg;
@@ -405,7 +405,7 @@ package sdm_tb_pkg;
   } output_t;
 
   // Words are judged in order, each once its LLRs are due. The accept rule
-  // (tile toggle, PASSES) is modelled here, so the drop count is known.
+  // (tile toggle, PASSES) is modeled here, so the drop count is known.
   class llr_scoreboard;
     word_t   words[$];
     output_t outputs[$];

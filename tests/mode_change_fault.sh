@@ -90,8 +90,8 @@ variant period_600 sdm_top.sdc 's/-period 889/-period 600/' "-period 600"
 expect period_600 "^FAIL  setup entry rst to the reset registers +-[0-9.]+ ps" \
     MODE_SDC="$OUT/sdc_period_600/sdm_top_reset.sdc"
 
-# The reset released instead of held: no reset register keeps its value, and
-# paths at one clk period remain
+# Reset released instead of held, so that no reset register keeps its value
+# and paths at one clk period remain
 variant released sdm_top_reset.sdc 's/set_case_analysis 1 \$reset_driver/set_case_analysis 0 $reset_driver/' \
     "set_case_analysis 0"
 expect released "^FAIL  0 of 342 reset registers have D held at the reset value" \

@@ -60,7 +60,7 @@ endmodule
 EOF
 expect over 1 "^FAIL slvt_share 37\.50% of 8 cells" --netlist "$OUT/over.v"
 
-# Behavioural code left in a netlist
+# Behavioral code left in a netlist
 cat >"$OUT/behavioural.v" <<'EOF'
 module behavioural (clk, d, q);
   input clk;

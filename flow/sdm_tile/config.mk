@@ -13,7 +13,8 @@ export DESIGN_NAME     = sdm_tile
 export DESIGN_NICKNAME = sdm_tile
 export PLATFORM        = asap7
 
-# LVT first, so flops and clock buffers are LVT; SLVT only where timing needs it
+# LVT first, so that flops and clock buffers are LVT and SLVT is used only
+# where timing needs it
 export ASAP7_USE_VT    = LVT SLVT
 
 export CORNERS         = slow fast

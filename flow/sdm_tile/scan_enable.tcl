@@ -2,21 +2,6 @@
 # scan_enable.tcl    Scan enable buffer tree by location
 # ------------------------------------------------------------------------------
 
-# The placement repair buffers scan_en by fanout, and some of its nets reach
-# 86 SE pins over 17 um. Their routed slew at SE is near 260 ps, which costs
-# about 30 ps of setup time on top of the wire delay, while the placement
-# estimate sees the path pass. The tree is therefore rebuilt here from the
-# port buffer: the SE pins are split by location into compact groups, each
-# behind its own buffer, and the group buffers are split the same way until
-# the port buffer drives few enough of them.
-#
-# The clock gates' SE pins get a buffer of their own beside the port buffer,
-# driven from the port. A gate is clocked near the root of the clock tree,
-# about 150 ps before the mean register, so its enable has the least time of
-# all. Behind three levels of buffers it missed setup by 42 ps at the
-# placement estimate, and on the root net with the branch buffers it passed
-# by only 9 ps.
-
 namespace eval ::scan_enable {
     variable leaf_master   BUFx6f_ASAP7_75t_L
     variable branch_master BUFx12f_ASAP7_75t_L
@@ -85,7 +70,7 @@ proc ::scan_enable::run {port} {
         }
     }
 
-    # Root: the port buffer
+    # Port buffer as the root
     set port_net [[$block findBTerm $port] getNet]
     set inputs {}
     foreach iterm [$port_net getITerms] {
@@ -99,7 +84,7 @@ proc ::scan_enable::run {port} {
     set port_buffer [[lindex $inputs 0] getInst]
     set root [[$port_buffer findITerm Y] getNet]
 
-    # Present tree: buffers below the root and the pins that they feed
+    # Present buffers and their pins
     set buffers {}
     set sinks {}
     set pending [list $root]
@@ -128,7 +113,9 @@ proc ::scan_enable::run {port} {
         utl::error FLW 962 "Scan enable $port feeds no pin."
     }
 
-    # Take the old tree down
+    # The tree that the placement repair built is taken down. It buffers
+    # scan_en by fanout, and the long nets that it leaves give a routed slew
+    # at SE that costs setup time which the placement estimate does not see.
     set direct {}
     set placed {}
     foreach sink $sinks {
@@ -147,7 +134,7 @@ proc ::scan_enable::run {port} {
         odb::dbNet_destroy $output
     }
 
-    # Build levels from the pins up
+    # Location groups from the pins up
     set level 0
     set max_count $leaf_loads
     set master [$db findMaster $leaf_master]
@@ -193,7 +180,9 @@ proc ::scan_enable::run {port} {
         [lindex $sink 0] connect $root
     }
 
-    # Clock gate enables from the port
+    # The clock gates' SE pins get a buffer of their own beside the port
+    # buffer. A gate is clocked near the root of the clock tree, about 150 ps
+    # before the mean register, so its enable has the least time of all.
     if {[llength $direct]} {
         set inst [odb::dbInst_create $block [$db findMaster $gate_master] scan_enable_gates]
         set net [odb::dbNet_create $block scan_enable_gates_y]

@@ -2,11 +2,6 @@
 # scan_stitch.tcl    Stitch the scan flops into chains by location
 # ------------------------------------------------------------------------------
 
-# Runs after global placement. The flops are split into one vertical stripe
-# per chain, and each chain runs up its stripe in bands of eight rows,
-# alternating direction from band to band. SDFH has only QN, so every chain
-# inverts at each stage.
-
 set block  [ord::get_db_block]
 set chains [llength [get_ports {scan_in[*]}]]
 set band   [expr {8 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
@@ -61,7 +56,7 @@ proc remove_tie {net} {
     }
 }
 
-# Scan flops by location
+# One vertical stripe of scan flops per chain
 set flops {}
 foreach inst [$block getInsts] {
     if {[string match SDFH* [[$inst getMaster] getName]]} {
@@ -75,7 +70,7 @@ set per_chain [expr {([llength $flops] + $chains - 1) / $chains}]
 for {set chain 0} {$chain < $chains} {incr chain} {
     set stripe [lrange $flops [expr {$chain * $per_chain}] [expr {($chain + 1) * $per_chain - 1}]]
 
-    # Serpentine order within the stripe
+    # Serpentine order in bands of eight rows
     set keyed {}
     foreach flop $stripe {
         lassign $flop inst x y
@@ -85,7 +80,8 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     }
     set ordered [lsort -integer -index 1 [lsort -integer -index 2 $keyed]]
 
-    # scan_in, flop to flop, scan_out
+    # Chain from scan_in to scan_out. It inverts at every stage, because SDFH
+    # has only QN.
     set previous [core_side_net $block [$block findBTerm "scan_in\[$chain\]"]]
     foreach entry $ordered {
         set inst [lindex $entry 0]
@@ -117,7 +113,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     utl::report "Scan chain $chain: [llength $ordered] flops"
 }
 
-# Supplies of the cells that global placement added
+# The supplies of the cells that global placement added are connected here.
 # The flow connects them only in its final report, and the placement gate
 # fails on an open supply pin.
 global_connect

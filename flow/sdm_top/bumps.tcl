@@ -33,7 +33,7 @@ proc strap_centers {net layer} {
     return [lsort -real -unique $centers]
 }
 
-# Each array is centred on the die. VDD takes as many columns and rows as fit
+# Each array is centered on the die. VDD takes as many columns and rows as fit
 # with the edge clearance around its pads. VSS takes one fewer of each, which
 # puts its bumps half a pitch from the VDD bumps in x and y.
 proc centred_lines {straps extent count} {

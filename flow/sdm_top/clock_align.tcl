@@ -2,19 +2,6 @@
 # clock_align.tcl    Branch alignment of the top's clock tree
 # ------------------------------------------------------------------------------
 
-# The tree builder balances the 44 clock gates, the ungated registers and the
-# hardened tiles coarsely: after it, gated groups arrive up to 130 ps apart.
-# Each branch of the built tree is moved here as a whole, up its own path to
-# the root where it is late and behind delay buffers where it is early, until
-# its sinks arrive at one target time.
-#
-# A branch is the input pin of a clock gate on the ungated tree, or of a leaf
-# buffer, whose output drives sinks only. A tile counts with its own insertion
-# from its slow view. Leaves below a gate align to their gate's mean, and the
-# gate to the target. Every pass measures the arrivals with the timer (slow
-# corner, midway between early and late), moves the branches, removes the
-# buffers left without a load, and legalizes.
-
 namespace eval ::clock_align {
     variable reach_um        90.0
     variable delay_master    BUFx2_ASAP7_75t_L
@@ -25,7 +12,7 @@ namespace eval ::clock_align {
     variable floor_margin_ps 20.0
     variable counter         0
     variable corner          slow
-    # Tile instance name to its own insertion in ps
+    # Tile insertion from its slow view, in ps
     variable fixed_insertion {}
 }
 
@@ -55,8 +42,7 @@ proc ::clock_align::output_net {inst} {
     return NULL
 }
 
-# Midpoint of early and late arrival of the rising edge at an iterm, in ps,
-# of any clock at the chosen corner; "" where no clock arrives.
+# Rising arrival midway between early and late, in ps
 proc ::clock_align::arrival {iterm} {
     variable corner
     set pin [get_pins [$iterm getName]]
@@ -85,8 +71,9 @@ proc ::clock_align::location {iterm} {
 # ==============================================================================
 
 # Nets of the tree with their gating domain (the gate above, or root), and
-# the branches found. A sink on a net that also drives buffers gets a leaf
-# buffer of its own first, so that it can move.
+# the branches. A branch is the input pin of a clock gate on the ungated tree,
+# or of a leaf buffer whose output drives sinks only. A sink on a net that
+# also drives buffers first gets a leaf buffer of its own, so that it can move.
 proc ::clock_align::walk {root_net} {
     variable nets
     variable units
@@ -177,8 +164,8 @@ proc ::clock_align::unit_sinks {iterm} {
 
 # A leaf whose sinks see more clock slew than the limit is split in two along
 # its longer side, the second half on a copy of its buffer at that half's
-# centre, fed from the same tap. The builder's leaves in the input stage span
-# up to 95 um and gave 120 ps of slew once routed.
+# center, fed from the same tap. The builder's leaves in the input stage are
+# long enough to need it once routed.
 proc ::clock_align::split_leaves {root_net limit_ps} {
     variable units
     variable counter
@@ -232,11 +219,9 @@ proc ::clock_align::split_leaves {root_net limit_ps} {
     return $split
 }
 
-# A tap net, one that feeds clock gates and buffers but no register, gets no
-# repair from the tree builder once branches move onto it. With eleven gates
-# moved onto one tap over 100 um, one top read 290 ps of clock slew at the
-# placement estimate and 404 ps once routed, against 320 ps at SS. A tap net
-# over its limit is split as a leaf is, its far half on a copy of its driver.
+# A tap net over the slew limit is split as a leaf is, with its far half on a
+# copy of its driver. A tap feeds clock gates and buffers but no register,
+# and the tree builder does not repair it once branches move onto it.
 proc ::clock_align::split_taps {root_net limit_ps} {
     variable nets
     variable counter
@@ -262,7 +247,7 @@ proc ::clock_align::split_taps {root_net limit_ps} {
         }
         if {$worst <= $limit_ps || [llength $loads] < 2} continue
 
-        # Loads sorted by distance from the driver: the far half moves.
+        # Far half of the loads
         lassign [location $driver] dx dy
         set loads [lsort -integer -index 3 [lmap load $loads {
             list {*}$load [expr {abs([lindex $load 1] - $dx) + abs([lindex $load 2] - $dy)}]
@@ -314,7 +299,7 @@ proc ::clock_align::slow_pins {limit_ps} {
 # One pass
 # ==============================================================================
 
-# Removes buffers whose output drives nothing, up the tree
+# Unloaded buffers, up the tree
 proc ::clock_align::sweep {} {
     set block [ord::get_db_block]
     set removed 0
@@ -406,7 +391,7 @@ proc ::clock_align::measure_units {} {
     return $measured
 }
 
-# Taps: nets that drive no sink directly and are no branch's own output
+# Tap nets, which drive no sink directly and are no branch's output
 proc ::clock_align::taps {} {
     variable nets
     variable units
@@ -453,8 +438,7 @@ proc ::clock_align::distance {points x y} {
     return $best
 }
 
-# The target is the earliest arrival that every ungated branch can reach, or
-# the given one if that is later.
+# Alignment pass toward a target arrival
 proc ::clock_align::pass {root_net target} {
     walk $root_net
     variable floor_margin_ps
@@ -507,8 +491,9 @@ proc ::clock_align::pass {root_net target} {
         }
         dict set choices $name $candidates
     }
-    # Branches moved up load their taps, so the target keeps a margin above
-    # the earliest common arrival.
+    # The target is the earliest arrival that every ungated branch can reach,
+    # or the given one if that is later. It keeps a margin above that
+    # arrival, because branches moved up load their taps.
     puts [format "  earliest common arrival %.1f ps, bound by %s" $floor $binding]
     if {$target eq "" || $target < $floor + $floor_margin_ps} {
         set target [expr {$floor + $floor_margin_ps}]
@@ -547,14 +532,14 @@ proc ::clock_align::pass {root_net target} {
             }
         }
         if {$error > 0 && $count} {
-            # Late behind its own chain: drop buffers from the chain's end
+            # Late behind its own chain
             set drop [expr {min($count, max(1, int(floor($error / $per + 0.5))))}]
             set above [[[lindex $chain [expr {$drop - 1}]] findITerm A] getNet]
             $iterm disconnect
             $iterm connect $above
             incr removed_delays $drop
         } elseif {$error > 0} {
-            # Late: the latest tap up its path that is early enough
+            # Late, onto an earlier tap
             set want [expr {$input - $error}]
             set best ""
             foreach candidate [lsort -real -index 1 $candidates] {
@@ -578,7 +563,7 @@ proc ::clock_align::pass {root_net target} {
                 }
             }
         } else {
-            # Early: more delay at the chain's end
+            # Early, more delay
             set add [expr {min(max(1, int(floor(-$error / $per + 0.5))), $max_delays)}]
             insert_delays $iterm $add
             incr delays $add

@@ -2,11 +2,7 @@
 # clock_report.tcl    Flat clock insertion and skew at one corner
 # ------------------------------------------------------------------------------
 
-# Run through the flow's "run" target with one corner loaded (CORNERS=slow or
-# CORNERS=fast), with CLOCK_ODB naming the database. Tile registers count
-# with the tile's own insertion from its Liberty view, and table clock pins as
-# sinks of the register tree. Times are midway between early and late, as the
-# port budgets take them, and the insertion limit is read on the late times.
+# Usage: the flow's run target with CORNERS=slow or fast and CLOCK_ODB set
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -55,7 +51,8 @@ proc arrival {pin side} {
 sta::worst_slack_cmd max
 sta::worst_slack_cmd min
 
-# Registers: clock, early, late, middle
+# Registers with early, late and middle arrival. The middle time is the one
+# that the port budgets take, and the insertion limit is read on the late time.
 set sinks {}
 foreach pin [sta::all_registers -clock_pins] {
     if {![regexp {^(SDFH|DFF)} [get_property [$pin instance] ref_name]]} continue
@@ -69,7 +66,8 @@ foreach pin [sta::all_registers -clock_pins] {
 }
 set registers [dict size $sinks]
 
-# Tables and tiles: the table's pin, the tile's registers through its view
+# Table clock pins count as register sinks, and tile registers through the
+# tile's view.
 set blocks [concat [get_cells -hierarchical -filter "ref_name =~ fakeram*" *] \
     [get_cells -hierarchical -filter "ref_name == sdm_tile" *]]
 foreach inst $blocks {

@@ -112,13 +112,12 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export TOP_SDC_FILE           = $(SDC_FILE)
 export HOLD_SLACK_MARGIN      = 10
 # Repair after placement and after global routing aims 20% under the slew
-# limit and 10% under the capacitance limit. Without it, about 260 nets into
-# the tiles reached 304 to 320 ps after routing, against 320 ps at SS, since
-# the routed wires run longer than the estimates that repair sees.
+# limit and 10% under the capacitance limit, because the routed wires into the
+# tiles run longer than the estimates that the repair sees.
 export SLEW_MARGIN            = 20
 export CAP_MARGIN             = 10
 # SLVT clock buffers take about 30 ps off the insertion delay, which binds at
-# the latest register; they are a few hundred of the block's cells.
+# the latest register. They are only a few hundred of the block's cells.
 export CTS_BUF_LIST           = BUFx12_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4_ASAP7_75t_SL
 
 # ==============================================================================

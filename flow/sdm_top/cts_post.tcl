@@ -56,8 +56,8 @@ proc clock_arrival {iterm clock} {
 
 # Each table joins a leaf net of the register tree within reach of its clock
 # pin, the one whose arrival is nearest to the mean register arrival. The
-# builder's delay chains end in leaf nets too, and a table hung on the
-# nearest of those was clocked 450 ps after the registers.
+# builder's delay chains end in leaf nets too, and the nearest of those can
+# clock a table hundreds of ps after the registers.
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 sta::worst_slack_cmd max
@@ -113,11 +113,11 @@ foreach entry $::table_clock_pins {
 # ==============================================================================
 
 # Every clock gate and leaf buffer, the tables' own buffers among them, is
-# brought to one arrival of its sinks (clock_align.tcl). The tiles count with their own
+# brought to one arrival of its sinks. The tiles count with their own
 # insertion, midway between the earliest and latest register of the slow
-# view. The divider's gate is one of the branches: its axi_clk registers
-# come to the clk registers' arrival. The generated clock is taken off
-# while this is measured, so that clk itself is traced through the gate.
+# view. The divider's gate is one of the branches, which brings its axi_clk
+# registers to the arrival of the clk registers. The generated clock is taken
+# off while this is measured, so that clk itself is traced through the gate.
 set tile_lib [lsearch -inline -glob $::env(SLOW_LIB_FILES) *sdm_tile*]
 set text [read [open $tile_lib]]
 regexp {timing_type : min_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $text -> tile_min
@@ -142,12 +142,12 @@ for {set pass 0} {$pass < 4} {incr pass} {
     estimate_parasitics -placement
 }
 
-# Leaf slew is held to 45 ps, because the routed slew came out about a
-# quarter above the placement estimate, against a limit of 60 ps at TT. Tap
-# nets, which feed gates and buffers only, are held to 150 ps at SS: their
-# routed slew came out up to 1.4 times the estimate, against 320 ps. The split
-# nets are aligned again to the same target, and alignment can load a tap
-# anew, so split and alignment alternate until nothing is split.
+# Leaf slew is held to 45 ps against a limit of 60 ps at TT, because the
+# routed slew comes out about a quarter above the placement estimate. Tap
+# nets, which feed gates and buffers only, are held to 150 ps at SS against
+# 320 ps, because their routed slew comes out up to 1.4 times the estimate.
+# Split and alignment alternate until nothing is split, because alignment can
+# load a tap anew.
 set tap_limit 150.0
 for {set round 1} {$round <= 3} {incr round} {
     set split [::clock_align::split_leaves $clock_root 45.0]

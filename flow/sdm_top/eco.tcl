@@ -2,16 +2,13 @@
 # eco.tcl    Timing ECO on the routed top
 # ------------------------------------------------------------------------------
 
-# Runs on 6_final.odb with both corners loaded and the flow's constraints, in
-# which the AXI registers are timed on clk so that each corner keeps its own
-# latency. It repairs what the routed parasitics show, reroutes the nets that
-# the repair touched and writes 6_1_fill.odb, from which the flow's final
-# report and GDS steps run again.
-
 source $::env(SCRIPTS_DIR)/load.tcl
+
+# The flow's constraints time the AXI registers on clk, so that each corner
+# keeps its own latency.
 load_design 6_final.odb 6_final.sdc
 
-# Signal and clock nets keep the routing layers of the flow's global route.
+# Routing layers as in the flow
 source $::env(PRE_GLOBAL_ROUTE_TCL)
 set_propagated_clock [all_clocks]
 
@@ -19,12 +16,10 @@ foreach corner {slow fast} {
     read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
 }
 
-# A net that the repair adds or changes has no extracted parasitics. With no
-# source of estimates set, the resizer takes such a net at wire load, with no
-# wire at all, and times and repairs it as if its loads sat on its driver.
-# Set to placement, it estimates each such net from its Steiner tree with the
-# layer parasitics of set_rc.tcl, while every other net keeps its extracted
-# parasitics.
+# A net that the repair adds or changes is estimated from its Steiner tree
+# with the layer parasitics of set_rc.tcl. It has no extracted parasitics,
+# and without a source of estimates the resizer would time it as if its loads
+# sat on its driver. Every other net keeps its extracted parasitics.
 est::set_parasitics_src placement
 
 # ==============================================================================
@@ -65,11 +60,11 @@ global_route -start_incremental
 
 set_dont_use $::env(DONT_USE_CELLS)
 # Slew and capacitance are repaired 15% under their limits, because the full
-# route below moves untouched nets too (see eco2.tcl).
+# route below moves untouched nets too.
 repair_design -slew_margin 15 -cap_margin 15 -verbose
-# Removing a buffer merges two nets in the incremental global route, which
-# stopped with GRT-0703 on rebuild-3's final database, so no buffer is
-# removed here.
+
+# No buffer is removed, because merging two nets can stop the incremental
+# global route with GRT-0703.
 repair_timing -setup -setup_margin 10 -skip_buffer_removal -verbose
 repair_timing -hold -hold_margin 5 -setup_margin 0 -verbose
 
@@ -83,10 +78,10 @@ check_placement -verbose
 # Reroute
 # ==============================================================================
 
-# Every signal net loses its wires and is routed again from the guides. With
-# only the nets of added, resized or moved instances taken up, the router
-# stopped on pins of untouched nets that it could no longer reach
-# (DRT-1231), and left shorts where moved cells lay under old wires.
+# Every signal net loses its wires and is routed again from the guides. A
+# route of only the changed nets can stop with DRT-1231 on pins of untouched
+# nets that it can no longer reach, and leaves shorts where moved cells lie
+# under old wires.
 set touched {}
 set after [state_of $block]
 dict for {name state} $after {

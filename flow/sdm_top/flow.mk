@@ -28,11 +28,10 @@ $(TOP_WORK):
 
 # The flow's own make redoes a stage when an earlier stage's database or one
 # of the few hook scripts that it tracks is newer. The other inputs of each
-# stage are listed here: the stage's titled sections of config.mk, copied out
-# on their own as the tile does, and its hook scripts. When one of them is
-# newer than the stage's stamp, the stage's results are removed, so that the
-# flow redoes that stage and, through its own chain, every later one. A
-# missing stamp counts as a change. SLEW_MARGIN and CAP_MARGIN, in the clock
+# stage are listed here, namely its titled sections of config.mk, copied out
+# on their own as the tile does, and its hook scripts. A stage whose stamp is
+# missing or older than one of them has its results removed, so that the flow
+# redoes it and every later stage. SLEW_MARGIN and CAP_MARGIN, in the clock
 # section, act at placement too.
 $(TOP_WORK)/settings/%.mk: $(TOP_CONFIG)
 	@mkdir -p $(@D)
@@ -100,11 +99,9 @@ $(TOP_RESULTS)/eco.done: $(wildcard $(TOP_RESULTS)/5_route.odb) flow/sdm_top/eco
 # database before the stage is kept as 6_final_pre_eco2.odb.
 #
 # Each round routes every signal net again (TOP_ECO2_FULL_ROUTE=1). The local
-# route of only the touched nets and their neighbours (TOP_ECO2_FULL_ROUTE=0,
-# with the full route as fallback) stopped on DRT-1231 in all four rounds that
-# tried it, in the runs ECO stage 2, rebuild-2 and rebuild-3, and in rebuild-3
-# its second round's first iteration had already left 5,059 violations
-# across the die before it stopped.
+# route of only the touched nets and their neighbors (TOP_ECO2_FULL_ROUTE=0,
+# with the full route as fallback) can stop with DRT-1231 and leave
+# violations across the die.
 TOP_ECO2_SIGNOFF    := $(TOP_WORK)/eco2_signoff
 TOP_ECO2_ROUNDS     ?= 2
 TOP_ECO2_FULL_ROUTE ?= 1

@@ -128,8 +128,8 @@ if {[llength $bare]} {
 
 set rows {}
 
-# Rows are ordered as the table lists them: timing first, then slew,
-# capacitance and fanout, slow before fast.
+# Rows in table order, timing before slew, capacitance and fanout, and slow
+# before fast
 set row_order {setup,SS,func 1 hold,FF,func 2 hold,FF,shift 3 slew,SS,func 4 slew,FF,func 5
                capacitance,SS,func 6 capacitance,FF,func 7 fanout,SS,func 8}
 
@@ -188,8 +188,8 @@ if {$session_corner eq "fast"} {
 # ==============================================================================
 
 # report_check_types prints one section for the class, a table header and
-# one line per pin: the worst pin alone, or every violator. A class with no
-# limit anywhere prints no section.
+# one line per pin, which is the worst pin alone or every violator. A class
+# with no limit anywhere prints no section.
 proc check_lines {class args} {
     set title [dict get {max_slew "max slew" max_capacitance "max capacitance" max_fanout "max fanout"} $class]
     sta::redirect_string_begin

@@ -92,12 +92,11 @@ set middle [expr {[llength $south_edges] / 2}]
 set_io_pin_constraint -pin_names scan_en \
     -region bottom:[lindex $south_edges [expr {$middle - 1}] 1]-[lindex $south_edges $middle 0]
 
-# Each tile's chains leave the die edge beside its own row, in the margin or
-# channel west of its column: the south row's at the south edge and the north
-# row's at the north edge. With all chains on the south edge, the north tiles'
-# scan inputs crossed the band, about 240 um, and their setup at SS was the
-# block's worst (rebuild-3). A port belongs to the tile that its net reaches
-# through buffers.
+# Each tile's chains leave the die beside its own row, in the margin or
+# channel west of its column. The south row uses the south edge and the north
+# row the north edge, because scan inputs of the north tiles that cross the
+# table band have the worst setup of the block at SS. A port belongs to the
+# tile that its net reaches through buffers.
 proc chain_tile {bterm} {
     set pending [list [$bterm getNet]]
     set visited {}

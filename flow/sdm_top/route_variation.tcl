@@ -81,8 +81,8 @@ foreach line [split $text "\n"] {
 # Nets of this database
 # ==============================================================================
 
-# For each net with a load: its pins with their cells, its wire capacitance,
-# the worst slew at each pin, and the nets into its driver.
+# Pins, cells, wire capacitance, pin slews and driver's input nets of each
+# loaded net
 sta::worst_slack_cmd max
 set scene [sta::cmd_scene]
 set nets {}
@@ -147,7 +147,7 @@ while {[gets $handle line] >= 0} {
 }
 close $handle
 
-# Untouched: the same name and the same pins on the same cells in both
+# Untouched nets, with the same name, pins and cells in both
 set untouched {}
 set common 0
 set resized 0

@@ -2,12 +2,6 @@
 # scan_stitch.tcl    Top scan chains by location, tile chain check
 # ------------------------------------------------------------------------------
 
-# Runs after global placement. The top's scan flops are split into one
-# vertical stripe per chain, west to east. Each chain runs up the west half
-# of its stripe and back down the east half, in bands of eight rows, so that
-# it starts and ends at the south edge where its ports are. SDFH has only QN,
-# so every chain inverts at each stage.
-
 set block       [ord::get_db_block]
 set first_chain 32
 set chains      8
@@ -84,6 +78,9 @@ if {$per_chain > $max_length} {
 }
 
 for {set chain 0} {$chain < $chains} {incr chain} {
+    # One stripe per chain, west to east. The chain runs up the west half of
+    # its stripe and back down the east half, so that it starts and ends at
+    # the south edge where its ports are.
     set bit [expr {$first_chain + $chain}]
     set stripe [lrange $flops [expr {$chain * $per_chain}] [expr {($chain + 1) * $per_chain - 1}]]
     set half [expr {[llength $stripe] / 2}]
@@ -101,7 +98,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     set previous [odb::dbNet_create $block scan_in_${bit}_core]
     add_port_buffer $block $in_bterm $in_net $previous
 
-    # Flop to flop
+    # Flop to flop. The chain inverts at every stage, because SDFH has only QN.
     foreach inst $ordered {
         set si [$inst findITerm SI]
         $si disconnect
@@ -109,7 +106,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
         set previous [[$inst findITerm QN] getNet]
     }
 
-    # Output port: the tie cell of the RTL goes, a port buffer comes
+    # Output port buffer in place of the RTL's tie cell
     set out_bterm [$block findBTerm "scan_out\[$bit\]"]
     set out_net [$out_bterm getNet]
     foreach iterm [$out_net getITerms] {

@@ -52,6 +52,11 @@ changed after the run, as the record describes.
   variation, so `make check-views` fails and stands in `signoff/pending`
   (integration notes, section 9).
 
+The commit after the release changes comments only, in the build scripts,
+the testbench and the model, to the house style (a comment-stripped
+comparison shows no other difference). Because the content stamps follow the
+files, a build at that commit redoes the stages that those files feed.
+
 The port registers were the last open cause. The second ECO stage used to
 choose its clock changes on a mix of extracted and estimated parasitics, and
 its predictions missed the routed result by up to 40.6 ps. On one corrected
