@@ -137,9 +137,10 @@ an output folder of its own, after the stale rows had left
 
     SIGNOFF PASS sdm_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
 
-The top's release run had passed all 26 checks that had ended, LVS and the
-gate-level simulation among them, with its DRC still running, when this
-record was committed.
+    SIGNOFF PASS sdm_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The top's release run ended after the release commit, which still shows its
+DRC as running, and this line was added in the commit that follows it.
 
 6 Project checks
 ================

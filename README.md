@@ -37,8 +37,9 @@ changed after the run, as the record describes.
   goal. The run's own sign-off gave FAIL only because three rows of
   `signoff/pending`, written for rebuild-5, had nothing left under them. With
   those rows removed, `signoff run signoff/sdm_top.toml --release` on the same
-  database had passed all 26 checks that had ended, with DRC still running, when the release commit was
-  made. Its verdict is added to the release record when the DRC ends.
+  database gives **SIGNOFF PASS** (30 checks, the recorded figures included).
+  That verdict came after the release commit, so the release record in that
+  commit still shows the run's DRC as pending, and the next commit adds it.
 - **Project checks:** flat timing across tile and top with the loop in all eight tiles, flat
   clock insertion and skew, SLVT share, scan shift through all 40 chains,
   four-state reset, the workload on RTL and on the final netlist, the
