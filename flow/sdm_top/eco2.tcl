@@ -1,23 +1,11 @@
 # ------------------------------------------------------------------------------
-# eco2.tcl    Second timing ECO on the routed top, on sign-off's parasitics
+# eco2.tcl    Second timing ECO on sign-off parasitics
 # ------------------------------------------------------------------------------
-
-# Runs on 6_final.odb as the first ECO left it. Its delays come from the
-# parasitics that the sign-off command extracts from that database, one file a
-# corner, so that the repair sees the wires that sign-off times. The make
-# recipe has every signal net routed again (ECO2_FULL_ROUTE=1), so the next
-# round's extraction sees wires that this round's repair did not time. Without
-# it, only the nets of changed cells and of their neighbours are routed again.
-#
-# Paths into the tiles get extra setup margin here. The tile's timing view has
-# scalar setup checks, characterized at a sharp input edge and without the
-# early clock derate, and flat timing of scan_in[3] into tile 0 read 43.7 ps
-# less slack than the view gave (+18.24 ps against -25.43 ps at SS).
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_final.odb 6_final.sdc
 
-# Signal and clock nets keep the routing layers of the flow's global route.
+# Routing layers as in the flow
 source $::env(PRE_GLOBAL_ROUTE_TCL)
 set_propagated_clock [all_clocks]
 
@@ -30,10 +18,10 @@ proc fail {text} {
 # ==============================================================================
 
 # The tree builder escapes the slashes in the names that it gives under the
-# kept lane modules, and the sign-off extraction writes them plain. Read with
-# the escaped names, 742 drivers of the lanes' gated clocks got no parasitics
-# in rebuild-4's rounds and were timed at wire load. Those nets and instances
-# take the plain names while the files are read, and their own names after.
+# kept lane modules, and the sign-off extraction writes them plain. Those nets
+# and instances take the plain names while the files are read and their own
+# names after, because otherwise the drivers of the lanes' gated clocks get no
+# parasitics and are timed at wire load.
 proc read_signoff_parasitics {} {
     set block [ord::get_db_block]
     set escaped {}
@@ -61,14 +49,10 @@ proc read_signoff_parasitics {} {
 }
 read_signoff_parasitics
 
-# A net that the repair adds or changes has no extracted parasitics. With no
-# source of estimates set, the resizer takes such a net at wire load, with no
-# wire at all. On rebuild-3's final database and parasitics, a repair that
-# split the 140 um net into _07025_/A2 read 0 fF of wire on the new half and
-# 14.6 ps of slew at the pin; set to placement, the resizer estimates each
-# such net from its Steiner tree with the layer parasitics of set_rc.tcl, and
-# read 17.0 fF and 73.5 ps there. Every other net keeps its extracted
-# parasitics.
+# A net that the repair adds or changes is estimated from its Steiner tree
+# with the layer parasitics of set_rc.tcl. It has no extracted parasitics,
+# and without a source of estimates the resizer would time it with no wire
+# at all. Every other net keeps its extracted parasitics.
 est::set_parasitics_src placement
 
 # ==============================================================================
@@ -84,12 +68,17 @@ unset_path_exceptions -hold -from $reset_ports
 # Setup margin at the tiles' inputs
 # ==============================================================================
 
-# The clock's own setup uncertainty, read from the flow's constraints
+# Setup uncertainty of clk
 set sdc_text [read [set handle [open $::env(RESULTS_DIR)/6_final.sdc]]]
 close $handle
 if {![regexp -line {^set_clock_uncertainty -setup ([\d.]+) clk$} $sdc_text -> clock_setup]} {
     fail "no setup uncertainty on clk in 6_final.sdc"
 }
+
+# Paths into the tiles get 50 ps more setup uncertainty. The tile's timing
+# view has scalar setup checks, characterized at a sharp input edge and
+# without the early clock derate, and flat timing finds less slack on these
+# paths than the view gives.
 set tile_margin 50
 set tile_clocks [get_pins u_tile*/clk]
 if {[llength $tile_clocks] != 8} {
@@ -102,13 +91,11 @@ utl::report "ECO round 2: setup uncertainty [expr {$clock_setup + $tile_margin}]
 # Sharp edges at the tiles' inputs
 # ==============================================================================
 
-# The view's scalar setup checks hold for a sharp edge at the tile's input. A
-# slow edge slows the tile's first cell, which the view does not see: in
-# rebuild-2, u_tile6/scan_in[1] read 343 ps of slew and +30.1 ps of setup
-# slack on the view at SS, and flat timing -19.33 ps, with 167 ps in the
-# tile's first buffer. Each tile input whose setup slack, margin included, is
-# under tile_input_slack and whose slew is over tile_input_slew gets a buffer
-# beside its pin, which then drives a short wire alone.
+# A slow edge at a tile input slows the tile's first cell, which the view
+# does not see because its setup checks assume a sharp edge. Each tile input
+# under tile_input_slack of setup slack, margin included, and over
+# tile_input_slew of slew gets a buffer beside its pin to drive a short wire
+# alone.
 set tile_input_slew  100.0
 set tile_input_slack 100.0
 set tile_input_cell  BUFx4f_ASAP7_75t_L
@@ -133,18 +120,16 @@ proc slow_tile_inputs {} {
 # Hold margin at the top's first scan registers
 # ==============================================================================
 
-# Flat timing takes the scan inputs' latency from a register near the mean of
-# all registers, the tiles' among them, and read hold from scan_in[33] to
-# u_lane0/row[0] 4.33 ps short at FF, where the top's own view read it met.
 # The top registers that the scan inputs reach get 15 ps more hold
-# uncertainty here.
+# uncertainty. Flat timing takes the scan inputs' latency from a register near
+# the mean of all registers, the tiles' among them, and finds hold short on
+# some of these paths where the top's own view finds it met.
 if {![regexp -line {^set_clock_uncertainty -hold ([\d.]+) clk$} $sdc_text -> clock_hold]} {
     fail "no hold uncertainty on clk in 6_final.sdc"
 }
 set scan_hold_margin 15
 
-# Scan registers whose SI the scan inputs reach through buffers and gates,
-# traced forward in the database; the tiles' pins end the trace.
+# Scan registers fed from scan_in
 proc scan_firsts {} {
     set block [ord::get_db_block]
     set found {}
@@ -229,7 +214,7 @@ proc report_state {title} {
     report_check_types -max_slew -max_capacitance -violators
 }
 
-# Pins over a slew limit, from the report of the loaded parasitics
+# Pins over a slew limit
 proc slew_violators {} {
     sta::redirect_string_begin
     report_check_types -max_slew -violators
@@ -252,7 +237,7 @@ set before [state_of $block]
 report_state "before repair"
 report_checks -through [get_pins {u_tile0/scan_in[3]}] -path_delay max -format full_clock_expanded
 
-# A round with nothing to repair leaves the database as it is.
+# Stop when nothing needs repair
 proc worst {side} {
     sta::redirect_string_begin
     report_worst_slack -$side -digits 3
@@ -283,18 +268,15 @@ global_route -start_incremental
 set_dont_use $::env(DONT_USE_CELLS)
 utl::report "ECO round 2: [::port_align::run] clock buffers resized for the port registers"
 
-# The alignment leaves every net on its estimate, so the repairs below start
-# again from the extracted parasitics, and only the nets that it created stay
-# estimated. The source is set again after the read, because the resizer
-# otherwise stops with EST-0104 on the mixed state.
+# The extracted parasitics are read again, because the alignment leaves every
+# net on its estimate. Only the nets that it created stay estimated. The
+# source is set again after the read, or the resizer stops with EST-0104.
 read_signoff_parasitics
 est::set_parasitics_src placement
 
-# Slew is repaired to 85% of the kit's Liberty limit of 320 ps. A full route
-# moves the slew of nets that no repair touched: between the last two routes
-# of rebuild-4, pins over 240 ps moved by 4 ps at the median and 55 ps at the
-# 95th percentile (make top-route-variation), against the 16 ps that the
-# former 95% target left.
+# Slew is repaired to 85% of the kit's Liberty limit of 320 ps. The margin is
+# wide because a full route also moves the slew of nets that no repair
+# touched, as make top-route-variation measures.
 set slew_limit 320
 set slew_target [expr {0.85 * $slew_limit}]
 set_max_transition $slew_target [current_design]
@@ -360,6 +342,7 @@ proc driver_of {pin_name} {
     return {}
 }
 
+# Slew drivers sized up
 set sized 0
 for {set pass 1} {$pass <= 3} {incr pass} {
     set violators [slew_violators]
@@ -403,6 +386,7 @@ dict for {pin slack} $left {
     utl::report [format "ECO round 2: still over the target: %s by %.1f ps" $pin [expr {-$slack}]]
 }
 
+# Slow tile inputs buffered
 set dbu_per_micron [$block getDbUnitsPerMicron]
 set buffered 0
 foreach entry $slow_inputs {
@@ -424,18 +408,16 @@ foreach entry $slow_inputs {
 }
 utl::report "ECO round 2: $buffered tile inputs buffered"
 
-# Removing a buffer merges two nets in the incremental global route, which
-# stopped with GRT-0703 on rebuild-3's final database, so no buffer is
-# removed here.
-# Hold is repaired 15 ps over its limit. The clock nets that a round changes
-# are routed again, and in rebuild-5's second round a hold repair to +5.02 ps
-# on the estimate ended at -14.08 ps in sign-off, between input registers
-# whose branch the port alignment had moved.
+# No buffer is removed, because merging two nets can stop the incremental
+# global route with GRT-0703.
 repair_timing -setup -setup_margin 10 -skip_buffer_removal -verbose
+
+# Hold is repaired 15 ps over its limit. The clock nets that a round changes
+# are routed again, which can turn a met hold check into a violation between
+# input registers whose branch the port alignment moved.
 repair_timing -hold -hold_margin 15 -setup_margin 0 -verbose
 
-# Only new and resized cells move: every other cell is locked while the
-# placement is legalised, and keeps its former status after.
+# Legalization of new and resized cells only
 set repaired [state_of $block]
 set statuses {}
 foreach inst [$block getInsts] {
@@ -458,8 +440,7 @@ check_placement -verbose
 # Nets to route again
 # ==============================================================================
 
-# The nets of every new, resized or moved cell, and those of each cell within
-# a halo of one, since their pins' access and nearby wires change too.
+# Changed cells
 set after [state_of $block]
 set changed {}
 dict for {name state} $after {
@@ -473,6 +454,8 @@ dict for {name state} $before {
     }
 }
 
+# Cells within a halo of a changed cell. Their nets are routed again too,
+# because their pin access and the wires near them change.
 set dbu [$block getDbUnitsPerMicron]
 set bucket [expr {5 * $dbu}]
 set halo_x [expr {2 * $dbu}]
@@ -507,6 +490,7 @@ foreach inst $changed {
     }
 }
 
+# Nets of changed cells and the halo
 set touched {}
 set reroute {}
 foreach inst $changed {
@@ -535,8 +519,8 @@ utl::report "ECO round 2: [dict size $touched] nets on them, [dict size $reroute
 
 global_route -end_incremental
 
-# With ECO2_FULL_ROUTE=1 every signal net is routed again from the guides, as
-# in the first round; otherwise only the nets above.
+# With ECO2_FULL_ROUTE=1, which the make recipe sets, every signal net is
+# routed again from the guides. Otherwise only the nets above are.
 set full_route [expr {[info exists ::env(ECO2_FULL_ROUTE)] && $::env(ECO2_FULL_ROUTE) eq "1"}]
 if {$full_route} {
     set reroute {}
@@ -554,12 +538,11 @@ dict for {name net} $reroute {
     }
 }
 
-# A local route can stop on a pin of a kept net that the router cannot reach
-# (DRT-1231); it did so in all four rounds that tried it, in the runs ECO
-# stage 2, rebuild-2 and rebuild-3. A second route in the same session then
-# left 373 violations that no iteration changed, so the round stops here.
-# With TOP_ECO2_FULL_ROUTE=0 the make recipe then runs it again from the same
-# database with ECO2_FULL_ROUTE=1.
+# A local route can stop with DRT-1231 on a pin of a kept net that the router
+# cannot reach. The round then fails here rather than routing a second time
+# in the same session, because such a second route leaves violations that no
+# iteration clears. With TOP_ECO2_FULL_ROUTE=0 the make recipe then runs the
+# round again from the same database with ECO2_FULL_ROUTE=1.
 set drc_report $::env(REPORTS_DIR)/eco2_route_drc.rpt
 file delete $drc_report
 detailed_route -output_drc $drc_report -or_seed $::env(OR_SEED) -verbose 1
@@ -578,6 +561,6 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 
-# The constraints go on as they were read, without this round's margins.
+# Constraints as read, without this round's margins
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 file copy -force $::env(RESULTS_DIR)/6_final.sdc $::env(RESULTS_DIR)/6_1_fill.sdc

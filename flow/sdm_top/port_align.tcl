@@ -2,26 +2,10 @@
 # port_align.tcl    Port register clock arrivals on the routed top
 # ------------------------------------------------------------------------------
 
-# The registers on paths from the data inputs and to the data outputs must
-# stand within port_target_ps of the mean arrival of every clk register, at
-# each corner. After routing, the leaves of the input registers at the west
-# edge came out up to 36 ps late and those of the output registers up to
-# 18 ps early against that mean (rebuild-4), although the tree step's
-# estimate had them within 18.3 ps. One change at a time is tried on the
-# branch of the worst register: a late register's leaf buffer and the two
-# buffers above it are sized up, or its leaf is moved onto the net above its
-# tap behind up to six delay buffers; an early register's leaf buffer is
-# sized down or gets up to three delay buffers. Nothing above an early leaf
-# is slowed, and no change may move the earliest or the latest clk register
-# of the top by more than 1 ps: in rebuild-5 a slowed tap made the latest
-# register 599 ps late in the flat clock check (595 ps allowed) and moved a
-# scan chain's last register 47.8 ps from the mean. The change that
-# improves the worst offset most on the loaded parasitics is kept, until the
-# worst is within the target, 6 ps under the limit for the route that
-# follows. On rebuild-4's database and sign-off parasitics, three resizes on
-# the west input branch took the worst from 34.0 to 21.4 ps.
-
 namespace eval ::port_align {
+    # The specification allows the port registers 30 ps from the mean clk
+    # arrival at each corner. The target is 6 ps tighter to leave room for
+    # the route that follows.
     variable target_ps   24.0
     variable max_changes 24
     variable sizes       {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
@@ -37,13 +21,11 @@ namespace eval ::port_align {
     variable bias        {}
 }
 
-# Trials are timed on estimated parasitics throughout, each clk pin corrected
-# by its difference between the loaded parasitics and the estimate at the
-# start. A change re-estimates only its own nets, and set against the routed
-# parasitics around them that mix put rebuild-5's third round 40 ps off at
-# the leaf it changed (predicted 6.5 ps, routed 47.1 ps). Replayed on the same
-# database, the corrected estimate came within 4.1 ps of the routed result at
-# every port register.
+# Trials are timed on estimated parasitics throughout, with each clk pin
+# corrected by its difference between the loaded parasitics and the estimate
+# at the start. A change re-estimates only its own nets, and a mix of those
+# estimates with the routed parasitics around them mispredicts the changed
+# leaf by far more than the target allows.
 proc ::port_align::calibrate {} {
     variable bias
     set loaded [::clock_arrival::latencies [::clock_arrival::macros]]
@@ -77,8 +59,8 @@ proc ::port_align::corrected {pin corner time} {
     return $time
 }
 
-# Registers below the divider's gate. The flow times them on clk, and
-# sign-off on axi_clk, so they stay out of the clk mean and the port set.
+# Registers below the divider's gate stay out of the clk mean and the port
+# set, because the flow times them on clk and sign-off on axi_clk.
 proc ::port_align::axi_sinks {} {
     set found {}
     set gate [get_cells -hierarchical -filter "ref_name =~ ICG*" *u_axi_clock_gate*]
@@ -146,8 +128,7 @@ proc ::port_align::find_registers {} {
     return [llength $registers]
 }
 
-# Worst offset from the clk mean over the port registers and corners, and the
-# squared excess over the target, as {offset_ps register corner excess}
+# Worst offset from the clk mean, as {offset_ps register corner excess}
 proc ::port_align::worst {} {
     variable registers
     variable excluded
@@ -199,8 +180,13 @@ proc ::port_align::worst {} {
 }
 
 # A trial is better when it lowers the worst offset by 0.5 ps, or keeps it
-# and lowers the squared excess over the target of all port registers, so
-# that an early and a late branch at about the same offset both move.
+# and lowers the squared excess over the target of all port registers. The
+# excess lets an early and a late branch at about the same offset both move.
+#
+# A trial that moves the earliest or the latest clk register of the top by
+# more than 1 ps is rejected. A slowed tap can otherwise push the latest
+# register past the insertion limit and move the last register of a scan
+# chain far from the mean.
 proc ::port_align::better {trial reference} {
     variable start_envelope
     lassign [lindex $trial 4] earliest latest
@@ -222,7 +208,7 @@ proc ::port_align::driver {pin} {
     return ""
 }
 
-# The buffer master one step stronger (step 1) or weaker (step -1), same VT
+# Buffer master one step stronger or weaker
 proc ::port_align::resized {master step} {
     variable sizes
     if {![regexp {^(BUFx\d+f?)_ASAP7_75t_([A-Z]+)$} $master -> size vt]} {
@@ -239,8 +225,9 @@ proc ::port_align::resized {master step} {
     return ${other}_ASAP7_75t_$vt
 }
 
-# Candidate changes for a register's leaf buffer and the two buffers above
-# it, each {kind instance data}
+# Candidate changes on a register's branch, each {kind instance data}. Only
+# the leaf of an early register is slowed, because a slower buffer above it
+# delays every register behind the same tap.
 proc ::port_align::candidates {register late} {
     variable max_delays
     set leaf [driver [get_pins $register/CLK]]
@@ -279,10 +266,10 @@ proc ::port_align::candidates {register late} {
     return $found
 }
 
-# A net whose connections change through the database loses its parasitics
-# until the next repair command, so the nets of a change are estimated again
-# at once. After an undo that is not enough, and the delays of the undone
-# change stayed stale until the whole design was estimated again (2.3 s).
+# The nets of each change are estimated again at once. A net whose
+# connections change through the database loses its parasitics until the
+# next repair command, and meanwhile times its sinks far too early. An undo
+# needs the whole design estimated again, because its delays stay stale.
 proc ::port_align::refresh {nets} {
     foreach net $nets {
         if {$net ne ""} {
@@ -299,8 +286,7 @@ proc ::port_align::input_net {cell} {
     return [get_nets -quiet -of_objects [get_pins -quiet [get_full_name $cell]/A]]
 }
 
-# Resizes a buffer, or drives a leaf buffer from a net through a chain of
-# delay buffers placed at the leaf. Returns the change that undoes it.
+# Resize or delay chain, returning its undo
 proc ::port_align::apply {change} {
     variable delay_master
     variable counter
@@ -362,8 +348,7 @@ proc ::port_align::undo {change} {
     estimate_parasitics -placement
 }
 
-# Greedy changes until the worst offset is within the target; returns the
-# number of changes kept.
+# Greedy alignment, returning the changes kept
 proc ::port_align::run {} {
     variable target_ps
     variable max_changes
@@ -402,9 +387,7 @@ proc ::port_align::run {} {
             $kind [get_full_name $cell] $data {*}$worst]
     }
 
-    # The latest register of the top, port register or not, comes back under
-    # latest_ps by the same moves as a late port register, where the port
-    # registers stay within the target.
+    # Latest register of the top under latest_ps
     variable latest_ps
     variable latest_register
     set step 0
@@ -434,7 +417,7 @@ proc ::port_align::run {} {
             [lindex $best 0] [get_full_name [lindex $best 1]] [lindex $worst 4 1]]
     }
 
-    # Delay buffers that a later move left without a load go, up their chain
+    # Unloaded delay buffers removed
     set block [ord::get_db_block]
     set removed 0
     set again 1
