@@ -14,13 +14,16 @@ VIEWS_STA      := sta -no_splash -threads 4 -exit
 
 # Each corner's view and netlist side, named apart so that a view can be
 # timed at another corner
-VIEWS_LIB_slow     ?= $(VIEWS_TOP)/sdm_top_slow.lib
-VIEWS_LIB_typical  ?= $(VIEWS_TOP)/sdm_top_typical.lib
-VIEWS_LIB_fast     ?= $(VIEWS_TOP)/sdm_top_fast.lib
-VIEWS_SPEF_slow    ?= $(VIEWS_TOP)/sdm_top_slow.spef
-VIEWS_SPEF_typical ?= $(VIEWS_TOP)/sdm_top_typical.spef
-VIEWS_SPEF_fast    ?= $(VIEWS_TOP)/sdm_top_fast.spef
-VIEWS_NETLIST      ?= $(VIEWS_TOP)/sdm_top.v
+VIEWS_LIB_slow      ?= $(VIEWS_TOP)/sdm_top_slow.lib
+VIEWS_LIB_typical   ?= $(VIEWS_TOP)/sdm_top_typical.lib
+VIEWS_LIB_fast      ?= $(VIEWS_TOP)/sdm_top_fast.lib
+VIEWS_EARLY_slow    ?= $(VIEWS_TOP)/sdm_top_slow_early.lib
+VIEWS_EARLY_typical ?= $(VIEWS_TOP)/sdm_top_typical_early.lib
+VIEWS_EARLY_fast    ?= $(VIEWS_TOP)/sdm_top_fast_early.lib
+VIEWS_SPEF_slow     ?= $(VIEWS_TOP)/sdm_top_slow.spef
+VIEWS_SPEF_typical  ?= $(VIEWS_TOP)/sdm_top_typical.spef
+VIEWS_SPEF_fast     ?= $(VIEWS_TOP)/sdm_top_fast.spef
+VIEWS_NETLIST       ?= $(VIEWS_TOP)/sdm_top.v
 
 # A group passes when the view's slack is within this many ps of the
 # netlist's, for every check that both time. Pin capacitances in place of the
@@ -45,16 +48,16 @@ check-views:
 	@rm -rf $(VIEWS_OUT) && mkdir -p $(VIEWS_OUT)
 	@set -o pipefail; for corner in $(VIEWS_CORNERS); do \
 	    case $$corner in \
-	        slow)    lib=$(VIEWS_LIB_slow);    spef=$(VIEWS_SPEF_slow);    libs="$(call views_libs,SLOW)";; \
-	        typical) lib=$(VIEWS_LIB_typical); spef=$(VIEWS_SPEF_typical); libs="$(call views_libs,TYPICAL)";; \
-	        fast)    lib=$(VIEWS_LIB_fast);    spef=$(VIEWS_SPEF_fast);    libs="$(call views_libs,FAST)";; \
+	        slow)    lib=$(VIEWS_LIB_slow);    early=$(VIEWS_EARLY_slow);    spef=$(VIEWS_SPEF_slow);    libs="$(call views_libs,SLOW)";; \
+	        typical) lib=$(VIEWS_LIB_typical); early=$(VIEWS_EARLY_typical); spef=$(VIEWS_SPEF_typical); libs="$(call views_libs,TYPICAL)";; \
+	        fast)    lib=$(VIEWS_LIB_fast);    early=$(VIEWS_EARLY_fast);    spef=$(VIEWS_SPEF_fast);    libs="$(call views_libs,FAST)";; \
 	        *)       echo "check-views: no corner $$corner"; exit 1;; \
 	    esac; \
 	    test -n "$$libs" || { echo "check-views: no libraries for $$corner"; exit 1; }; \
 	    for side in view netlist; do \
-	        echo "check-views: $$corner corner, $$side side, $$([ $$side = view ] && echo $$lib || echo $(VIEWS_NETLIST) $$spef)"; \
+	        echo "check-views: $$corner corner, $$side side, $$([ $$side = view ] && echo "$$lib $$early" || echo $(VIEWS_NETLIST) $$spef)"; \
 	        VIEWS_SIDE=$$side VIEWS_CORNER=$$corner VIEWS_BLOCK=sdm_top VIEWS_SDC=$(VIEWS_SDC) \
-	        VIEWS_LIBS="$$libs" VIEWS_LIB=$$lib VIEWS_NETLIST=$(VIEWS_NETLIST) VIEWS_SPEF=$$spef \
+	        VIEWS_LIBS="$$libs" VIEWS_LIB=$$lib VIEWS_EARLY_LIB=$$early VIEWS_NETLIST=$(VIEWS_NETLIST) VIEWS_SPEF=$$spef \
 	        VIEWS_ROWS=$(VIEWS_OUT)/$${corner}_$$side.tsv \
 	            $(VIEWS_STA) scripts/views_check.tcl >$(VIEWS_OUT)/$${corner}_$$side.log 2>&1 \
 	            || { grep -E '^(VIEWS|Error)' $(VIEWS_OUT)/$${corner}_$$side.log; \

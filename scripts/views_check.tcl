@@ -47,13 +47,18 @@ foreach library [setting VIEWS_LIBS] {
     read_liberty [readable $library]
 }
 
+# The late view times setup and the early view hold, each read for its
+# analysis only.
 if {$side eq "view"} {
     set view_lib [readable [setting VIEWS_LIB]]
-    read_liberty $view_lib
+    set early_lib [readable [setting VIEWS_EARLY_LIB]]
+    read_liberty -max $view_lib
+    read_liberty -min $early_lib
     set cell [get_lib_cells -quiet */$block]
-    if {[llength $cell] != 1} {
-        stop "$view_lib and the other libraries hold [llength $cell] cells $block, not one"
+    if {[llength $cell] != 2} {
+        stop "$view_lib, $early_lib and the other libraries hold [llength $cell] cells $block, not two"
     }
+    set cell [get_lib_cells [file rootname [file tail $view_lib]]/$block]
 
     # One instance of the view, with a port for every signal pin
     set widths {}

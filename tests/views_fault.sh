@@ -13,7 +13,7 @@ cases=0
 
 # Inputs under test: the block's hand-off views
 VIEWS_TOP=${VIEWS_TOP:-build/views/sdm_top}
-for input in "$VIEWS_TOP/sdm_top_slow.lib" "$VIEWS_TOP/sdm_top_fast.lib" "$VIEWS_TOP/sdm_top.v" \
+for input in "$VIEWS_TOP/sdm_top_slow.lib" "$VIEWS_TOP/sdm_top_fast.lib" "$VIEWS_TOP/sdm_top_slow_early.lib" "$VIEWS_TOP/sdm_top.v" \
              "$VIEWS_TOP/sdm_top_slow.spef" "$VIEWS_TOP/sdm_top_fast.spef"; do
     if [[ ! -f $input ]]; then
         echo "FAIL views_fault cannot run: $input is missing"
@@ -47,6 +47,11 @@ expect no_view "^VIEWS ERROR cannot read .*none\.lib" VIEWS_CORNERS=slow VIEWS_L
 # The slow view timed at the fast corner
 expect slow_at_fast "^VIEWS FAIL fast (llr|s_axi|scan|status) output setup: .*difference" \
     VIEWS_CORNERS=fast VIEWS_LIB_fast="$VIEWS_TOP/sdm_top_slow.lib"
+
+# The late view read for hold as well, so that outputs keep their latest
+# clock-to-output
+expect late_for_hold "^VIEWS FAIL slow (llr|s_axi|scan|status) output hold: .*difference" \
+    VIEWS_CORNERS=slow VIEWS_EARLY_slow="$VIEWS_TOP/sdm_top_slow.lib"
 
 # LLR ports without output delays leave their group untimed on both sides.
 sed '/^set_output_delay .*\$llr_ports/d' constraints/sdm_top.sdc >"$OUT/no_llr.sdc"

@@ -175,7 +175,8 @@ TOP_HANDOFF        ?= $(BUILD)/views/sdm_top
 TOP_HANDOFF_WORK   ?= $(TOP_WORK)
 TOP_CORNERS        := slow typical fast
 TOP_MODES          := func shift
-TOP_LIB_VIEWS      := $(addprefix $(TOP_HANDOFF)/sdm_top,.lef $(foreach corner,$(TOP_CORNERS),_$(corner).lib))
+TOP_LEF_VIEW       := $(TOP_HANDOFF)/sdm_top.lef
+TOP_LIB_VIEWS      := $(foreach corner,$(TOP_CORNERS),$(addprefix $(TOP_HANDOFF)/sdm_top_$(corner),.lib _early.lib))
 TOP_SDC_VIEWS      := $(foreach mode,$(TOP_MODES),$(TOP_HANDOFF)/sdm_top_$(mode).sdc)
 TOP_SPEF_VIEWS     := $(foreach corner,$(TOP_CORNERS),$(TOP_HANDOFF)/sdm_top_$(corner).spef)
 TOP_EXTRACTION     := $(TOP_HANDOFF_WORK)/views_signoff
@@ -187,21 +188,37 @@ TOP_MODE_SDC_shift := constraints/sdm_top_shift.sdc
 TOP_HANDOFF_ORFS = $(MAKE) --no-print-directory -C $(abspath $(TOP_HANDOFF_WORK)) -f $(FLOW_HOME)/Makefile \
                    DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(abspath $(TOP_HANDOFF_WORK)) NUM_CORES=$(NUM_CORES)
 
-top-views: $(TOP_LIB_VIEWS) $(TOP_SDC_VIEWS) $(TOP_SPEF_VIEWS) $(addprefix $(TOP_HANDOFF)/sdm_top.,gds v)
+top-views: $(TOP_LEF_VIEW) $(TOP_LIB_VIEWS) $(TOP_SDC_VIEWS) $(TOP_SPEF_VIEWS) $(addprefix $(TOP_HANDOFF)/sdm_top.,gds v)
 
 $(addprefix $(TOP_HANDOFF)/sdm_top.,gds v): $(TOP_HANDOFF)/sdm_top.%: $(TOP_HANDOFF_SOURCE)/6_final.%
 	@mkdir -p $(@D)
 	cp $< $@
 
-# One session a corner, because a session with several corners gives the fast
-# view the slow clock-to-output and hides hold misses.
-$(TOP_LIB_VIEWS) &: $(addprefix $(TOP_HANDOFF_SOURCE)/6_final.,odb spef) constraints/sdm_top.sdc \
-                    flow/sdm_top/abstract.tcl $(foreach corner,$(TOP_CORNERS),$(TILE_VIEWS)/sdm_tile_$(corner).lib)
+$(TOP_LEF_VIEW): $(TOP_HANDOFF_SOURCE)/6_final.odb flow/sdm_top/abstract.tcl
+	@mkdir -p $(TOP_HANDOFF) $(TOP_HANDOFF_WORK)
+	set -o pipefail; $(TOP_HANDOFF_ORFS) run CORNERS=slow RUN_SCRIPT=$(abspath flow/sdm_top/abstract.tcl) \
+	    RUN_LOG_NAME_STEM=views_lef TOP_HANDOFF_SOURCE=$(abspath $(TOP_HANDOFF_SOURCE)) \
+	    TOP_HANDOFF=$(abspath $(TOP_HANDOFF)) 2>&1 | tee $(TOP_HANDOFF_WORK)/top-views-lef.log
+
+# Timing views from the hand-off netlist and the sign-off extraction, one
+# session a corner, because a session with several corners gives the fast
+# view the slow clock-to-output and hides hold misses
+$(TOP_LIB_VIEWS) &: $(TOP_SPEF_VIEWS) $(TOP_HANDOFF)/sdm_top.v constraints/sdm_top.sdc flow/sdm_top/timing_view.tcl \
+                    $(foreach corner,$(TOP_CORNERS),$(TILE_VIEWS)/sdm_tile_$(corner).lib)
 	@mkdir -p $(TOP_HANDOFF) $(TOP_HANDOFF_WORK)
 	set -o pipefail; for corner in $(TOP_CORNERS); do \
-	    $(TOP_HANDOFF_ORFS) run CORNERS=$$corner RUN_SCRIPT=$(abspath flow/sdm_top/abstract.tcl) \
-	        RUN_LOG_NAME_STEM=views_$$corner TOP_HANDOFF_SOURCE=$(abspath $(TOP_HANDOFF_SOURCE)) \
-	        TOP_HANDOFF=$(abspath $(TOP_HANDOFF)) 2>&1 | tee $(TOP_HANDOFF_WORK)/top-views-$$corner.log || exit 1; \
+	    rm -f $(TOP_HANDOFF)/sdm_top_$$corner.lib $(TOP_HANDOFF)/sdm_top_$${corner}_early.lib; \
+	    case $$corner in \
+	        slow)    libs="$(call views_libs,SLOW)";; \
+	        typical) libs="$(call views_libs,TYPICAL)";; \
+	        fast)    libs="$(call views_libs,FAST)";; \
+	    esac; \
+	    test -n "$$libs" || { echo "top-views: no libraries for $$corner"; exit 1; }; \
+	    VIEW_CORNER=$$corner VIEW_OUT=$(TOP_HANDOFF) VIEW_NETLIST=$(TOP_HANDOFF)/sdm_top.v \
+	    VIEW_SPEF=$(TOP_HANDOFF)/sdm_top_$$corner.spef VIEW_SDC=constraints/sdm_top.sdc VIEW_LIBS="$$libs" \
+	        sta -no_splash -threads $(NUM_CORES) -exit flow/sdm_top/timing_view.tcl \
+	        2>&1 | tee $(TOP_HANDOFF_WORK)/top-views-$$corner.log || exit 1; \
+	    test -s $(TOP_HANDOFF)/sdm_top_$$corner.lib -a -s $(TOP_HANDOFF)/sdm_top_$${corner}_early.lib || exit 1; \
 	done
 
 # Each mode's constraints are read in a session of their own on the built

@@ -1,0 +1,312 @@
+# ------------------------------------------------------------------------------
+# timing_view.tcl    Late and early timing views at one corner
+# ------------------------------------------------------------------------------
+
+namespace eval ::timing_view {}
+
+proc ::timing_view::stop {text} {
+    puts "TIMING VIEW ERROR $text"
+    exit 1
+}
+
+proc ::timing_view::setting {name} {
+    if {![info exists ::env($name)] || [string trim $::env($name)] eq ""} {
+        stop "$name is not set"
+    }
+    return [string trim $::env($name)]
+}
+
+proc ::timing_view::readable {path} {
+    if {![file isfile $path] || ![file readable $path]} {
+        stop "cannot read $path"
+    }
+    return $path
+}
+
+# Picoseconds of a time in seconds
+proc ::timing_view::ps {seconds} {
+    return [expr {$seconds * 1e12}]
+}
+
+# ==============================================================================
+# Check margins with on-chip variation
+# ==============================================================================
+
+# write_timing_model sets the derates aside while it works, so its setup and
+# hold arcs carry no on-chip variation, and a derate set on the level above
+# does not reach check arcs. Each margin is found again here from the path
+# ends of one input edge with the derates on, as data arrival plus the
+# register's check less the clock latency (setup), or latency less arrival
+# plus check (hold), the worst over the ends. Recovery counts as setup and
+# removal as hold, as in the model. A path delay of the constraints ignores
+# the clock latency, so its margin counts none.
+proc ::timing_view::check_margins {inputs} {
+    set margins {}
+    set period [get_property [get_clocks clk] period]
+    foreach port $inputs {
+        set name [get_full_name $port]
+        foreach rf {rise fall} {
+            foreach {check delay roles} {setup max {setup recovery} hold min {hold removal}} {
+                set ends {}
+                catch {
+                    set ends [find_timing_paths -${rf}_from $port -path_delay $delay \
+                                  -group_path_count 100000 -endpoint_path_count 1]
+                }
+                set worst {}
+                foreach end $ends {
+                    if {[$end check_role] ni $roles} {
+                        continue
+                    }
+                    set arrival [ps [$end data_arrival_time]]
+                    set latency [ps [$end target_clk_delay]]
+                    set check_time [ps [$end margin]]
+                    if {[$end is_path_delay]} {
+                        set bound [expr {[ps [$end data_required_time]] + $check_time}]
+                        if {abs($bound - $period) > 0.1} {
+                            stop "$name: path delay of $bound ps, where only the reset bound of one period ignores the latency"
+                        }
+                        set latency 0.0
+                    }
+                    set margin [expr {$check eq "setup" ? $arrival + $check_time - $latency
+                                                        : $latency - $arrival + $check_time}]
+                    if {$worst eq "" || $margin > $worst} {
+                        set worst $margin
+                    }
+                }
+                if {$worst ne ""} {
+                    dict set margins $name $check $rf $worst
+                }
+            }
+        }
+    }
+    return $margins
+}
+
+# ==============================================================================
+# Clock-to-output delays at the specified loads
+# ==============================================================================
+
+# The model's clock-to-output tables follow the output driver's load curve
+# from the latest arrival without port loads, so a load at the far end of a
+# resistive output wire comes out too fast. Each table is moved so that at
+# the specified load it gives the latest arrival (late view) or the earliest
+# (early view), both found here without derates, since a level above applies
+# its own. Returns the arrivals in ps and the external load in fF.
+proc ::timing_view::output_arrivals {outputs} {
+    set arrivals {}
+    foreach port $outputs {
+        set name [get_full_name $port]
+        set load [expr {([sta::port_ext_pin_cap $port max] + [sta::port_ext_wire_cap $port max]) * 1e15}]
+        dict set arrivals $name load $load
+        foreach rf {rise fall} {
+            foreach delay {max min} {
+                set ends {}
+                catch {
+                    set ends [find_timing_paths -${rf}_to $port -path_delay $delay \
+                                  -group_path_count 1 -endpoint_path_count 1]
+                }
+                if {[llength $ends] == 1} {
+                    dict set arrivals $name $rf $delay [ps [[lindex $ends 0] data_arrival_time]]
+                }
+            }
+        }
+    }
+    return $arrivals
+}
+
+# Linear lookup in a one-axis table, as the timer does between and beyond
+# its points
+proc ::timing_view::lookup {index values x} {
+    set last [expr {[llength $index] - 1}]
+    set i 0
+    while {$i < $last - 1 && $x > [lindex $index [expr {$i + 1}]]} {
+        incr i
+    }
+    set x0 [lindex $index $i]
+    set x1 [lindex $index [expr {$i + 1}]]
+    set y0 [lindex $values $i]
+    set y1 [lindex $values [expr {$i + 1}]]
+    return [expr {$y0 + ($y1 - $y0) * ($x - $x0) / ($x1 - $x0)}]
+}
+
+# ==============================================================================
+# Library text
+# ==============================================================================
+
+# Rewrites the values of the written library. Setup and hold arcs take the
+# margins, and clock-to-output tables the arrivals of the given kind (max or
+# min). Every check arc and every clock-to-output arc of the model must find
+# its figure.
+proc ::timing_view::rewrite {source target library margins arrivals kind} {
+    set handle [open $source r]
+    set lines [split [read $handle] "\n"]
+    close $handle
+
+    set out {}
+    set pin {}
+    set pin_cap {}
+    set type {}
+    set table {}
+    set index {}
+    set changed 0
+    foreach line $lines {
+        if {[regexp {^\s*library \((\S+)\) \{} $line -> name]} {
+            set line [string map [list "($name)" "($library)"] $line]
+        } elseif {[regexp {^\s*pin\("([^"]+)"\) \{} $line -> pin]} {
+            set type {}
+            set pin_cap {}
+        } elseif {[regexp {^\s*capacitance : ([-0-9.eE]+);} $line -> cap] && $pin ne "" && $pin_cap eq ""} {
+            set pin_cap $cap
+        } elseif {[regexp {^\s*timing_type : (\w+);} $line -> type]} {
+        } elseif {[regexp {^\s*(rise_constraint|fall_constraint|cell_rise|cell_fall|rise_transition|fall_transition)\(} $line -> table]} {
+            set index {}
+        } elseif {[regexp {^\s*index_1\("([^"]*)"\);} $line -> text]} {
+            set index [lmap value [split $text ,] {string trim $value}]
+        } elseif {[regexp {^(\s*values\(")([^"]*)("\);.*)$} $line -> head text tail] && $table ne ""} {
+            set rf [expr {$table in {rise_constraint cell_rise rise_transition} ? "rise" : "fall"}]
+            set values [lmap value [split $text ,] {string trim $value}]
+            if {$type in {setup_rising hold_rising}} {
+                set check [expr {$type eq "setup_rising" ? "setup" : "hold"}]
+                if {![dict exists $margins $pin $check $rf]} {
+                    stop "no $check margin found for $pin ($rf)"
+                }
+                set line "$head[format %.5f [dict get $margins $pin $check $rf]]$tail"
+                incr changed
+            } elseif {$type eq "rising_edge" && $table in {cell_rise cell_fall}} {
+                if {![dict exists $arrivals $pin $rf $kind] || $pin_cap eq "" || [llength $index] != [llength $values]} {
+                    stop "no $kind arrival, pin capacitance or load axis found for $pin ($rf)"
+                }
+                set load [expr {$pin_cap + [dict get $arrivals $pin load]}]
+                set shift [expr {[dict get $arrivals $pin $rf $kind] - [lookup $index $values $load]}]
+                set moved [lmap value $values {format %.5f [expr {$value + $shift}]}]
+                set line "$head[join $moved ,]$tail"
+                incr changed
+            } elseif {$type in {setup_falling hold_falling falling_edge combinational}} {
+                stop "$pin has a $type arc, which the rewrite does not know"
+            }
+            set table {}
+        }
+        lappend out $line
+    }
+
+    set handle [open $target w]
+    puts -nonewline $handle [join $out "\n"]
+    close $handle
+    return $changed
+}
+
+# ==============================================================================
+# Views
+# ==============================================================================
+
+# The late view serves setup and the early view hold, as a level above reads
+# them with read_liberty -max and -min.
+proc ::timing_view::write {corner folder spef} {
+    set inputs  [lsearch -all -inline -not -exact [lmap port [all_inputs] {get_full_name $port}] clk]
+    set outputs [all_outputs]
+
+    set raw $folder/sdm_top_${corner}_model.lib
+    write_timing_model -library_name sdm_top_$corner $raw
+
+    # The model leaves the port nets without parasitics
+    read_spef $spef
+
+    # Every port counts from the clk edge, since the figures are relative
+    set_input_delay 0 -clock clk [get_ports $inputs]
+    set_output_delay 0 -clock clk $outputs
+    set margins [check_margins [get_ports $inputs]]
+
+    # Output arrivals without derates
+    foreach kind {-cell_delay -net_delay} {
+        set_timing_derate -early 1.0 $kind
+        set_timing_derate -late  1.0 $kind
+    }
+    set arrivals [output_arrivals $outputs]
+
+    set late  [rewrite $raw $folder/sdm_top_$corner.lib sdm_top_$corner $margins $arrivals max]
+    set early [rewrite $raw $folder/sdm_top_${corner}_early.lib sdm_top_${corner}_early $margins $arrivals min]
+    file delete $raw
+
+    # Every margin found must have replaced a check arc of the model
+    set found 0
+    dict for {pin checks} $margins {
+        dict for {check edges} $checks {
+            incr found [dict size $edges]
+        }
+    }
+    set clocked [expr {2 * [llength $outputs]}]
+    if {$late != $found + $clocked || $early != $late} {
+        stop "$found margins and $clocked clock-to-output tables, but $late values rewritten in the late view and $early in the early view"
+    }
+    puts "TIMING VIEW $corner: $late values rewritten in the late view, $early in the early view"
+}
+
+# ==============================================================================
+# Session
+# ==============================================================================
+
+set corner  [::timing_view::setting VIEW_CORNER]
+set folder  [::timing_view::setting VIEW_OUT]
+set netlist [::timing_view::readable [::timing_view::setting VIEW_NETLIST]]
+set spef    [::timing_view::readable [::timing_view::setting VIEW_SPEF]]
+set sdc     [::timing_view::readable [::timing_view::setting VIEW_SDC]]
+file mkdir $folder
+
+# Output arcs on the kit's output pins, and its tap cells
+suppress_msg 1212 198
+foreach library [::timing_view::setting VIEW_LIBS] {
+    read_liberty [::timing_view::readable $library]
+}
+read_verilog $netlist
+link_design sdm_top
+
+# The sign-off extraction of this corner. Every driver with a load must be
+# annotated. A driver without one, such as a tree's dummy load, has nothing
+# to annotate.
+read_spef $spef
+sta::redirect_string_begin
+report_parasitic_annotation -report_unannotated
+set text [sta::redirect_string_end]
+if {[regexp -all {Found \d+ (?:partially )?unannotated drivers} $text] != 2} {
+    ::timing_view::stop "unparsed parasitic annotation report: $text"
+}
+set bare 0
+foreach line [split $text "\n"] {
+    set name [string trim $line]
+    if {$name eq "" || [string match "Found *" $name] || [string match "  *" $line]} {
+        continue
+    }
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+        set pin [get_ports -quiet $name]
+    }
+    if {$pin eq ""} {
+        ::timing_view::stop "unparsed parasitic annotation line '$line'"
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net ni {"" NULL} && [llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] > 1} {
+        incr bare
+    }
+}
+if {$bare} {
+    ::timing_view::stop "$bare drivers with loads are not annotated by $spef"
+}
+
+# Sign-off's functional mode. The port budgets stay on ideal clocks, because
+# the model sets them aside.
+set ::env(SIGNOFF_MODE) func
+read_sdc $sdc
+set_propagated_clock [all_clocks]
+
+# Port drivers are cleared, because write_timing_model adds the clock driver's
+# delay to every arc. The constraints file is shared with sign-off, so it
+# keeps its drivers.
+foreach port [all_inputs] {
+    sta::set_drive_cell_cmd NULL NULL $port NULL 0 0 NULL rise_fall all
+}
+
+# A timing view relates its arcs to clock ports alone, so axi_clk is removed
+# and its registers are timed against clk through the divider's gate.
+delete_generated_clock [get_clocks axi_clk]
+
+::timing_view::write $corner $folder $spef
