@@ -91,7 +91,7 @@ signoff: signoff-tile top-eco2
 	signoff run signoff/sdm_top.toml $(SIGNOFF_FLAGS); echo $$? >$(BUILD)/signoff/sdm_top.exit
 	$(MAKE) --no-print-directory -k $(OWN_CHECKS); echo $$? >$(BUILD)/signoff/own_checks.exit
 	$(MAKE) --no-print-directory views; echo $$? >$(BUILD)/signoff/views.exit
-	$(MAKE) --no-print-directory check-views; echo $$? >$(BUILD)/signoff/views_check.exit
+	$(MAKE) --no-print-directory -k check-views check-tile-views; echo $$? >$(BUILD)/signoff/views_check.exit
 	@top=$$(cat $(BUILD)/signoff/sdm_top.exit); own=$$(cat $(BUILD)/signoff/own_checks.exit); \
 	views=$$(cat $(BUILD)/signoff/views.exit); check=$$(cat $(BUILD)/signoff/views_check.exit); \
 	echo "make signoff: top sign-off exit $$top, own checks exit $$own, views exit $$views, view check exit $$check"; \

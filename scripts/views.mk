@@ -24,6 +24,20 @@ VIEWS_SPEF_slow     ?= $(VIEWS_TOP)/sdm_top_slow.spef
 VIEWS_SPEF_typical  ?= $(VIEWS_TOP)/sdm_top_typical.spef
 VIEWS_SPEF_fast     ?= $(VIEWS_TOP)/sdm_top_fast.spef
 VIEWS_NETLIST       ?= $(VIEWS_TOP)/sdm_top.v
+VIEWS_CONFIG        := flow/sdm_top/config.mk
+VIEWS_GROUPS        := sym {sym_*} llr {llr_*} s_axi {s_axi_*} scan {scan_* test_mode} \
+                       reset {rst_n axi_rst_n} status {axi_phase axi_in_reset}
+
+# The tile's hand-off views, with the same names under VIEWS_TILE
+VIEWS_TILE          ?= $(BUILD)/views/sdm_tile
+VIEWS_TILE_SDC      ?= constraints/sdm_tile.sdc
+VIEWS_TILE_OUT      ?= $(BUILD)/views_check_tile
+$(foreach corner,slow typical fast,$(eval VIEWS_TILE_LIB_$(corner)   ?= $(VIEWS_TILE)/sdm_tile_$(corner).lib))
+$(foreach corner,slow typical fast,$(eval VIEWS_TILE_EARLY_$(corner) ?= $(VIEWS_TILE)/sdm_tile_$(corner)_early.lib))
+$(foreach corner,slow typical fast,$(eval VIEWS_TILE_SPEF_$(corner)  ?= $(VIEWS_TILE)/sdm_tile_$(corner).spef))
+VIEWS_TILE_NETLIST  ?= $(VIEWS_TILE)/sdm_tile.v
+VIEWS_TILE_CONFIG   := flow/sdm_tile/config.mk
+VIEWS_TILE_GROUPS   := feed {in_*} static {rst scale*} scan {scan_*} result {out_*}
 
 # A group passes when the view's slack is within this many ps of the
 # netlist's, for every check that both time. Pin capacitances in place of the
@@ -32,41 +46,52 @@ VIEWS_NETLIST       ?= $(VIEWS_TOP)/sdm_top.v
 # more, at least 15 ps at any corner.
 VIEWS_TOLERANCE ?= 10
 
-# The flow's own libraries of a corner, with the tile's timing views
-views_libs = $$(cd /tmp && TMPDIR=/tmp $(MAKE) -s --no-print-directory -f $(FLOW_HOME)/Makefile \
-             DESIGN_CONFIG=$(abspath flow/sdm_top/config.mk) print-$(1)_LIB_FILES | sed -n 's/^$(1)_LIB_FILES: //p')
+# The flow's own libraries of a corner for a level's configuration, the
+# top's with the tile's timing views
+block_libs = $$(cd /tmp && TMPDIR=/tmp $(MAKE) -s --no-print-directory -f $(FLOW_HOME)/Makefile \
+             DESIGN_CONFIG=$(abspath $(2)) print-$(1)_LIB_FILES | sed -n 's/^$(1)_LIB_FILES: //p')
+views_libs = $(call block_libs,$(1),flow/sdm_top/config.mk)
 
-.PHONY: check-views check-views-fault
+.PHONY: check-views check-tile-views check-views-fault
 
 # ==============================================================================
 # Sessions
 # ==============================================================================
 
-# One session a corner and side. Every session must write its rows before
-# the two sides are compared.
-check-views:
-	@rm -rf $(VIEWS_OUT) && mkdir -p $(VIEWS_OUT)
+# One session a corner and side, for the block $(1) whose settings carry the
+# prefix $(2) and whose rows go to the folder $(3). Every session must write
+# its rows before the two sides are compared.
+define views_check_recipe
+	@rm -rf $(3) && mkdir -p $(3)
 	@set -o pipefail; for corner in $(VIEWS_CORNERS); do \
 	    case $$corner in \
-	        slow)    lib=$(VIEWS_LIB_slow);    early=$(VIEWS_EARLY_slow);    spef=$(VIEWS_SPEF_slow);    libs="$(call views_libs,SLOW)";; \
-	        typical) lib=$(VIEWS_LIB_typical); early=$(VIEWS_EARLY_typical); spef=$(VIEWS_SPEF_typical); libs="$(call views_libs,TYPICAL)";; \
-	        fast)    lib=$(VIEWS_LIB_fast);    early=$(VIEWS_EARLY_fast);    spef=$(VIEWS_SPEF_fast);    libs="$(call views_libs,FAST)";; \
+	        slow)    lib=$($(2)_LIB_slow);    early=$($(2)_EARLY_slow);    spef=$($(2)_SPEF_slow);    libs="$(call block_libs,SLOW,$($(2)_CONFIG))";; \
+	        typical) lib=$($(2)_LIB_typical); early=$($(2)_EARLY_typical); spef=$($(2)_SPEF_typical); libs="$(call block_libs,TYPICAL,$($(2)_CONFIG))";; \
+	        fast)    lib=$($(2)_LIB_fast);    early=$($(2)_EARLY_fast);    spef=$($(2)_SPEF_fast);    libs="$(call block_libs,FAST,$($(2)_CONFIG))";; \
 	        *)       echo "check-views: no corner $$corner"; exit 1;; \
 	    esac; \
 	    test -n "$$libs" || { echo "check-views: no libraries for $$corner"; exit 1; }; \
 	    for side in view netlist; do \
-	        echo "check-views: $$corner corner, $$side side, $$([ $$side = view ] && echo "$$lib $$early" || echo $(VIEWS_NETLIST) $$spef)"; \
-	        VIEWS_SIDE=$$side VIEWS_CORNER=$$corner VIEWS_BLOCK=sdm_top VIEWS_SDC=$(VIEWS_SDC) \
-	        VIEWS_LIBS="$$libs" VIEWS_LIB=$$lib VIEWS_EARLY_LIB=$$early VIEWS_NETLIST=$(VIEWS_NETLIST) VIEWS_SPEF=$$spef \
-	        VIEWS_ROWS=$(VIEWS_OUT)/$${corner}_$$side.tsv \
-	            $(VIEWS_STA) scripts/views_check.tcl >$(VIEWS_OUT)/$${corner}_$$side.log 2>&1 \
-	            || { grep -E '^(VIEWS|Error)' $(VIEWS_OUT)/$${corner}_$$side.log; \
-	                 echo "check-views: $$corner $$side session failed, see $(VIEWS_OUT)/$${corner}_$$side.log"; exit 1; }; \
-	        grep '^VIEWS ' $(VIEWS_OUT)/$${corner}_$$side.log; \
-	        test -s $(VIEWS_OUT)/$${corner}_$$side.tsv || { echo "check-views: $$corner $$side wrote no rows"; exit 1; }; \
+	        echo "check-views: $(1), $$corner corner, $$side side, $$([ $$side = view ] && echo "$$lib $$early" || echo $($(2)_NETLIST) $$spef)"; \
+	        VIEWS_SIDE=$$side VIEWS_CORNER=$$corner VIEWS_BLOCK=$(1) VIEWS_SDC=$($(2)_SDC) VIEWS_GROUPS="$($(2)_GROUPS)" \
+	        VIEWS_LIBS="$$libs" VIEWS_LIB=$$lib VIEWS_EARLY_LIB=$$early VIEWS_NETLIST=$($(2)_NETLIST) VIEWS_SPEF=$$spef \
+	        VIEWS_ROWS=$(3)/$${corner}_$$side.tsv \
+	            $(VIEWS_STA) scripts/views_check.tcl >$(3)/$${corner}_$$side.log 2>&1 \
+	            || { grep -E '^(VIEWS|Error)' $(3)/$${corner}_$$side.log; \
+	                 echo "check-views: $$corner $$side session failed, see $(3)/$${corner}_$$side.log"; exit 1; }; \
+	        grep '^VIEWS ' $(3)/$${corner}_$$side.log; \
+	        test -s $(3)/$${corner}_$$side.tsv || { echo "check-views: $$corner $$side wrote no rows"; exit 1; }; \
 	    done; \
 	done
-	@set -o pipefail; tclsh scripts/views_compare.tcl $(VIEWS_TOLERANCE) $(VIEWS_CORNERS) $(VIEWS_OUT) | tee $(VIEWS_OUT)/views.txt
+	@set -o pipefail; VIEWS_GROUPS="$($(2)_GROUPS)" tclsh scripts/views_compare.tcl $(VIEWS_TOLERANCE) $(VIEWS_CORNERS) $(3) \
+	    | tee $(3)/views.txt
+endef
+
+check-views:
+	$(call views_check_recipe,sdm_top,VIEWS,$(VIEWS_OUT))
+
+check-tile-views:
+	$(call views_check_recipe,sdm_tile,VIEWS_TILE,$(VIEWS_TILE_OUT))
 
 check-views-fault:
 	tests/views_fault.sh

@@ -169,9 +169,11 @@ if {$side eq "view"} {
     rename create_generated_clock {}
     rename views_create_generated_clock create_generated_clock
 }
-foreach ports [list $axi_inputs $axi_outputs] direction {-from -to} {
-    set_multicycle_path 2 -setup $direction $ports
-    set_multicycle_path 1 -hold  $direction $ports
+if {[info exists axi_inputs]} {
+    foreach ports [list $axi_inputs $axi_outputs] direction {-from -to} {
+        set_multicycle_path 2 -setup $direction $ports
+        set_multicycle_path 1 -hold  $direction $ports
+    }
 }
 
 if {$side eq "netlist"} {
@@ -183,13 +185,10 @@ set sta_recovery_removal_checks_enabled 1
 # Port groups
 # ==============================================================================
 
-set groups {
-    sym    {sym_*}
-    llr    {llr_*}
-    s_axi  {s_axi_*}
-    scan   {scan_* test_mode}
-    reset  {rst_n axi_rst_n}
-    status {axi_phase axi_in_reset}
+# Group names and port patterns of the block
+set groups [setting VIEWS_GROUPS]
+if {[catch {dict size $groups}] || ![dict size $groups]} {
+    stop "VIEWS_GROUPS is not a list of group names and port patterns: $groups"
 }
 
 # Every port but the clock belongs to exactly one group.

@@ -6,7 +6,11 @@ lassign $argv tolerance
 set corners [lrange $argv 1 end-1]
 set folder [lindex $argv end]
 
-set groups {sym llr s_axi scan reset status}
+# Group names in the order of VIEWS_GROUPS, names and port patterns
+if {![info exists env(VIEWS_GROUPS)] || [catch {dict keys $env(VIEWS_GROUPS)} groups] || ![llength $groups]} {
+    puts "VIEWS FAIL VIEWS_GROUPS does not name the port groups"
+    exit 1
+}
 set checks {"input setup" "input hold" "output setup" "output hold"}
 set failures {}
 

@@ -103,6 +103,49 @@ expect divided "^FAIL  axi_clk period 1778.0 ps, clk period 889.0 ps" \
     MODE_SDC="$OUT/sdc_divided/sdm_top_reset.sdc"
 
 # ==============================================================================
+# Layout
+# ==============================================================================
+
+# Each scan lockup latch made to drive the data input of the register whose
+# scan input it feeds, which a latch on axi_clk may not
+cat >"$OUT/latch_load.tcl" <<TCL
+read_db $ODB
+set moved 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match scan_lockup_* [\$inst getName]]} {
+        continue
+    }
+    set output [\$inst findITerm Q]
+    if {\$output eq "NULL" || [\$output getNet] eq "NULL"} {
+        continue
+    }
+    set net [\$output getNet]
+    foreach load [\$net getITerms] {
+        if {[[\$load getMTerm] getName] eq "SI"} {
+            set data [[\$load getInst] findITerm D]
+            if {\$data ne "NULL"} {
+                \$data disconnect
+                \$data connect \$net
+                incr moved
+                break
+            }
+        }
+    }
+}
+puts "latch_load: \$moved data inputs moved onto lockup latches"
+if {!\$moved} {
+    exit 1
+}
+write_db $OUT/latch_load.odb
+TCL
+if ! openroad -no_splash -exit "$OUT/latch_load.tcl" >"$OUT/latch_load_db.log" 2>&1 || [[ ! -s $OUT/latch_load.odb ]]; then
+    echo "FAIL mode_change_fault cannot write the latch_load database, see $OUT/latch_load_db.log"
+    exit 1
+fi
+expect latch_load "^FAIL  [0-9]+ lockup latches on axi_clk, [1-9][0-9]* of [0-9]+ loads not a scan input" \
+    MODE_ODB="$OUT/latch_load.odb"
+
+# ==============================================================================
 # Result
 # ==============================================================================
 

@@ -11,22 +11,28 @@ mkdir -p "$OUT"
 failures=0
 cases=0
 
-# Inputs under test: the block's hand-off views
+# Inputs under test: the hand-off views of both levels, and the tile's
+# abstract view that the top's flow reads
 VIEWS_TOP=${VIEWS_TOP:-build/views/sdm_top}
+VIEWS_TILE=${VIEWS_TILE:-build/views/sdm_tile}
+TILE_VIEWS=${TILE_VIEWS:-build/sdm_tile/views}
 for input in "$VIEWS_TOP/sdm_top_slow.lib" "$VIEWS_TOP/sdm_top_fast.lib" "$VIEWS_TOP/sdm_top_slow_early.lib" "$VIEWS_TOP/sdm_top.v" \
-             "$VIEWS_TOP/sdm_top_slow.spef" "$VIEWS_TOP/sdm_top_fast.spef"; do
+             "$VIEWS_TOP/sdm_top_slow.spef" "$VIEWS_TOP/sdm_top_fast.spef" \
+             "$VIEWS_TILE/sdm_tile.v" "$VIEWS_TILE/sdm_tile_slow.spef" "$TILE_VIEWS/sdm_tile_slow.lib"; do
     if [[ ! -f $input ]]; then
         echo "FAIL views_fault cannot run: $input is missing"
         exit 1
     fi
 done
 
-# expect NAME PATTERN VARIABLE=VALUE...: make check-views exits non-zero and prints PATTERN
+# expect NAME PATTERN VARIABLE=VALUE...: make check-views, or the target in
+# TARGET, exits non-zero and prints PATTERN
 expect() {
     local name=$1 pattern=$2
     shift 2
     cases=$((cases + 1))
-    make --no-print-directory check-views VIEWS_TOP="$VIEWS_TOP" VIEWS_OUT="$OUT/$name" "$@" >"$OUT/$name.log" 2>&1
+    make --no-print-directory "${TARGET:-check-views}" VIEWS_TOP="$VIEWS_TOP" VIEWS_OUT="$OUT/$name" \
+        VIEWS_TILE="$VIEWS_TILE" VIEWS_TILE_OUT="$OUT/$name" "$@" >"$OUT/$name.log" 2>&1
     local actual=$?
     if [[ $actual -ne 0 ]] && grep -qE "$pattern" "$OUT/$name.log"; then
         echo "ok     $name: exit $actual, $(grep -m1 -E "$pattern" "$OUT/$name.log" | cut -c1-150)"
@@ -52,6 +58,11 @@ expect slow_at_fast "^VIEWS FAIL fast (llr|s_axi|scan|status) output setup: .*di
 # clock-to-output
 expect late_for_hold "^VIEWS FAIL slow (llr|s_axi|scan|status) output hold: .*difference" \
     VIEWS_CORNERS=slow VIEWS_EARLY_slow="$VIEWS_TOP/sdm_top_slow.lib"
+
+# The tile's abstract view, written without on-chip variation in its check
+# arcs, as the hand-off view
+TARGET=check-tile-views expect tile_abstract "^VIEWS FAIL slow (feed|static|scan|result) input (setup|hold): .*difference" \
+    VIEWS_CORNERS=slow VIEWS_TILE_LIB_slow="$TILE_VIEWS/sdm_tile_slow.lib" VIEWS_TILE_EARLY_slow="$TILE_VIEWS/sdm_tile_slow.lib"
 
 # LLR ports without output delays leave their group untimed on both sides.
 sed '/^set_output_delay .*\$llr_ports/d' constraints/sdm_top.sdc >"$OUT/no_llr.sdc"

@@ -120,16 +120,38 @@ TILE_EXTRACTION := $(TILE_WORK)/views_signoff
 TILE_MODE_SDC_func  := $(TILE_SDC)
 TILE_MODE_SDC_shift := constraints/sdm_tile_shift.sdc
 
-tile-views: $(addprefix $(TILE_HANDOFF)/sdm_tile.,gds v) $(TILE_SDC_VIEWS) $(TILE_SPEF_VIEWS) \
-            $(patsubst $(TILE_VIEWS)/%,$(TILE_HANDOFF)/%,$(TILE_ABSTRACTS))
+TILE_LIB_VIEWS  := $(foreach corner,$(TILE_CORNERS),$(addprefix $(TILE_HANDOFF)/sdm_tile_$(corner),.lib _early.lib))
+
+tile-views: $(addprefix $(TILE_HANDOFF)/sdm_tile.,gds v lef) $(TILE_LIB_VIEWS) $(TILE_SDC_VIEWS) $(TILE_SPEF_VIEWS)
 
 $(addprefix $(TILE_HANDOFF)/sdm_tile.,gds v): $(TILE_HANDOFF)/sdm_tile.%: $(TILE_RESULTS)/6_final.%
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(patsubst $(TILE_VIEWS)/%,$(TILE_HANDOFF)/%,$(TILE_ABSTRACTS)): $(TILE_HANDOFF)/%: $(TILE_VIEWS)/%
+$(TILE_HANDOFF)/sdm_tile.lef: $(TILE_VIEWS)/sdm_tile.lef
 	@mkdir -p $(@D)
 	cp $< $@
+
+# The hand-off timing views are written as the top's are, from the netlist
+# and the sign-off extraction, one session a corner. The top's own flow reads
+# the abstract views above, which carry no on-chip variation in their check
+# arcs.
+$(TILE_LIB_VIEWS) &: $(TILE_SPEF_VIEWS) $(TILE_HANDOFF)/sdm_tile.v $(TILE_SDC) flow/timing_view.tcl
+	@mkdir -p $(TILE_HANDOFF)
+	set -o pipefail; for corner in $(TILE_CORNERS); do \
+	    rm -f $(TILE_HANDOFF)/sdm_tile_$$corner.lib $(TILE_HANDOFF)/sdm_tile_$${corner}_early.lib; \
+	    case $$corner in \
+	        slow)    libs="$(call block_libs,SLOW,$(TILE_CONFIG))";; \
+	        typical) libs="$(call block_libs,TYPICAL,$(TILE_CONFIG))";; \
+	        fast)    libs="$(call block_libs,FAST,$(TILE_CONFIG))";; \
+	    esac; \
+	    test -n "$$libs" || { echo "tile-views: no libraries for $$corner"; exit 1; }; \
+	    VIEW_BLOCK=sdm_tile VIEW_CORNER=$$corner VIEW_OUT=$(TILE_HANDOFF) VIEW_NETLIST=$(TILE_HANDOFF)/sdm_tile.v \
+	    VIEW_SPEF=$(TILE_HANDOFF)/sdm_tile_$$corner.spef VIEW_SDC=$(TILE_SDC) VIEW_LIBS="$$libs" \
+	        sta -no_splash -threads $(NUM_CORES) -exit flow/timing_view.tcl \
+	        2>&1 | tee $(TILE_WORK)/tile-views-$$corner.log || exit 1; \
+	    test -s $(TILE_HANDOFF)/sdm_tile_$$corner.lib -a -s $(TILE_HANDOFF)/sdm_tile_$${corner}_early.lib || exit 1; \
+	done
 
 # Each mode's constraints in a session of their own on the built tree, as
 # sign-off reads them

@@ -203,7 +203,7 @@ $(TOP_LEF_VIEW): $(TOP_HANDOFF_SOURCE)/6_final.odb flow/sdm_top/abstract.tcl
 # Timing views from the hand-off netlist and the sign-off extraction, one
 # session a corner, because a session with several corners gives the fast
 # view the slow clock-to-output and hides hold misses
-$(TOP_LIB_VIEWS) &: $(TOP_SPEF_VIEWS) $(TOP_HANDOFF)/sdm_top.v constraints/sdm_top.sdc flow/sdm_top/timing_view.tcl \
+$(TOP_LIB_VIEWS) &: $(TOP_SPEF_VIEWS) $(TOP_HANDOFF)/sdm_top.v constraints/sdm_top.sdc flow/timing_view.tcl \
                     $(foreach corner,$(TOP_CORNERS),$(TILE_VIEWS)/sdm_tile_$(corner).lib)
 	@mkdir -p $(TOP_HANDOFF) $(TOP_HANDOFF_WORK)
 	set -o pipefail; for corner in $(TOP_CORNERS); do \
@@ -214,9 +214,9 @@ $(TOP_LIB_VIEWS) &: $(TOP_SPEF_VIEWS) $(TOP_HANDOFF)/sdm_top.v constraints/sdm_t
 	        fast)    libs="$(call views_libs,FAST)";; \
 	    esac; \
 	    test -n "$$libs" || { echo "top-views: no libraries for $$corner"; exit 1; }; \
-	    VIEW_CORNER=$$corner VIEW_OUT=$(TOP_HANDOFF) VIEW_NETLIST=$(TOP_HANDOFF)/sdm_top.v \
+	    VIEW_BLOCK=sdm_top VIEW_CORNER=$$corner VIEW_OUT=$(TOP_HANDOFF) VIEW_NETLIST=$(TOP_HANDOFF)/sdm_top.v \
 	    VIEW_SPEF=$(TOP_HANDOFF)/sdm_top_$$corner.spef VIEW_SDC=constraints/sdm_top.sdc VIEW_LIBS="$$libs" \
-	        sta -no_splash -threads $(NUM_CORES) -exit flow/sdm_top/timing_view.tcl \
+	        sta -no_splash -threads $(NUM_CORES) -exit flow/timing_view.tcl \
 	        2>&1 | tee $(TOP_HANDOFF_WORK)/top-views-$$corner.log || exit 1; \
 	    test -s $(TOP_HANDOFF)/sdm_top_$$corner.lib -a -s $(TOP_HANDOFF)/sdm_top_$${corner}_early.lib || exit 1; \
 	done

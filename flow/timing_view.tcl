@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------------------
-# timing_view.tcl    Late and early timing views at one corner
+# timing_view.tcl    Late and early timing views of a block at one corner
 # ------------------------------------------------------------------------------
 
 namespace eval ::timing_view {}
@@ -201,12 +201,12 @@ proc ::timing_view::rewrite {source target library margins arrivals kind} {
 
 # The late view serves setup and the early view hold, as a level above reads
 # them with read_liberty -max and -min.
-proc ::timing_view::write {corner folder spef} {
+proc ::timing_view::write {block corner folder spef} {
     set inputs  [lsearch -all -inline -not -exact [lmap port [all_inputs] {get_full_name $port}] clk]
     set outputs [all_outputs]
 
-    set raw $folder/sdm_top_${corner}_model.lib
-    write_timing_model -library_name sdm_top_$corner $raw
+    set raw $folder/${block}_${corner}_model.lib
+    write_timing_model -library_name ${block}_$corner $raw
 
     # The model leaves the port nets without parasitics
     read_spef $spef
@@ -223,8 +223,8 @@ proc ::timing_view::write {corner folder spef} {
     }
     set arrivals [output_arrivals $outputs]
 
-    set late  [rewrite $raw $folder/sdm_top_$corner.lib sdm_top_$corner $margins $arrivals max]
-    set early [rewrite $raw $folder/sdm_top_${corner}_early.lib sdm_top_${corner}_early $margins $arrivals min]
+    set late  [rewrite $raw $folder/${block}_$corner.lib ${block}_$corner $margins $arrivals max]
+    set early [rewrite $raw $folder/${block}_${corner}_early.lib ${block}_${corner}_early $margins $arrivals min]
     file delete $raw
 
     # Every margin found must have replaced a check arc of the model
@@ -245,6 +245,7 @@ proc ::timing_view::write {corner folder spef} {
 # Session
 # ==============================================================================
 
+set block   [::timing_view::setting VIEW_BLOCK]
 set corner  [::timing_view::setting VIEW_CORNER]
 set folder  [::timing_view::setting VIEW_OUT]
 set netlist [::timing_view::readable [::timing_view::setting VIEW_NETLIST]]
@@ -258,7 +259,7 @@ foreach library [::timing_view::setting VIEW_LIBS] {
     read_liberty [::timing_view::readable $library]
 }
 read_verilog $netlist
-link_design sdm_top
+link_design $block
 
 # The sign-off extraction of this corner. Every driver with a load must be
 # annotated. A driver without one, such as a tree's dummy load, has nothing
@@ -297,6 +298,9 @@ if {$bare} {
 set ::env(SIGNOFF_MODE) func
 read_sdc $sdc
 set_propagated_clock [all_clocks]
+if {[llength [get_clocks -quiet clk]] != 1 || [get_full_name [get_property [get_clocks clk] sources]] ne "clk"} {
+    ::timing_view::stop "the constraints define no clock clk on the port clk"
+}
 
 # Port drivers are cleared, because write_timing_model adds the clock driver's
 # delay to every arc. The constraints file is shared with sign-off, so it
@@ -305,8 +309,12 @@ foreach port [all_inputs] {
     sta::set_drive_cell_cmd NULL NULL $port NULL 0 0 NULL rise_fall all
 }
 
-# A timing view relates its arcs to clock ports alone, so axi_clk is removed
-# and its registers are timed against clk through the divider's gate.
-delete_generated_clock [get_clocks axi_clk]
+# A timing view relates its arcs to clock ports alone, so a generated clock
+# is removed and its registers are timed against clk through their gate.
+foreach clock [all_clocks] {
+    if {[get_property $clock is_generated]} {
+        delete_generated_clock $clock
+    }
+}
 
-::timing_view::write $corner $folder $spef
+::timing_view::write $block $corner $folder $spef
