@@ -280,9 +280,9 @@ View                Content
 =================== ============================================================
 GDS                 layout (the block's includes the tiles)
 LEF                 abstract with pins, blockages and supply straps
-Liberty, slow       timing model at SS, 0.63 V, 100 C
-Liberty, typical    timing model at TT, 0.70 V, 25 C
-Liberty, fast       timing model at FF, 0.77 V, 0 C
+Liberty, slow       late and early timing models at SS, 0.63 V, 100 C
+Liberty, typical    late and early timing models at TT, 0.70 V, 25 C
+Liberty, fast       late and early timing models at FF, 0.77 V, 0 C
 Netlist             final Verilog netlist with scan
 SPEF, slow          parasitics of the final layout at SS
 SPEF, typical       parasitics of the final layout at TT
@@ -292,55 +292,85 @@ SDC, scan shift     constraints of the scan shift mode
 =================== ============================================================
 
 The files are named after the level with the corner or mode appended, for
-example ``sdm_top_slow.lib``, ``sdm_top_fast.spef`` and ``sdm_top_shift.sdc``.
-The SPEF files are the sign-off command's own extraction of the final
-database. The kit has one set of extraction rules, so the three files carry
-the same values. Each mode's SDC is read in a session of its own on the built
-tree, with the mode selected as sign-off selects it, and written with every
-port budget referred to the register nearest the mean clock arrival.
+example ``sdm_top_slow.lib``, ``sdm_top_slow_early.lib``,
+``sdm_top_fast.spef`` and ``sdm_top_shift.sdc``. The SPEF files are the
+sign-off command's own extraction of the final database. The kit has one set
+of extraction rules, so the three files carry the same values. Each mode's
+SDC is read in a session of its own on the built tree, with the mode selected
+as sign-off selects it, and written with every port budget referred to the
+register nearest the mean clock arrival.
 
-Each Liberty view is written in a session of its own, because a session with
-several corners gives the fast view the slow corner's clock-to-output. The
-views are written without port drivers, so that the driver of the clock port
-is not counted into every arc. In the block's views every arc refers to
-``clk``, because a timing model relates its arcs to clock ports only. The AXI
-ports, which the block times against ``axi_clk``, therefore need a two-cycle
-path at the integrating level (setup 2, hold 1) when the block is timed from
-its view.
+9.1 Timing views
+----------------
 
-The views' setup and hold checks at the input pins are single values,
-characterized at a sharp input edge and not indexed by slew. At the block's
-own level the tile's view read 43.7 ps more setup slack than flat timing on a
-tile input that saw 145 ps of slew. An integrating level should therefore
-drive the block's inputs with sharp edges, or leave about that much setup
-margin on paths into the block, or time it flat from the netlist and SPEF.
+The Liberty views are written from the hand-off netlist and the SPEF of the
+same corner, one session a corner, because a session with several corners
+gives the fast view the slow corner's clock-to-output. Port drivers are
+cleared, so that the driver of the clock port is not counted into every arc.
+OpenSTA's ``write_timing_model`` gives the arcs, and the values are then set
+as follows.
 
-``make check-views`` times the block's ports from its Liberty view in a
-one-cell wrapper and from its netlist with the SPEF of the same corner, both
-under the functional constraints with the budgets counted from the clock edge
-at ``clk``. It fails where a port group's worst slack differs by more than
-10 ps, which pin capacitances and table interpolation stay well within. The
-view reads more slack than the netlist at every corner, as the next table
-gives in ps for the database of run release-1.
+- Setup and hold at each input. The model writer sets the constraints'
+  derates aside, so its check values carry no on-chip variation, and a
+  derate at the integrating level does not reach a check arc. Each value is
+  found again with the 5% derates on: data arrival plus the register's check
+  less the clock latency (setup), or latency less arrival plus check (hold),
+  the worst over the path ends of one input edge.
+- Reset inputs. Their bound of one compute period counts from the pin with
+  the clock latency ignored, so their setup value counts no latency.
+- Clock to output. Each table is moved so that, at the specified load (the
+  pin's capacitance with 10 fF on the LLR outputs and 5 fF on the others), it
+  gives the latest arrival without derates in the late view and the earliest
+  in the early view. The integrating level applies its own derates to these
+  arcs.
 
-======= ============= ============= ============== ============ =============
-Corner  Input setup   Input hold    Output setup   Output hold  Reset inputs
-======= ============= ============= ============== ============ =============
-slow    36.6 to 47.9  20.3 to 27.3  within 10      15.0 to 19.4 447.2
-typical 30.1 to 37.2  15.7 to 20.7  within 10      11.5 to 15.3 359.5
-fast    23.0 to 31.2  13.5 to 15.0  up to 10.5     10.7 to 11.9 312.4
-======= ============= ============= ============== ============ =============
+The late view serves setup and the early view hold: an integrating level
+reads them with ``read_liberty -max`` and ``read_liberty -min``. In the
+block's views every arc refers to ``clk``, because a timing model relates its
+arcs to clock ports only. The AXI ports, which the block times against
+``axi_clk``, therefore need a two-cycle path at the integrating level (setup
+2, hold 1) when the block is timed from its view.
 
-The view's setup and hold values at the inputs carry no on-chip variation.
-On the database of rebuild-5 the input checks at the slow corner agreed
-within 4 ps once the 5% derates were removed from both sides. Its output delays take the integrating
-level's derate like any cell arc, so output setup agrees. The output hold
-difference stays without the derates and has not been traced. The reset
-inputs are bounded from the pin with the clock latency ignored, which a check
-arc relative to ``clk`` cannot express, so the view gives them the internal
-latency as extra slack. An integrating level must therefore time the block's
-inputs and resets from the netlist and SPEF, or add the differences above as
-margin.
+The input checks are single values, found with a sharp edge at the pin and
+not indexed by slew. At the block's own level the tile's view read 43.7 ps
+more setup slack than flat timing on a tile input that saw 145 ps of slew. An
+integrating level should therefore drive the block's inputs with sharp edges,
+or leave about that much setup margin on paths into the block, or time it
+flat from the netlist and SPEF.
+
+The top's own flow and its sign-off read the tile's abstract views, which
+``write_timing_model`` writes without these corrections. On the tile of run
+release-1 they read up to 17.9 ps more input slack than the tile's netlist at
+SS. The top covers that with 50 ps of extra setup margin on paths into the
+tiles in its second ECO stage and with the flat timing check across both
+levels.
+
+9.2 View check
+--------------
+
+``make check-views`` (the block) and ``make check-tile-views`` (the tile)
+time each level's ports from its late and early views in a one-cell wrapper,
+and from its netlist with the SPEF of the same corner, both under the
+functional constraints with the budgets counted from the clock edge at
+``clk``. A check fails where a port group's worst slack differs by more than
+10 ps. The next table gives the largest difference of each kind in ps, for
+views written at commit a86e312 from the database of run release-1.
+
+======= ======= ============ ========== ============= ============
+Level   Corner  Input setup  Input hold Output setup  Output hold
+======= ======= ============ ========== ============= ============
+block   slow    4.4          4.7        0.0           0.3
+block   typical 4.3          5.3        1.6           1.6
+block   fast    3.7          4.2        2.0           1.9
+tile    slow    0.9          2.6        5.7           4.3
+tile    typical 1.0          1.4        3.5           2.6
+tile    fast    1.0          0.8        2.3           1.7
+======= ======= ============ ========== ============= ============
+
+The views of release 1.0, written by ``write_timing_model`` alone, read 23 to
+48 ps more input setup slack, 11 to 27 ps more input hold slack and 10 to
+19 ps more output hold slack than the netlist, and 312 to 447 ps more on the
+reset inputs.
 
 The SRAM timing views are typical only. Paths through the SRAMs are timed with
 a derate of 10%, and every figure that rests on them is an estimate.
@@ -348,7 +378,7 @@ a derate of 10%, and every figure that rests on them is an estimate.
 10 Open items
 =============
 
-The block passes every check of the sign-off in release 1.0. The README
-lists what the release leaves open. The one item that an integrating level
-must allow for is the accuracy of the Liberty views (section 9), so the block
-is best timed flat from its netlist and SPEF.
+The block passes every check of the sign-off, and its views agree with its
+netlist within 5.7 ps. The README lists what is open. An integrating level
+must allow for the single-valued input checks of the views (section 9.1), or
+time the block flat from its netlist and SPEF.

@@ -280,4 +280,5 @@ tiles and tables. The figures of tile-1 at sign-off come from
    rebuild_5
    port_model
    release_1_0
+   views
    rtl_freeze

@@ -1,0 +1,105 @@
+.. -----------------------------------------------------------------------------
+.. views.rst    Timing views against the netlist
+.. -----------------------------------------------------------------------------
+
+==================================
+Timing Views Against the Netlist
+==================================
+
+1 Finding
+=========
+
+In run release-1, ``make check-views`` failed at every corner. The block's
+Liberty views read more slack than its netlist with the sign-off SPEF, as the
+next lines of its report show for the slow corner (slack in ps).
+
+::
+
+    slow     sym     input setup       700.97     662.86      38.11  FAIL
+    slow     s_axi   input setup       809.29     761.38      47.91  FAIL
+    slow     s_axi   input hold       -378.54    -405.79      27.25  FAIL
+    slow     llr     output hold       559.91     544.53      15.38  FAIL
+    slow     reset   input setup      1107.86     660.64     447.22  FAIL
+
+Across the three corners the differences were 23 to 48 ps of input setup,
+11 to 27 ps of input hold, 10 to 19 ps of output hold and 312 to 447 ps on
+the reset inputs. The views were then written by ``write_timing_model`` in
+the flow's session of each corner, from the routed database and the flow's
+own SPEF.
+
+2 Causes
+========
+
+Each difference was traced on the database of release-1 by timing single
+ports on both sides and by reading the OpenSTA source of the model writer.
+
+1. **Derates.** The model writer moves the constraints' derates aside while it
+   times the block, so its setup and hold values are those of a block without
+   on-chip variation. A derate of the integrating level acts on delay arcs and
+   never on check arcs. The input setup difference is 5% of the data path and
+   5% of the clock latency, about 38 ps at SS, and the input hold difference
+   comes the same way.
+2. **Reset bound.** The reset inputs are bounded by ``set_max_delay
+   -ignore_clock_latency 889``. The model writer subtracts the register's clock
+   latency (411 ps for ``rst_n``) from each check value all the same, which a
+   check relative to ``clk`` then returns as extra slack.
+3. **One delay for both analyses.** A clock-to-output arc holds only the
+   latest arrival, so hold at the outputs was timed on the slowest path.
+4. **Port net parasitics.** After ``write_timing_model`` returns, the port
+   nets have no parasitics in the session: a path to ``llr_data[29]`` read
+   720.61 ps after the call, where it read 741.71 ps with the nets annotated.
+   The clock-to-output tables were also built at the driver's own load, and a
+   load at the far end of a resistive output wire comes out faster than in
+   the netlist (10.5 ps on ``s_axi_rdata`` at FF).
+
+3 Fix
+=====
+
+``flow/timing_view.tcl`` writes both levels' Liberty views from the hand-off
+netlist and the sign-off SPEF of the same corner in a timer session of its
+own. It calls ``write_timing_model``, reads the SPEF again, and then rewrites
+the values.
+
+- Each setup and hold value is the worst, over the path ends of one input
+  edge, of arrival plus check less latency (setup) or latency less arrival
+  plus check (hold), with the derates on. Recovery counts as setup and
+  removal as hold. The reset bound counts no latency, and any other path
+  delay stops the writer.
+- Each clock-to-output table is moved so that at the specified load it gives
+  the latest arrival without derates (late view, ``NAME_CORNER.lib``) or the
+  earliest (early view, ``NAME_CORNER_early.lib``).
+- The writer stops if any check or clock-to-output value of the model finds
+  no figure, or if it found a margin for which the model has no arc.
+
+The view check reads the late view with ``read_liberty -max`` and the early
+one with ``-min``. The tile gets the same views and a check of its own
+(``make check-tile-views``). The top's flow still reads the tile's abstract
+views from the flow, which the top's margins and the flat timing check cover.
+
+4 Result
+========
+
+The views were written at commit a86e312 from the database of release-1, and
+both checks passed at all three corners. The largest difference of each kind
+is given in ps in the next table.
+
+======= ======= ============ ========== ============= ============
+Level   Corner  Input setup  Input hold Output setup  Output hold
+======= ======= ============ ========== ============= ============
+block   slow    4.4          4.7        0.0           0.3
+block   typical 4.3          5.3        1.6           1.6
+block   fast    3.7          4.2        2.0           1.9
+tile    slow    0.9          2.6        5.7           4.3
+tile    typical 1.0          1.4        3.5           2.6
+tile    fast    1.0          0.8        2.3           1.7
+======= ======= ============ ========== ============= ============
+
+The reset inputs now differ by 4.3 ps at SS, from 447.2 ps. The tile's
+abstract view, as the top's flow reads it, differs from the tile's netlist by
+up to 17.9 ps of input setup and 15.8 ps of input hold at SS.
+
+The fault test of the check (``tests/views_fault.sh``) has five cases, all of
+which fail as they must: no view, the slow view timed at the fast corner, the
+late view read for hold (18.3 ps of output hold), the tile's abstract view as
+the hand-off view (15.6 ps of input hold) and LLR ports without output
+delays.
