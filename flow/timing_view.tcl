@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------------------
-# timing_view.tcl    Late and early timing views of a block at one corner
+# timing_view.tcl    Late and early timing views of a block
 # ------------------------------------------------------------------------------
 
 namespace eval ::timing_view {}
@@ -32,14 +32,10 @@ proc ::timing_view::ps {seconds} {
 # Check margins with on-chip variation
 # ==============================================================================
 
-# write_timing_model sets the derates aside while it works, so its setup and
-# hold arcs carry no on-chip variation, and a derate set on the level above
-# does not reach check arcs. Each margin is found again here from the path
-# ends of one input edge with the derates on, as data arrival plus the
-# register's check less the clock latency (setup), or latency less arrival
-# plus check (hold), the worst over the ends. Recovery counts as setup and
-# removal as hold, as in the model. A path delay of the constraints ignores
-# the clock latency, so its margin counts none.
+# write_timing_model sets the derates aside, so its check values carry no
+# on-chip variation, and a derate above never reaches a check arc. Each value
+# is found again with the derates on, and the reset bound, which ignores the
+# clock latency, counts none.
 proc ::timing_view::check_margins {inputs} {
     set margins {}
     set period [get_property [get_clocks clk] period]
@@ -86,12 +82,10 @@ proc ::timing_view::check_margins {inputs} {
 # Clock-to-output delays at the specified loads
 # ==============================================================================
 
-# The model's clock-to-output tables follow the output driver's load curve
-# from the latest arrival without port loads, so a load at the far end of a
-# resistive output wire comes out too fast. Each table is moved so that at
-# the specified load it gives the latest arrival (late view) or the earliest
-# (early view), both found here without derates, since a level above applies
-# its own. Returns the arrivals in ps and the external load in fF.
+# The model's tables follow the output driver's curve from an unloaded port,
+# which misses the resistance of long output wires. Each table is moved to
+# the arrival at the specified load, found without derates because the level
+# above applies its own.
 proc ::timing_view::output_arrivals {outputs} {
     set arrivals {}
     foreach port $outputs {
@@ -114,8 +108,7 @@ proc ::timing_view::output_arrivals {outputs} {
     return $arrivals
 }
 
-# Linear lookup in a one-axis table, as the timer does between and beyond
-# its points
+# Linear lookup, extrapolated at both ends
 proc ::timing_view::lookup {index values x} {
     set last [expr {[llength $index] - 1}]
     set i 0
@@ -133,10 +126,7 @@ proc ::timing_view::lookup {index values x} {
 # Library text
 # ==============================================================================
 
-# Rewrites the values of the written library. Setup and hold arcs take the
-# margins, and clock-to-output tables the arrivals of the given kind (max or
-# min). Every check arc and every clock-to-output arc of the model must find
-# its figure.
+# New check values and clock-to-output tables
 proc ::timing_view::rewrite {source target library margins arrivals kind} {
     set handle [open $source r]
     set lines [split [read $handle] "\n"]
@@ -199,8 +189,7 @@ proc ::timing_view::rewrite {source target library margins arrivals kind} {
 # Views
 # ==============================================================================
 
-# The late view serves setup and the early view hold, as a level above reads
-# them with read_liberty -max and -min.
+# Late view for setup, early view for hold
 proc ::timing_view::write {block corner folder spef} {
     set inputs  [lsearch -all -inline -not -exact [lmap port [all_inputs] {get_full_name $port}] clk]
     set outputs [all_outputs]
@@ -211,7 +200,7 @@ proc ::timing_view::write {block corner folder spef} {
     # The model leaves the port nets without parasitics
     read_spef $spef
 
-    # Every port counts from the clk edge, since the figures are relative
+    # Figures relative to the clk edge
     set_input_delay 0 -clock clk [get_ports $inputs]
     set_output_delay 0 -clock clk $outputs
     set margins [check_margins [get_ports $inputs]]
@@ -227,7 +216,7 @@ proc ::timing_view::write {block corner folder spef} {
     set early [rewrite $raw $folder/${block}_${corner}_early.lib ${block}_${corner}_early $margins $arrivals min]
     file delete $raw
 
-    # Every margin found must have replaced a check arc of the model
+    # Every margin must have replaced a check arc
     set found 0
     dict for {pin checks} $margins {
         dict for {check edges} $checks {
@@ -253,7 +242,7 @@ set spef    [::timing_view::readable [::timing_view::setting VIEW_SPEF]]
 set sdc     [::timing_view::readable [::timing_view::setting VIEW_SDC]]
 file mkdir $folder
 
-# Output arcs on the kit's output pins, and its tap cells
+# Libraries and netlist
 suppress_msg 1212 198
 foreach library [::timing_view::setting VIEW_LIBS] {
     read_liberty [::timing_view::readable $library]
@@ -261,9 +250,8 @@ foreach library [::timing_view::setting VIEW_LIBS] {
 read_verilog $netlist
 link_design $block
 
-# The sign-off extraction of this corner. Every driver with a load must be
-# annotated. A driver without one, such as a tree's dummy load, has nothing
-# to annotate.
+# Sign-off parasitics of this corner. A driver without loads, such as a
+# tree's dummy load, has nothing to annotate.
 read_spef $spef
 sta::redirect_string_begin
 report_parasitic_annotation -report_unannotated
@@ -293,8 +281,7 @@ if {$bare} {
     ::timing_view::stop "$bare drivers with loads are not annotated by $spef"
 }
 
-# Sign-off's functional mode. The port budgets stay on ideal clocks, because
-# the model sets them aside.
+# Functional mode, budgets on ideal clocks
 set ::env(SIGNOFF_MODE) func
 read_sdc $sdc
 set_propagated_clock [all_clocks]
@@ -302,15 +289,14 @@ if {[llength [get_clocks -quiet clk]] != 1 || [get_full_name [get_property [get_
     ::timing_view::stop "the constraints define no clock clk on the port clk"
 }
 
-# Port drivers are cleared, because write_timing_model adds the clock driver's
-# delay to every arc. The constraints file is shared with sign-off, so it
-# keeps its drivers.
+# Port drivers are cleared, because write_timing_model adds the clock
+# driver's delay to every arc.
 foreach port [all_inputs] {
     sta::set_drive_cell_cmd NULL NULL $port NULL 0 0 NULL rise_fall all
 }
 
-# A timing view relates its arcs to clock ports alone, so a generated clock
-# is removed and its registers are timed against clk through their gate.
+# Generated clocks are removed, because a model relates its arcs to clock
+# ports only. Their registers are then timed on clk through their gate.
 foreach clock [all_clocks] {
     if {[get_property $clock is_generated]} {
         delete_generated_clock $clock
