@@ -9,9 +9,7 @@ BUILD        := build
 
 export NUM_CORES
 
-# Committed files get back the date at which their content was first seen, so
-# that a checkout laid anew beside a kept build folder reruns only the stages
-# whose inputs changed in content (scripts/restamp.py). Sub-makes skip it.
+# Content dates of committed files
 ifeq ($(MAKELEVEL),0)
 ifneq ($(shell $(PYTHON) scripts/restamp.py $(BUILD)/stamps/content.tsv >/dev/null 2>&1 && echo ok),ok)
 $(warning restamp: committed files keep their checkout dates, so stages may rerun: see scripts/restamp.py)
@@ -70,14 +68,11 @@ views: tile-views top-views
 # Sign-off of both levels, from a clean checkout
 # ------------------------------------------------------------------------------
 
-# The tile runs first, because the top reads its views and its report. A
-# verdict of FAIL at the top still lets the project's own checks run on the
-# same database, and the target then fails with the command's exit status.
+# Project checks after sign-off
 OWN_CHECKS := check-slvt check-reset-xstate check-scan-tile check-scan-top check-flat-timing check-flat-clock \
               check-mode-change check-workload check-floorplan-top top-margins
 
-# Each sign-off run renews its rows of runs/signoff.csv, which the release
-# commits with the figures that it made (SIGNOFF_FLAGS= leaves the file as it is).
+# Rows of runs/signoff.csv
 SIGNOFF_FLAGS ?= --record
 
 signoff-tile: tile-final tile-abstract
@@ -101,8 +96,7 @@ signoff: signoff-tile top-eco2
 # Continuous integration
 # ------------------------------------------------------------------------------
 
-# The top's synthesized netlist alone. Its database needs the tile's LEF,
-# which CI does not build.
+# Top netlist only, because its database needs the tile LEF that CI does not build.
 .PHONY: top-netlist
 top-netlist: | $(TOP_WORK)
 	set -o pipefail; $(TOP_ORFS) do-yosys-canonicalize do-yosys 2>&1 | tee $(TOP_WORK)/top-netlist.log

@@ -38,12 +38,12 @@ def sign_orbit(point):
 def members():
     points = set()
 
-    # full shells
+    # Full shells
     for point in itertools.product(range(-2, 3), repeat=4):
         if is_d4(point) and norm(point) in SHELL_NORMS:
             points.add(point)
 
-    # partial shell of squared norm 10
+    # Partial shell of squared norm 10
     for i, j in PAIRED_TWOS:
         base = [1, 1, 1, 1]
         base[i] = 2
@@ -95,7 +95,7 @@ def assign_labels():
     """Members are visited breadth-first over nearest-neighbor links from (1, 1, 0, 0), neighbors in fold-candidate order, and each takes the free label with the smallest summed Hamming distance to its already labeled neighbors, the lowest such label on ties."""
     member_set = set(members())
 
-    # visiting order
+    # Visiting order
     start = fold_candidates()[0]
     order = [start]
     seen = {start}
@@ -109,7 +109,7 @@ def assign_labels():
     if len(order) != len(member_set):
         raise ValueError("constellation is not connected by nearest neighbors")
 
-    # greedy assignment
+    # Greedy assignment
     labels = {}
     free = list(range(256))
     for point in order:

@@ -17,7 +17,7 @@ MASKED = 2047
 LLR_LIMIT = 31
 DROP_LIMIT = 0xFFFF
 
-# edges 1 to 11 ahead of the tile, merge, transport and output after it
+# Eleven edges lie ahead of the tile, and three (merge, transport, output) after it.
 TILE_LATENCY = {12: 8, 8: 9}
 LATENCY = {n: 11 + tile + 3 for n, tile in TILE_LATENCY.items()}
 
@@ -48,7 +48,7 @@ def slice_point(y16):
     rounded = [(y + 7) >> 4 for y in y16]
     errors = [y - 16 * r for y, r in zip(y16, rounded)]
 
-    # parity fix
+    # Parity fix
     if sum(rounded) % 2:
         worst = 0
         for c in range(1, COORDINATES):
@@ -182,7 +182,7 @@ def scale_gap(gap, scale):
     if gap == MASKED:
         return LLR_LIMIT
 
-    # round half up, then saturate
+    # Round half up, then saturate
     value = (gap * scale + 128) >> 8
     return max(-LLR_LIMIT, min(LLR_LIMIT, value))
 
@@ -308,7 +308,7 @@ class Block:
         return last is None or self.cycle - last >= self.passes
 
     def step(self, sym_valid, sym_data=0, enable=True):
-        # accept decision
+        # Accept decision
         if sym_valid:
             if enable and self.tile_free(self.toggle):
                 self.last_symbol[self.toggle] = self.cycle
@@ -318,7 +318,7 @@ class Block:
             else:
                 self.drops = min(DROP_LIMIT, self.drops + SYMBOLS_PER_WORD)
 
-        # output register
+        # Output register
         llr_data = self.in_flight.pop(self.cycle, None)
         self.cycle += 1
         if llr_data is None:

@@ -25,7 +25,7 @@ MEMBERS = sorted(LABELS)
 MEMBER_SET = set(MEMBERS)
 POINT_OF_LABEL = {label: point for point, label in LABELS.items()}
 
-# Fold candidate list as printed in the specification.
+# Fold candidates, as specified
 SPEC_FOLD_CANDIDATES = [
     (1, 1, 0, 0), (1, 0, 1, 0), (1, 0, 0, 1), (0, 1, 1, 0), (0, 1, 0, 1), (0, 0, 1, 1),
     (2, 0, 0, 0), (1, 1, 1, 1), (0, 2, 0, 0), (0, 0, 2, 0), (0, 0, 0, 2),
@@ -90,7 +90,7 @@ def slicer_fault(y16):
     if symbol_distance(y16, point) != best:
         return f"{y16}: {point} is not a nearest D4 point"
 
-    # ties toward minus infinity, then the lowest coordinate and upward
+    # Expected point by tie rules
     rounded = [NEAREST[y] for y in y16]
     expected = tuple(rounded)
     if sum(rounded) % 2:
@@ -173,7 +173,7 @@ class SlicerTest(unittest.TestCase):
         self.assertEqual(model.slice_point((127, 16, 0, 0)), (7, 1, 0, 0))
         self.assertEqual(model.slice_point((-128, 0, 0, 0)), (-8, 0, 0, 0))
 
-        # a four-bit wrap would turn +8 into -8 and fold to the opposite side
+        # A four-bit wrap would turn +8 into -8 and fold to the opposite side.
         self.assertEqual(decided_member(point), (3, 0, 1, 0))
         self.assertEqual(decided_member((-8, 0, 0, 0)), (-3, 0, 1, 0))
 
@@ -309,7 +309,7 @@ class TileTest(unittest.TestCase):
         k = model.NEIGHBOR_VECTORS.index((0, -1, 1, 0))
         self.assertEqual(metrics[k], -8)
 
-        # the signed gap reverses the LLR of every bit that the nearer neighbor flips
+        # Bits reversed by signed gap
         valid, labels, _ = model.unpack_neighbor_row(TABLES.neighbor_rows[LABELS[member]])
         self.assertEqual(labels[k], LABELS[neighbor])
         gaps = model.bit_gaps(metrics, valid, labels, LABELS[member])
@@ -329,7 +329,7 @@ class TileTest(unittest.TestCase):
         self.assertEqual(trace.member, (2, 1, 1, 0))
         self.assertGreater(min(trace.gaps), 0)
 
-        # moving c2 to 0.5625 makes (2, 2, 0, 0) nearer than the decided member
+        # Moving c2 to 0.5625 makes (2, 2, 0, 0) nearer than the decided member.
         trace = model.demap_symbol((42, 26, 9, 0), TABLES, [0xFF] * 8)
         self.assertEqual(trace.member, (2, 1, 1, 0))
         self.assertEqual(min(trace.gaps), -2)

@@ -12,7 +12,7 @@ proc report {status item figure bound} {
     puts [format "%-4s  %-34s %-44s %s" $status $item $figure [string trim $bound]]
 }
 
-# An item that raises an error could not be measured, so it fails
+# Unmeasured item fails
 proc item {name bound body} {
     if {[catch {uplevel 1 $body} message]} {
         report FAIL $name "not measured: $message" $bound
@@ -64,7 +64,7 @@ proc open_block {path} {
     return [$chip getBlock]
 }
 
-# Make variables of the config, with $(NAME) references resolved
+# Make variables of the config
 proc read_config {path} {
     set handle [open $path]
     set text [string map [list "\\\n" " "] [read $handle]]
@@ -102,6 +102,7 @@ proc config_value {name} {
     return [string trim $value]
 }
 
+# Databases and config
 if {[catch {
     set floorplan [open_block $floorplan_path]
     set block     [open_block $placed_path]
@@ -123,7 +124,7 @@ puts ""
 # Shared measurements
 # ==============================================================================
 
-# Cell area of standard cells, taps, end caps and fill left out
+# Standard cell area
 proc standard_cell_area {block} {
     set area 0.0
     foreach inst [$block getInsts] {
@@ -141,7 +142,7 @@ proc box_area {box} {
     return [expr {[um [$box dx]] * [um [$box dy]]}]
 }
 
-# Sides of the die that a pin shape touches
+# Die sides a pin touches
 proc pin_sides {bterm} {
     global die
     set sides {}
@@ -180,7 +181,7 @@ proc signal_bterms {block} {
     return $found
 }
 
-# Highest routing level of the shapes of some pins
+# Highest pin routing level
 proc top_pin_layer {bterms} {
     set level 0
     set name none
@@ -207,7 +208,7 @@ proc routing_level {name} {
     return [$layer getRoutingLevel]
 }
 
-# Flops and latches. Clock gates are sequential too, but no register.
+# Flops and latches
 proc registers {block} {
     set found {}
     foreach inst [$block getInsts] {
@@ -268,7 +269,7 @@ proc check_tile {} {
             $outline "config $wanted"
     }
 
-    # Floorplan database, after scan replacement and before placement buffers
+    # Utilization before placement buffers
     item "utilization at floorplan" "58 +- 3 %" {
         set core_box [$floorplan getCoreArea]
         set cells [standard_cell_area $floorplan]
@@ -378,9 +379,8 @@ proc check_top {} {
             [format "%.4f (%.2f x %.2f um)" $ratio [um [$die dx]] [um [$die dy]]] "1.2 +- 0.05"
     }
 
-    # Tiles, tables and the top's own cells at their outlines over the core,
-    # as the tile counts its core. The count with the row keep-outs over the
-    # die is printed for comparison.
+    # Block outlines and cells are counted over the core, as in the tile. The
+    # figure with keep-outs over the die is printed for comparison only.
     item "utilization at floorplan" "52 +- 3 %" {
         set halo_x [config_value MACRO_ROWS_HALO_X]
         set halo_y [config_value MACRO_ROWS_HALO_Y]
@@ -501,7 +501,7 @@ proc check_top {} {
             "8, R0/MY, between the rows"
     }
 
-    # The flow keeps rows out of each block and its halo by cutting them
+    # Rows and cells in halos
     item "keep-outs" "no row or cell in halo" {
         set halo_x [config_value MACRO_ROWS_HALO_X]
         set halo_y [config_value MACRO_ROWS_HALO_Y]
@@ -562,7 +562,7 @@ proc check_top {} {
         foreach bterm [signal_bterms $block] {
             set name [$bterm getName]
             set wanted ""
-            # Chain ports of the north tiles (even tile numbers) leave at the north edge
+            # Chain ports of the north tiles (even tile numbers) leave at the north edge.
             if {[regexp {^scan_(in|out)\[(\d+)\]$} $name -> direction bit] && $bit < 32 && ($bit / 4) % 2 == 0} {
                 set wanted north
             }
@@ -624,7 +624,7 @@ proc check_top {} {
     }
 
     # The divider toggle and the first stage of each reset synchronizer stay
-    # plain flops by design
+    # plain flops by design.
     item "scan registers" "all SDF* but exceptions" {
         set all [registers $block]
         set excepted 0

@@ -34,9 +34,10 @@ set odb_path [setting CHECK_ODB]
 set sdc_path [setting CHECK_SDC]
 set libs     [setting CHECK_LIBS]
 
-# Known Liberty warning of the kit's cells, as in the flow
+# Known kit Liberty warning
 suppress_message STA 1212
 
+# Liberty and database
 if {[catch {
     foreach path [concat $sdc_path $odb_path $libs] {
         if {![file readable $path]} {
@@ -61,8 +62,8 @@ puts ""
 # Constraints
 # ==============================================================================
 
-# An object that a constraint names and the design lacks is only a warning
-# to the timer, so the log of the read is searched for it.
+# The log of the read is searched, because the timer only warns about an object
+# that a constraint names and the design lacks.
 item "constraint objects" {
     set sdc_log ""
     set code [catch {tee -quiet -variable sdc_log [list read_sdc $sdc_path]} message]

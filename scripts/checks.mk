@@ -17,7 +17,7 @@ CHECK_BEFORE_SCAN ?= 0
 
 CHECK_OPENROAD := openroad -exit -no_splash -threads 2
 
-# Slow-corner Liberty list of a level, as the flow builds it from its config
+# Slow-corner Liberty of a level
 check_libs = $$(cd /tmp && TMPDIR=/tmp $(MAKE) -s --no-print-directory -f $(FLOW_HOME)/Makefile \
              DESIGN_CONFIG=$(abspath $(1)) print-SLOW_LIB_FILES | sed -n 's/^SLOW_LIB_FILES: //p')
 

@@ -28,7 +28,7 @@ step "sign-off: sdm_tile lock, design, bench, coverage"
 signoff run signoff/sdm_tile.toml --only lock,design,bench,coverage --out build/ci/tile_function
 echo "took ${SECONDS} s"
 
-# Tile flow through global placement, and its own checks
+# Tile placement and checks
 step "tile flow through global placement"
 make --no-print-directory tile-gpl
 make --no-print-directory check-flow-gpl check-floorplan-tile check-faults
@@ -39,7 +39,7 @@ signoff run signoff/sdm_tile.toml --early build/sdm_tile/results/asap7/sdm_tile/
     --out build/ci/tile_early
 echo "took ${SECONDS} s"
 
-# Top synthesis with a port-only tile, and its early sign-off
+# Top with a port-only tile
 step "top synthesis"
 make --no-print-directory build/stub/sdm_tile_stub.v
 make --no-print-directory top-netlist TILE_STUB="$PWD/build/stub/sdm_tile_stub.v" \

@@ -21,15 +21,15 @@ FLAT_ALLOW_NO_TOP_SPEF ?= 0
 
 FLAT_STA := sta -no_splash -threads 2 -exit
 
-# Kit Liberty of one corner from the top's config, and the SRAMs' typical
-# views, never the tile's abstract view
+# Kit Liberty of the corner and the SRAMs' typical views. The tile is read as its
+# netlist, never as its abstract view.
 FLAT_SRAM_LIBS := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib \
                   $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_256x256.lib
 flat_kit_libs = $$(cd /tmp && TMPDIR=/tmp $(MAKE) -s --no-print-directory -f $(FLOW_HOME)/Makefile \
                 DESIGN_CONFIG=$(abspath flow/sdm_top/config.mk) print-$(1) | sed -n 's/^$(1): //p')
 flat_libs = "$(call flat_kit_libs,$(if $(filter slow,$(1)),WC,BC)_NLDM_LIB_FILES) $(FLAT_SRAM_LIBS)"
 
-# One session per corner, as the sign-off command times them
+# One session per corner
 flat_run = mkdir -p $(FLAT_OUT) && \
     FLAT_CORNER=$(2) \
     FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) \
@@ -49,7 +49,7 @@ flat_run = mkdir -p $(FLAT_OUT) && \
 # Flat checks
 # ==============================================================================
 
-# Both corners run even when the first fails, so that each is reported.
+# Slow then fast corner
 check-flat-timing:
 	@status=0; \
 	( $(call flat_run,flat_timing,slow) ) || status=1; \

@@ -4,7 +4,7 @@
 
 source [file join [file dirname [file normalize [info script]]] flat_read.tcl]
 
-# Insertion limits per clock and the skew limit of clk, in ps
+# Insertion and skew limits (ps)
 set insertion_limit [dict create clk 595.0 axi_clk 714.0]
 set skew_limit      100.0
 
@@ -12,12 +12,13 @@ set skew_limit      100.0
 # Sinks
 # ==============================================================================
 
-# Register clock pins by the procedure that the SDC sources for its port budgets,
-# so that the midpoint of early and late arrival is the sign-off command's own.
-# Clock gates are no sinks there. The SRAMs' clock pins are added, because
-# their views hold no register.
+# Register clock pins come from the procedure that the SDC sources for its port
+# budgets, so that the midpoint of early and late arrival is the sign-off
+# command's own. The SRAMs' clock pins are added, because their views hold no
+# register.
 set found [::clock_arrival::latencies {}]
 
+# SRAM clock pins
 set macros [get_cells -hierarchical -filter "ref_name =~ fakeram*"]
 if {[llength $macros] != 8} {
     stop "the block holds [llength $macros] SRAMs, not 8"
@@ -30,7 +31,7 @@ foreach macro $macros {
     }
 }
 
-# Late arrival of the active edge, and the sink's group for the summary
+# Late arrival of active edge
 proc late_arrival {pin clock} {
     set vertex [lindex [$pin vertices] 0]
     set edge [::clock_arrival::active_edge $vertex]
@@ -114,9 +115,8 @@ foreach clock [dict keys $insertion_limit] {
 # Skew of clk across the block
 # ==============================================================================
 
-# Judged on the midpoint of early and late arrival, the basis of the sign-off
-# command's mean arrival. The spread of late arrivals, which carries the late
-# derate on the whole tree, is shown beside it.
+# Skew is judged on the midpoint of early and late arrival, the basis of the
+# sign-off command's mean arrival. The spread of late arrivals is shown beside it.
 if {[llength $skew_sinks]} {
     set by_middle [lsort -real -index 1 $skew_sinks]
     set by_late [lsort -real -index 0 $skew_sinks]

@@ -46,8 +46,7 @@ set tile_spef    [readable FLAT_TILE_SPEF]
 set top_netlist  [readable FLAT_TOP_NETLIST]
 set sdc_file     [readable FLAT_SDC]
 
-# The top's own wires may go unannotated only on request, while the top is not
-# yet routed and has no SPEF.
+# Optional top SPEF
 set top_spef ""
 set top_unannotated [expr {[info exists ::env(FLAT_ALLOW_NO_TOP_SPEF)] && $::env(FLAT_ALLOW_NO_TOP_SPEF) eq "1"}]
 if {$top_unannotated} {
@@ -60,6 +59,7 @@ if {$top_unannotated} {
     set top_spef [readable FLAT_TOP_SPEF]
 }
 
+# Kit and SRAM Liberty
 set libraries [setting FLAT_LIBS]
 foreach library $libraries {
     if {![file isfile $library] || ![file readable $library]} {
@@ -81,7 +81,7 @@ puts "SDC           $sdc_file"
 # Libraries and netlists
 # ==============================================================================
 
-# Output arcs on output pins of the kit's cells, and the top's tap cells
+# Known kit Liberty warnings
 if {[info commands suppress_msg] ne ""} {
     suppress_msg 1212 198
 } else {
@@ -96,6 +96,7 @@ read_verilog $tile_netlist
 read_verilog $top_netlist
 link_design sdm_top
 
+# Eight tile instances
 set tiles {}
 foreach instance [get_cells u_tile*] {
     if {[get_property $instance ref_name] eq "sdm_tile"} {
@@ -111,7 +112,7 @@ if {[llength $tiles] != 8} {
 # Parasitics
 # ==============================================================================
 
-# A SPEF is read with its own divider, and the session's divider stays '/'.
+# SPEF with its own divider
 proc read_parasitics {path args} {
     set divider [lindex [exec grep -m1 {^\*DIVIDER} $path] 1]
     sta::set_path_divider $divider
@@ -119,6 +120,7 @@ proc read_parasitics {path args} {
     sta::set_path_divider /
 }
 
+# Top and tile parasitics
 if {$top_spef ne ""} {
     read_parasitics $top_spef
 }
@@ -126,7 +128,7 @@ foreach tile $tiles {
     read_parasitics $tile_spef -path $tile
 }
 
-# The level that owns a pin, by its instance path
+# Level owning a pin
 proc level_of {name} {
     global tiles
     foreach tile $tiles {
@@ -193,6 +195,7 @@ if {[info exists charged]} {
         dict incr unannotated $level
     }
 }
+# Verdict per level
 dict for {level count} $unannotated {
     if {$level eq "top" && $top_unannotated} {
         puts [format "WARN  %-10s %6d nets not annotated, as FLAT_ALLOW_NO_TOP_SPEF=1 allows" top $count]

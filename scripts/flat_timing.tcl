@@ -26,8 +26,7 @@ proc worst_end {side args} {
     return [lindex $ends 0]
 }
 
-# The full report of one path, kept in the report file, and the launch and
-# capture edge times read from it
+# Path report and edge times
 proc path_text {end} {
     sta::redirect_string_begin
     sta::report_path_end $end
@@ -60,6 +59,7 @@ proc verdict {slack} {
     return [expr {$slack < 0 ? "FAIL" : "PASS"}]
 }
 
+# Fresh report file
 if {$report_dir ne ""} {
     file delete [file join $report_dir "$corner.rpt"]
 }

@@ -52,7 +52,7 @@ proc buffer_pins {inst} {
 # Trace through buffers
 # ==============================================================================
 
-# Pins fed through buffers from a net, as iterms and port names
+# Loads through buffers
 proc loads_of {net} {
     set found {}
     set pending [list $net]
@@ -83,7 +83,7 @@ proc loads_of {net} {
     return $found
 }
 
-# The pin or port that drives a net, seen back through buffers
+# Source through buffers
 proc source_of {net} {
     set seen {}
     while {1} {
@@ -111,6 +111,7 @@ proc source_of {net} {
     }
 }
 
+# Scan shift loads
 proc is_shift_load {iterm} {
     set master [[$iterm getInst] getMaster]
     set name [$master getName]
@@ -161,6 +162,7 @@ foreach inst [$block getInsts] {
         continue
     }
 
+    # First class that fits
     set class functional
     if {[lindex $source 0] eq "port"} {
         set class ports

@@ -16,8 +16,7 @@ MARGIN_ROW_COUNT := 8
 # Margins
 # ==============================================================================
 
-# One session a corner and mode. Every session must write its rows, and the
-# table is printed only when all eight classes are there.
+# One session per corner and mode
 top-margins: | $(TOP_WORK)
 	@rm -rf $(MARGIN_OUT) && mkdir -p $(MARGIN_OUT)
 	@set -o pipefail; for session in $(MARGIN_SESSIONS); do \
@@ -48,8 +47,7 @@ top-margins-fault:
 # Route variation
 # ==============================================================================
 
-# Two routed databases of one netlist, each with its own parasitics at SS: B
-# is compared with A on the nets that no repair touched.
+# Two routes of one netlist
 ROUTE_OUT ?= $(TOP_WORK)/route_variation
 
 top-route-variation: | $(TOP_WORK)

@@ -6,6 +6,8 @@ SHELL     := /bin/bash
 BUILD     ?= build
 FLOW_HOME ?= /opt/orfs/flow
 
+# The layout and parasitics come from the top's sign-off, because it renames the
+# tree's escaped names in its copy of the layout before it extracts.
 MODE_OUT        := $(BUILD)/mode_change
 MODE_CONFIG     := $(abspath flow/sdm_top/config.mk)
 MODE_ODB        ?= $(BUILD)/signoff/sdm_top/layout/final.odb
@@ -14,13 +16,11 @@ MODE_SDC        ?= constraints/sdm_top_reset.sdc
 
 MODE_OPENROAD := openroad -no_splash -threads 4 -exit
 
-# The layout and parasitics are those of the top's sign-off, which renames
-# the tree's escaped names in its copy of the layout before it extracts.
-# Liberty of one corner, as the top's config lists it with the SRAMs and the tile.
+# Liberty of one corner
 mode_libs = $$(cd /tmp && TMPDIR=/tmp $(MAKE) -s --no-print-directory -f $(FLOW_HOME)/Makefile \
             DESIGN_CONFIG=$(MODE_CONFIG) print-$(1)_LIB_FILES | sed -n 's/^$(1)_LIB_FILES: //p')
 
-# One session per corner: setup and hold at SS, hold at FF
+# One session per corner
 mode_run = mkdir -p $(MODE_OUT) && \
     MODE_CORNER=$(1) \
     MODE_ODB=$(MODE_ODB) \
@@ -37,7 +37,7 @@ mode_run = mkdir -p $(MODE_OUT) && \
 # Compute reset with axi_clk at the clk rate
 # ==============================================================================
 
-# Both corners run even when the first fails, so that each is reported.
+# Slow then fast corner
 check-mode-change:
 	@status=0; \
 	( $(call mode_run,slow,SS,SLOW) ) || status=1; \

@@ -56,10 +56,9 @@ puts "SDC     $sdc_file"
 # Libraries
 # ==============================================================================
 
-# The kit's clock gates carry 'when' conditions on their CLK to GCLK arcs.
-# With the gate enable held by case analysis, OpenSTA then gives axi_clk no
-# source latency (0 ps at the gate output instead of about 400 ps), so the
-# SEQ libraries are read from copies without those conditions.
+# The SEQ libraries are read from copies without the clock gates' 'when'
+# conditions. With the enable held by case analysis, OpenSTA would otherwise
+# give axi_clk no source latency.
 proc without_gate_conditions {path} {
     global report_dir
     set input [open $path r]
@@ -89,6 +88,7 @@ proc without_gate_conditions {path} {
     return [list $copy $removed]
 }
 
+# Libraries of the corner
 suppress_message STA 1212
 foreach library [setting MODE_LIBS] {
     readable $library MODE_LIBS
@@ -105,6 +105,7 @@ foreach library [setting MODE_LIBS] {
 
 read_db $odb_file
 
+# SPEF with its own divider
 sta::set_path_divider [lindex [exec grep -m1 {^\*DIVIDER} $spef_file] 1]
 read_spef $spef_file
 sta::set_path_divider /
@@ -181,9 +182,8 @@ puts "rst     $reset_name held at 1"
 # Registers on axi_clk
 # ==============================================================================
 
-# Reset registers by netlist name, with bits and reset value. The row buffer
-# keeps the name of its output, table_wdata, and each handshake register the
-# name of the port that it drives.
+# Reset registers with bits and reset value. The row buffer is named after its
+# output, table_wdata, and each handshake register after the port that it drives.
 set reset_registers {
     u_regs.s_axi_awready        1    0
     u_regs.s_axi_arready        1    0
@@ -201,7 +201,7 @@ set reset_registers {
     u_clock_reset.hold_count    3    4
 }
 
-# Data registers without reset, and the AXI reset synchronizer
+# Registers without reset
 set plain_registers {
     u_regs.s_axi_bresp
     u_regs.s_axi_rresp
@@ -210,6 +210,7 @@ set plain_registers {
     u_clock_reset.u_axi_rst_sync.q
 }
 
+# Reset values by register
 set reset_values [dict create]
 set reset_bits 0
 foreach {register bits value} $reset_registers {
@@ -217,6 +218,7 @@ foreach {register bits value} $reset_registers {
     incr reset_bits $bits
 }
 
+# Registers on axi_clk by list
 set reset_cells {}
 set plain_cells {}
 set latch_cells {}
@@ -268,6 +270,7 @@ foreach cell $latch_cells {
 judge [expr {$other_loads || !$latch_loads && [llength $latch_cells] ? "FAIL" : "PASS"}] \
     "[llength $latch_cells] lockup latches on axi_clk, $other_loads of $latch_loads loads not a scan input"
 
+# Pin lookups
 proc pin_of {cell port} {
     foreach pin [get_pins -of_objects $cell] {
         if {[get_property $pin lib_pin_name] eq $port} {
@@ -324,8 +327,7 @@ proc edges {text} {
     return $times
 }
 
-# Worst path of one side into the pins, judged on its slack and on the
-# separation of its launch and capture edges. That separation must be one clk
+# The worst path is also judged on its edge separation, which must be one clk
 # period for setup and zero for hold.
 proc judge_worst {side state title pins args} {
     global period
@@ -363,8 +365,7 @@ proc sides {} {
 
 puts "\nCompute reset held, $corner corner"
 
-# The gate must pass every clk pulse, and axi_clk must reach the registers
-# through it, later than clk reaches the gate.
+# Divider gate held open
 set enable_value [sta::pin_sim_logic_value $gate_enable]
 judge [expr {$enable_value eq "1" ? "PASS" : "FAIL"}] "gate enable [get_full_name $gate_enable] is $enable_value"
 
@@ -377,6 +378,7 @@ proc arrival {pin clock} {
     return [expr {[lindex [dict values [dict get $times $clock]] 0] * 1e12}]
 }
 
+# Clock arrival at gate and sink
 set gate_arrival [arrival [pin_of $axi_gate CLK] clk]
 set sink [pin_of [lindex $reset_cells 0 0] CLK]
 set sink_arrival [arrival $sink axi_clk]
@@ -419,7 +421,7 @@ foreach side [sides] {
     }
 }
 
-# Registers without reset take whatever their inputs give while rst is high.
+# Registers without reset, not judged
 set ends {}
 if {$corner eq "slow"} {
     set ends [find_timing_paths -path_delay max -sort_by_slack -group_path_count 1 -endpoint_path_count 1 -to $plain_pins]

@@ -9,7 +9,7 @@ PYTHON ?= python3
 # SLVT share of the block
 # ==============================================================================
 
-# Every tile instance counts, so the tile netlist is weighted by its placements
+# Tile netlist weighted by placements
 SLVT_TILE_NETLIST ?= $(BUILD)/sdm_tile/results/asap7/sdm_tile/base/6_final.v
 SLVT_TOP_NETLIST  ?= $(BUILD)/sdm_top/results/asap7/sdm_top/base/6_final.v
 SLVT_TILE_COUNT   ?= 8

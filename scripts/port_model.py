@@ -33,8 +33,7 @@ def main():
     after_mean, after = read(prefix + ".estimated_after")
     routed_mean, routed = read(measured_path)
 
-    # Offsets from the clk mean: as routed, as the alignment saw them, and as
-    # the loaded arrivals moved by the change of the full estimate
+    # Offsets from the clk mean
     corrected_mean = loaded_mean + after_mean - estimated_mean
     rows = []
     for register in sorted(loaded):

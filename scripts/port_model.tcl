@@ -7,7 +7,7 @@ load_design 6_final.odb 6_final.sdc
 source $::env(PRE_GLOBAL_ROUTE_TCL)
 set_propagated_clock [all_clocks]
 
-# Extracted parasitics, read under plain names
+# Extracted parasitics under plain names
 proc read_parasitics {} {
     set block [ord::get_db_block]
     set escaped {}
@@ -30,7 +30,7 @@ proc read_parasitics {} {
     }
 }
 
-# Mean of every clk register and the arrival of each port register, at SS
+# Mean and port register arrivals
 proc write_arrivals {tag} {
     set latencies [::clock_arrival::latencies [::clock_arrival::macros]]
     set sum 0.0
@@ -57,13 +57,13 @@ source /opt/signoff/sdc.tcl
 source $::env(PORT_MODEL_ALIGN)
 ::port_align::find_registers
 
-# Arrivals on the parasitics in PORT_MODEL_SPEF
+# Arrivals on extracted parasitics
 if {$::env(PORT_MODEL_MODE) eq "measure"} {
     write_arrivals measured
     exit
 }
 
-# Replay of the alignment, on loaded and on estimated parasitics
+# Replay of the alignment
 write_arrivals loaded_before
 estimate_parasitics -placement
 write_arrivals estimated_before

@@ -26,7 +26,7 @@ for file in "$INDEX_RAM" "$NEIGHBOR_RAM" "$SEQ_CELLS" tests/icg_lvt_model.v test
     [[ -f "$file" ]] || fail "missing $file"
 done
 
-# RESET_XSTATE_FILES replaces the RTL list of design.json, for the fault test
+# RTL file list
 if [[ -n "${RESET_XSTATE_FILES:-}" ]]; then
     read -r -a RTL_FILES <<<"$RESET_XSTATE_FILES"
 else
@@ -42,9 +42,8 @@ done
 mkdir -p "$OUT" || fail "cannot create $OUT"
 rm -f "$OUT/reset_xstate.vvp" "$OUT/compile.log" "$OUT/simulation.log"
 
-# Icarus 13 rejects the edge-sensitive path of the SRAM models' specify blocks
-# (line 58, "Invalid simple path"). The block is blanked on the fly, which keeps
-# the models' behavior and line numbers, and nothing is copied.
+# Icarus 13 rejects the edge-sensitive paths in the SRAM models' specify blocks.
+# The blocks are blanked on the fly rather than copied, which keeps the line numbers.
 without_specify() {
     sed -E '/^[[:space:]]*specify[[:space:]]*$/,/^[[:space:]]*endspecify/s/.*//' "$1"
 }
@@ -67,7 +66,7 @@ grep -v "^VCD info" "$OUT/simulation.log" | grep -v "\$finish called"
 [[ $status -eq 124 ]] && fail "vvp timed out after $TIMEOUT_SECONDS s"
 [[ $status -eq 0 ]] || fail "vvp exited with $status"
 
-# Verdict from the bench's own last line
+# Verdict from the bench
 verdict=$(grep -E "^(PASS|FAIL) reset_xstate " "$OUT/simulation.log" | tail -n 1)
 case "$verdict" in
     PASS*) exit 0 ;;

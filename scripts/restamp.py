@@ -58,9 +58,8 @@ def main():
     parser.add_argument("--root", default=".")
     args = parser.parse_args()
 
-    # A fresh checkout dates every file at the checkout, and make would then
-    # rebuild a kept build folder from synthesis. A file whose content is in
-    # the table gets back the date at which that content was first seen.
+    # A file whose content is in the table gets back the date when that content was
+    # first seen. A fresh checkout would otherwise make a kept build rerun synthesis.
     table = read_table(args.table)
     restored = entered = 0
     for name in committed_files(args.root):

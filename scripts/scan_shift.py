@@ -16,9 +16,7 @@ TESTBENCH = os.path.join(REPOSITORY, "tests", "scan_shift_tb.sv")
 LIBRARY_GROUPS = ("AO", "INVBUF", "OA", "SIMPLE", "SEQ")
 LIBRARY_FLAVORS = ("LVT", "SLVT")
 
-# The ASAP7 clock gate is a positive-edge precontrol gate, whose enable latch
-# is open while CLK is low. read_liberty drops it, because its latch is a
-# statetable.
+# The clock gate is modeled here, because read_liberty drops its statetable latch.
 CLOCK_GATE_MODEL = """\
 module {name} (CLK, ENA, SE, GCLK);
     input  CLK;
@@ -366,7 +364,7 @@ class Tracer:
             return None
         return nets[pins.index(pin_bit)]
 
-    # Backwards from net to an input port, counting flops and inversions
+    # Backward trace to a port
     def trace(self, module_name, net):
         key = (module_name, net)
         if key in self.traces:
@@ -540,6 +538,7 @@ def main():
     directory = os.path.join(arguments.build, arguments.level)
     os.makedirs(directory, exist_ok=True)
 
+    # Input files and kit
     for path in arguments.netlist + arguments.model:
         if not os.path.isfile(path):
             raise ScanError(f"missing netlist or model {path}")
@@ -558,8 +557,8 @@ def main():
             if name in modules:
                 raise ScanError(f"module {name} is defined twice")
             modules[name] = module
-    # Icarus cannot parse the edge-sensitive paths in the SRAM models, so a
-    # copy without specify blocks is compiled instead.
+    # The SRAM models are compiled from a copy without specify blocks, because
+    # Icarus cannot parse their edge-sensitive paths.
     models = []
     for path in arguments.model:
         with open(path) as handle:
@@ -572,7 +571,7 @@ def main():
         raise ScanError(f"module {arguments.top} is not in {arguments.netlist[0]}")
     top = modules[arguments.top]
 
-    # Models for the clock gates that Liberty leaves out
+    # Clock gate models
     masters = {master for module in modules.values() for master, _, _ in module.instances}
     gates = []
     for master in sorted(masters - set(modules) - set(cells)):
@@ -631,7 +630,7 @@ def main():
         failures.append(str(error))
     end = time.time()
 
-    # Results
+    # Simulation results
     with open(log) as handle:
         output = handle.read()
     lengths = {int(chain): (int(length), int(measured), int(mismatches), int(polarity))
@@ -644,6 +643,7 @@ def main():
     if "SCAN SHIFT PASS" not in output and "SCAN SHIFT FAIL" not in output:
         failures.append("simulation ended without a result")
 
+    # Chain table
     print(f"{'chain':>5}  {'in':<12} {'out':<12} {'netlist':>7}  {'shifted':>7}  "
           f"{'polarity':>8}  {'pattern':>7}  {'mismatches':>10}")
     for chain, (source, sink) in enumerate(zip(scan_in, scan_out)):
@@ -661,11 +661,13 @@ def main():
         if flops is not None and flops > arguments.max_length:
             failures.append(f"chain {chain}: {flops} flops, more than {arguments.max_length}")
 
+    # Flops on no chain
     chained = sum(flops for flops, _ in traced if flops is not None)
     print(f"scan flops: {total_flops} in the netlist, {chained} on the traced chains")
     if None not in [flops for flops, _ in traced] and chained != total_flops:
         failures.append(f"{total_flops - chained} scan flops are on no chain")
 
+    # Run times and verdict
     print(f"trace {trace_seconds:.1f} s, compile {simulation_start - compile_start:.1f} s, "
           f"simulation {end - simulation_start:.1f} s, total {end - start:.1f} s")
     for failure in failures:

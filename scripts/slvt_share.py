@@ -245,6 +245,7 @@ def level_argument(text):
 
 
 def run(arguments):
+    # Cells of every level
     levels = []
     for path, count in arguments.netlist:
         netlist = Netlist(path)
@@ -300,6 +301,7 @@ def run(arguments):
         print(f"{level['top']}: macros not counted: {macros}")
     print()
 
+    # Verdict against the limit
     verdict = "PASS" if percent <= LIMIT_PERCENT else "FAIL"
     print(f"{verdict} slvt_share {percent:.2f}% of {cells} cells are SLVT "
           f"({block['SLVT']}), limit {LIMIT_PERCENT:.0f}%")

@@ -12,8 +12,7 @@ VIEWS_CORNERS  ?= slow typical fast
 VIEWS_OUT      ?= $(BUILD)/views_check
 VIEWS_STA      := sta -no_splash -threads 4 -exit
 
-# Each corner's view and netlist side, named apart so that a view can be
-# timed at another corner
+# Views and parasitics per corner
 VIEWS_LIB_slow      ?= $(VIEWS_TOP)/sdm_top_slow.lib
 VIEWS_LIB_typical   ?= $(VIEWS_TOP)/sdm_top_typical.lib
 VIEWS_LIB_fast      ?= $(VIEWS_TOP)/sdm_top_fast.lib
@@ -28,7 +27,7 @@ VIEWS_CONFIG        := flow/sdm_top/config.mk
 VIEWS_GROUPS        := sym {sym_*} llr {llr_*} s_axi {s_axi_*} scan {scan_* test_mode} \
                        reset {rst_n axi_rst_n} status {axi_phase axi_in_reset}
 
-# The tile's hand-off views, with the same names under VIEWS_TILE
+# Tile hand-off views
 VIEWS_TILE          ?= $(BUILD)/views/sdm_tile
 VIEWS_TILE_SDC      ?= constraints/sdm_tile.sdc
 VIEWS_TILE_OUT      ?= $(BUILD)/views_check_tile
@@ -39,15 +38,12 @@ VIEWS_TILE_NETLIST  ?= $(VIEWS_TILE)/sdm_tile.v
 VIEWS_TILE_CONFIG   := flow/sdm_tile/config.mk
 VIEWS_TILE_GROUPS   := feed {in_*} static {rst scale*} scan {scan_*} result {out_*}
 
-# A group passes when the view's slack is within this many ps of the
-# netlist's, for every check that both time. Pin capacitances in place of the
-# port nets and table interpolation move a port path by a few ps, while a
-# derate or latency missing from the view moves it by 5% of the latency or
-# more, at least 15 ps at any corner.
+# A group passes when the view's slack is within this many ps of the netlist's.
+# Port loads and table interpolation move a path by a few ps, while a missing
+# derate or latency moves it by at least 15 ps.
 VIEWS_TOLERANCE ?= 10
 
-# The flow's own libraries of a corner for a level's configuration, the
-# top's with the tile's timing views
+# Flow libraries of a level
 block_libs = $$(cd /tmp && TMPDIR=/tmp $(MAKE) -s --no-print-directory -f $(FLOW_HOME)/Makefile \
              DESIGN_CONFIG=$(abspath $(2)) print-$(1)_LIB_FILES | sed -n 's/^$(1)_LIB_FILES: //p')
 views_libs = $(call block_libs,$(1),flow/sdm_top/config.mk)
@@ -58,9 +54,7 @@ views_libs = $(call block_libs,$(1),flow/sdm_top/config.mk)
 # Sessions
 # ==============================================================================
 
-# One session a corner and side, for the block $(1) whose settings carry the
-# prefix $(2) and whose rows go to the folder $(3). Every session must write
-# its rows before the two sides are compared.
+# The arguments are the block, its settings prefix and its output folder.
 define views_check_recipe
 	@rm -rf $(3) && mkdir -p $(3)
 	@set -o pipefail; for corner in $(VIEWS_CORNERS); do \

@@ -21,6 +21,7 @@ proc readable {path} {
     return $path
 }
 
+# Session settings
 set side      [setting VIEWS_SIDE]
 set corner    [setting VIEWS_CORNER]
 set block     [setting VIEWS_BLOCK]
@@ -35,7 +36,7 @@ if {$side ni {view netlist}} {
 # Libraries and design
 # ==============================================================================
 
-# Output arcs on the kit's output pins, and its tap cells
+# Known kit Liberty warnings
 if {[info commands suppress_msg] ne ""} {
     suppress_msg 1212 198
 } else {
@@ -47,8 +48,7 @@ foreach library [setting VIEWS_LIBS] {
     read_liberty [readable $library]
 }
 
-# The late view times setup and the early view hold, each read for its
-# analysis only.
+# Late and early views
 if {$side eq "view"} {
     set view_lib [readable [setting VIEWS_LIB]]
     set early_lib [readable [setting VIEWS_EARLY_LIB]]
@@ -60,7 +60,7 @@ if {$side eq "view"} {
     }
     set cell [get_lib_cells [file rootname [file tail $view_lib]]/$block]
 
-    # One instance of the view, with a port for every signal pin
+    # Wrapper around one view instance
     set widths {}
     set directions {}
     foreach pin [get_lib_pins -of_objects $cell] {
@@ -140,14 +140,13 @@ if {$side eq "netlist"} {
 # Constraints
 # ==============================================================================
 
-# Sign-off's functional mode. The port budgets are read before the clocks are
-# propagated, so that both sides count them from the clock edge at the clk
-# port. A view has no registers from which to take the mean arrival.
+# The port budgets are read before the clocks are propagated, so that both sides
+# count from the clock edge at the clk port. A view has no registers from which
+# to take the mean arrival.
 set ::env(SIGNOFF_MODE) func
 
-# The view times the AXI registers on clk through the divider's gate, as it
-# was written, so both sides take the constraints' own branch for that, and
-# the AXI ports get two cycles, as in the flow.
+# Both sides take the constraints' clk-only branch, because the view times the
+# AXI registers on clk through the divider's gate, as it was written.
 set ::sdm_top_flow_clk_only 1
 
 # The divider's gate is inside the view, so there the generated clock that the
@@ -169,6 +168,7 @@ if {$side eq "view"} {
     rename create_generated_clock {}
     rename views_create_generated_clock create_generated_clock
 }
+# Two cycles for AXI ports
 if {[info exists axi_inputs]} {
     foreach ports [list $axi_inputs $axi_outputs] direction {-from -to} {
         set_multicycle_path 2 -setup $direction $ports
@@ -185,13 +185,13 @@ set sta_recovery_removal_checks_enabled 1
 # Port groups
 # ==============================================================================
 
-# Group names and port patterns of the block
+# Port groups of the block
 set groups [setting VIEWS_GROUPS]
 if {[catch {dict size $groups}] || ![dict size $groups]} {
     stop "VIEWS_GROUPS is not a list of group names and port patterns: $groups"
 }
 
-# Every port but the clock belongs to exactly one group.
+# One group per port
 set members {}
 foreach port [get_ports *] {
     set name [get_full_name $port]
@@ -213,7 +213,7 @@ foreach port [get_ports *] {
     dict lappend members [lindex $found 0] $port
 }
 
-# Worst slack over every path end that the ports start or end, in ps
+# Worst port slack in ps
 proc worst {side direction ports} {
     set ends [find_timing_paths $direction $ports -path_delay $side -sort_by_slack \
                   -group_path_count 1 -endpoint_path_count 1]
@@ -230,6 +230,7 @@ proc worst {side direction ports} {
     return [format %.2f [tcl::mathfunc::min {*}$slacks]]
 }
 
+# Figures per group
 set rows {}
 dict for {group ports} $members {
     set inputs {}
@@ -249,7 +250,7 @@ dict for {group ports} $members {
     }
     lappend rows [join [concat $corner $side $group $figures] "\t"]
 
-    # Worst paths of the group, for the log
+    # Worst paths for the log
     foreach {direction ports_of} [list -from $inputs -to $outputs] {
         if {[llength $ports_of]} {
             report_checks $direction $ports_of -path_delay min_max -fields {slew cap input_pins} -digits 2

@@ -6,7 +6,7 @@ lassign $argv tolerance
 set corners [lrange $argv 1 end-1]
 set folder [lindex $argv end]
 
-# Group names in the order of VIEWS_GROUPS, names and port patterns
+# Group names in order
 if {![info exists env(VIEWS_GROUPS)] || [catch {dict keys $env(VIEWS_GROUPS)} groups] || ![llength $groups]} {
     puts "VIEWS FAIL VIEWS_GROUPS does not name the port groups"
     exit 1

@@ -14,7 +14,7 @@ WORKLOAD              := WORKLOAD_OUT=$(BUILD)/workload scripts/workload.sh
 # RTL and final netlists
 # ==============================================================================
 
-# The netlist runs even when the RTL fails, and the target fails after both.
+# RTL and netlist runs
 check-workload:
 	@$(WORKLOAD) rtl; rtl=$$?; \
 	$(WORKLOAD) netlist $(WORKLOAD_TOP_NETLIST) $(WORKLOAD_TILE_NETLIST); netlist=$$?; \

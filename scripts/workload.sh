@@ -31,6 +31,7 @@ esac
 command -v verilator >/dev/null || fail "verilator not found"
 [[ $LEVEL == netlist ]] && { command -v yosys >/dev/null || fail "yosys not found"; }
 
+# Bench files
 KIT="$FLOW_HOME/platforms/asap7"
 INDEX_RAM="$KIT/verilog/fakeram_256x128.v"
 NEIGHBOR_RAM="$KIT/verilog/fakeram7_256x256.v"
@@ -42,6 +43,7 @@ for file in "$INDEX_RAM" "$NEIGHBOR_RAM" "${BENCH_FILES[@]}"; do
     [[ -f "$file" ]] || fail "missing $file"
 done
 
+# Design files
 if [[ $LEVEL == rtl ]]; then
     RTL_LIST=$(python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))") \
         || fail "cannot read the file list of design.json"
@@ -62,10 +64,8 @@ start=$SECONDS
 # Cell models
 # ==============================================================================
 
-# The bench needs Verilator, because Icarus cannot compile it. The kit's
-# Verilog cell models are RVT only and built on UDP tables, which Verilator does
-# not read, so the netlist cells are modeled from the functions in the LVT and
-# SLVT Liberty files instead, as the scan shift simulation does.
+# Netlist cells are modeled from the LVT and SLVT Liberty functions, because the
+# kit's Verilog models are RVT only and built on UDPs that Verilator does not read.
 CELL_MODELS=()
 if [[ $LEVEL == netlist ]]; then
     libraries=()
@@ -85,8 +85,7 @@ if [[ $LEVEL == netlist ]]; then
     CELL_MODELS+=("$OUT/asap7_cells.v")
 fi
 
-# Liberty gives the clock gate as a statetable, which read_liberty drops, so
-# each gate is modeled here. Its enable latch is open while CLK is low.
+# Clock gates are modeled here, because read_liberty drops their statetable.
 gates=$(grep -ohE '\bICGx[0-9]+[a-z0-9]*_ASAP7_75t_[A-Z]+\b' "${DESIGN_FILES[@]}" | sort -u)
 [[ -n $gates ]] || fail "no clock gate cell found in the design"
 for gate in $gates; do
@@ -110,10 +109,9 @@ CELL_MODELS+=("$OUT/clock_gates.v")
 # Build
 # ==============================================================================
 
-# Verilator starts every variable at zero. The kit's SRAM models OR each
-# write into the old word, so they behave as plain memories only from there.
-# The calling make's flags are dropped, so that Verilator's own make keeps to
-# its job count and reads no goals or files of the project's make.
+# The kit's SRAM models OR each write into the old word, which works only because
+# Verilator starts every variable at zero. MAKEFLAGS is dropped so that
+# Verilator's own make keeps its job count and reads no project goals.
 build_start=$SECONDS
 timeout "$BUILD_TIMEOUT_SECONDS" env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL \
     verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
@@ -150,11 +148,12 @@ candidates=$(figure candidates_per_cycle)
 latency_min=$(figure latency_min_cycles)
 latency_max=$(figure latency_max_cycles)
 rate=$(figure symbols_per_kcycle)
-# The specification's rate is 8 x N / 24 symbols a cycle. The bench allows
-# one symbol per kcycle for the rounding of its window, and so does this.
+# The rate target is 8 x N / 24 symbols per cycle, less one symbol per kcycle
+# for the rounding of the bench's window.
 target_rate=$(awk -v n="${candidates:-0}" 'BEGIN { printf "%.3f", 8000.0 * n / 24.0 }')
 LATENCY_LIMIT=24
 
+# Printed figures
 echo "workload $LEVEL: zero-delay simulation in Verilator, scan_en and test_mode held at 0"
 if [[ $LEVEL == netlist ]]; then
     printf "  %-26s %s\n" "top netlist"               "$2"
@@ -168,6 +167,7 @@ printf "  %-26s %s\n" "build wall time, s"        "$build_seconds"
 printf "  %-26s %s\n" "run wall time, s"          "$run_seconds"
 printf "  %-26s %s\n" "total wall time, s"        "$((SECONDS - start))"
 
+# Failure list
 failures=()
 grep -q "^BENCH FAIL" "$OUT/simulation.log" && failures+=("$(grep -m 1 "^BENCH FAIL" "$OUT/simulation.log")")
 grep -q "^%Error" "$OUT/simulation.log" && failures+=("$(grep -m 1 "^%Error" "$OUT/simulation.log")")

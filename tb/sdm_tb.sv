@@ -231,6 +231,7 @@ module sdm_tb;
   // Bench state
   // ---------------------------------------------------------------------------
 
+  // Test and verdict
   string         test_name;
   int            seed;
   random_source  generator;
@@ -240,6 +241,7 @@ module sdm_tb;
   longint        failure_cycle;
   event          stepped;
 
+  // Cycle and monitor state
   longint        cycle;
   bit            monitor_on;
   bit            intrude;
@@ -253,7 +255,7 @@ module sdm_tb;
   int            latency;
   int            passes;
 
-  // resets
+  // Reset tracking
   longint        compute_reset_start;
   int            compute_reset_cycles;
   longint        axi_reset_start;
@@ -283,7 +285,7 @@ module sdm_tb;
   bit            delivered;
   bit [191:0]    last_llr_data;
 
-  // symbol stream
+  // Symbol stream state
   bit [1:0]      word_state;
   int            stream_set;
   int            stream_next;
@@ -302,7 +304,7 @@ module sdm_tb;
   // Verdict
   // ---------------------------------------------------------------------------
 
-  // The first failure is kept, and the clock step reports it.
+  // First failure only
   function automatic void fail(string reason);
     if (failure == "" && reason != "") begin
       failure       = reason;
@@ -320,7 +322,7 @@ module sdm_tb;
   // One clk cycle
   // ---------------------------------------------------------------------------
 
-  // CTRL.ENABLE as the bench knows it, from a cycle on
+  // Bench copy of CTRL.ENABLE
   function automatic void enable_from(longint from_cycle, bit value);
     enable_cycle.push_back(from_cycle);
     enable_value.push_back(value);
@@ -333,6 +335,7 @@ module sdm_tb;
     return 1'b0;
   endfunction
 
+  // Cycles near a compute reset
   function automatic bit near_compute_reset(longint in_cycle);
     foreach (compute_reset_edges[n])
       if (in_cycle >= compute_reset_edges[n] - latency - 2 && in_cycle <= compute_reset_edges[n] + 4)
@@ -340,7 +343,7 @@ module sdm_tb;
     return 1'b0;
   endfunction
 
-  // STATUS reads are judged once every word before their cycle is resolved.
+  // STATUS check once resolved
   function automatic void judge_status();
     bit        drained;
     bit [31:0] expected;
@@ -358,7 +361,7 @@ module sdm_tb;
     end
   endfunction
 
-  // DROPS counts the words after its last clear, from the cycle the clear shows.
+  // Expected DROPS value
   function automatic longint expected_drops(longint in_cycle);
     longint after_cycle;
     after_cycle = -1;
@@ -368,6 +371,7 @@ module sdm_tb;
     return scoreboard.drops_in(in_cycle, after_cycle);
   endfunction
 
+  // DROPS check once resolved
   function automatic void judge_drops();
     longint expected;
     while (master.drops_cycle.size() != 0 && master.drops_cycle[0] - 2 <= scoreboard.resolved_through) begin
@@ -383,6 +387,7 @@ module sdm_tb;
     end
   endfunction
 
+  // Cycles near a DROPS clear
   function automatic bit near_compute_clear(longint in_cycle);
     foreach (compute_reset_edges[n])
       if (in_cycle >= compute_reset_edges[n] - 2 && in_cycle <= compute_reset_edges[n] + 2)
@@ -390,7 +395,7 @@ module sdm_tb;
     return 1'b0;
   endfunction
 
-  // A write takes effect at the edge where its response rises.
+  // Write effect at response edge
   function automatic void write_effect(axi_op op);
     bit [1:0] state;
     if (s_axi_bresp != RESP_OKAY)
@@ -424,7 +429,7 @@ module sdm_tb;
     phase_now = axi_phase;
     reset_now = axi_in_reset;
 
-    // axi_in_reset and axi_phase around resets
+    // axi_in_reset and axi_phase
     if (monitor_on && phase_check_start > compute_reset_start) begin
       released = compute_reset_start + compute_reset_cycles;
       if (cycle >= phase_check_start && cycle <= released + 2 && phase_now)
@@ -443,6 +448,7 @@ module sdm_tb;
       expected_fall          = -1;
     end
 
+    // Reset entry effects
     axi_recent     = axi_reset_start >= 0 && cycle < axi_reset_start + axi_reset_cycles + 16;
     compute_recent = compute_reset_start >= 0 && cycle < compute_reset_start + compute_reset_cycles + 24;
     if (cycle == compute_rise) begin
@@ -499,6 +505,7 @@ module sdm_tb;
       axi_reset_cycles = 8;
       arm_axi_offset   = -1;
     end
+    // Master drives the ports
     s_axi_awvalid = master.awvalid;
     s_axi_awaddr  = master.awaddr;
     s_axi_wvalid  = master.wvalid;
@@ -508,6 +515,7 @@ module sdm_tb;
     s_axi_arvalid = master.arvalid;
     s_axi_araddr  = master.araddr;
     s_axi_rready  = master.rready;
+    // Write that ignores axi_in_reset
     if (intrude && reset_now) begin
       s_axi_awvalid = 1'b1;
       s_axi_awaddr  = intrude_address;
@@ -516,7 +524,7 @@ module sdm_tb;
       s_axi_wstrb   = 4'hF;
     end
 
-    // symbol stream
+    // Symbol stream
     valid = 1'b0;
     if (stream_remaining != 0) begin
       case (stream_pattern)
@@ -542,7 +550,7 @@ module sdm_tb;
       sym_data  = {generator.next(), generator.next(), generator.next(), generator.next()};
     end
 
-    // resets
+    // Reset inputs
     rst_n     = !(compute_reset_start >= 0 && cycle >= compute_reset_start && cycle < compute_reset_start + compute_reset_cycles);
     axi_rst_n = !(axi_reset_start >= 0 && cycle >= axi_reset_start && cycle < axi_reset_start + axi_reset_cycles);
     if (cycle == compute_reset_start) begin
@@ -560,18 +568,15 @@ module sdm_tb;
                        : cycle + (phase_now ? 1 : 2) + axi_reset_cycles + 3;
     end
 
-    // outputs of this cycle
+    // Outputs of this cycle
     #(0.001);
     axi_out_now = {s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_bresp, s_axi_arready, s_axi_rvalid, s_axi_rdata,
                    s_axi_rresp};
     any_ready   = s_axi_awready || s_axi_wready || s_axi_bvalid || s_axi_arready || s_axi_rvalid;
     if (monitor_on) begin
-      // The flow gives paths between AXI registers two clk periods. That
-      // holds because, outside a compute reset, axi_clk rises only at the clk
-      // edges that end a cycle with axi_phase high, every second edge, so the
-      // AXI output registers change only there. A compute reset opens the
-      // divider's gate, while an AXI reset alone leaves it running and is
-      // judged like normal operation.
+      // AXI outputs may change only at clk edges that end a cycle with axi_phase
+      // high, because the flow gives AXI register paths two clk periods. A compute
+      // reset opens the divider's gate, and an AXI reset alone is judged as normal.
       if (!compute_prev && !in_compute_reset && phase_now == phase_prev)
         fail($sformatf("axi_phase stayed %0d for two cycles outside a compute reset", phase_now));
       if (!compute_prev && !in_compute_reset && !phase_prev && axi_out_now != axi_out_prev)
@@ -588,6 +593,7 @@ module sdm_tb;
       delivered     = 1'b1;
       last_llr_data = llr_data;
     end
+    // Responses and scoreboard
     responded = master.observe(cycle, s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_bresp, s_axi_arready, s_axi_rvalid,
                                s_axi_rdata, s_axi_rresp);
     if (responded != null)
@@ -600,6 +606,7 @@ module sdm_tb;
     judge_status();
     judge_drops();
 
+    // State for the next cycle
     phase_prev   = phase_now;
     reset_prev   = reset_now;
     compute_prev = in_compute_reset;
@@ -634,7 +641,7 @@ module sdm_tb;
     wait_cycles(2);
   endtask
 
-  // Wait for axi_in_reset to rise and to fall after a scheduled reset.
+  // Waits on axi_in_reset
   task automatic wait_reset_rise();
     int waited;
     waited = 0;
@@ -671,7 +678,7 @@ module sdm_tb;
     return op;
   endfunction
 
-  // Wait until every posted access is answered, then check each.
+  // Wait for all answers
   task automatic settle();
     while (master.unanswered() != 0)
       @(stepped);
@@ -712,7 +719,7 @@ module sdm_tb;
     end
   endfunction
 
-  // Row buffer words that already hold the value are not written again.
+  // Both tables, row by row
   task automatic load_tables();
     for (int row = 0; row < 256; row++) begin
       for (int word = 0; word < 4; word++)
@@ -805,7 +812,7 @@ module sdm_tb;
     check_register(ADDR_STATUS, enabled ? STATUS_DRAINED : STATUS_DRAINED | STATUS_IDLE);
   endtask
 
-  // Reads of STATUS and DROPS, judged against the cycle that each returns
+  // STATUS and DROPS polls
   function automatic void poll(int count, bit may_abandon = 1'b0);
     axi_op op;
     for (int n = 0; n < count; n++) begin
@@ -851,6 +858,8 @@ module sdm_tb;
     bring_up(scale_words[0]);
     stream(SET_NOISY, set_words[SET_NOISY], PATTERN_FULL);
     wait_cycles(2);
+
+    // Measurement window
     window_start              = stream_first_cycle + 12;
     scoreboard.window_start   = window_start;
     scoreboard.window_end     = window_start + WINDOW_CYCLES;
@@ -859,6 +868,8 @@ module sdm_tb;
     wait_drained();
     if (stream_last_cycle < scoreboard.window_end)
       fail("the workload stream is shorter than its measurement window");
+
+    // Rate against target
     rate          = real'(scoreboard.window_accepted) * 4.0 * 1000.0 / real'(WINDOW_CYCLES);
     expected_rate = 8000.0 * real'(candidates) / 24.0;
     $display("FIGURE candidates_per_cycle %0d", candidates);
@@ -901,7 +912,7 @@ module sdm_tb;
     bring_up(scale_words[0]);
     run_stream(SET_NOISY, 512, PATTERN_FULL);
 
-    // refused while enabled, then while disabled with words in flight
+    // Scale writes refused in flight
     stream(SET_NOISY, -1, PATTERN_FULL, 100, 1'b0, 512);
     post(axi_op::write_access(ADDR_SCALE0, alternate[31:0], 4'hF, RESP_SLVERR));
     post(axi_op::write_access(ADDR_SCALE1, alternate[63:32], 4'b0010, RESP_SLVERR));
@@ -914,7 +925,7 @@ module sdm_tb;
     wait_drained();
     check_status(1'b0);
 
-    // byte writes for SCALE0
+    // Byte writes for SCALE0
     for (int lane = 0; lane < 4; lane++)
       post(axi_op::write_access(ADDR_SCALE0, {4{alternate[8 * lane +: 8]}}, 4'b0001 << lane));
     post(axi_op::write_access(ADDR_SCALE1, alternate[63:32]));
@@ -924,13 +935,14 @@ module sdm_tb;
     set_enable(1'b1);
     run_stream(SET_NOISY, set_words[SET_NOISY], PATTERN_FULL, 100, 1'b1);
 
-    // every scale below 4, so that a bit no neighbor flips saturates by its own rule
+    // Scales below 4
     set_enable(1'b0);
     wait_drained();
     load_scales(scale_low_words[0]);
     set_enable(1'b1);
     run_stream(SET_NOISY, 1024, PATTERN_FULL, 100, 2);
 
+    // Random traffic with drops
     set_enable(1'b0);
     wait_drained();
     load_scales(scale_words[0]);
@@ -953,7 +965,7 @@ module sdm_tb;
     bit [11:0] unmapped[$];
     int        rows[$];
 
-    // reset values
+    // Reset values
     post(axi_op::read_access(ADDR_CTRL, 0));
     post(axi_op::read_access(ADDR_STATUS, STATUS_DRAINED | STATUS_IDLE));
     post(axi_op::read_access(ADDR_DROPS, 0));
@@ -964,7 +976,7 @@ module sdm_tb;
     check_row_buffer();
     settle();
 
-    // every RW register holds its value
+    // RW registers keep values
     for (int word = 0; word < 8; word++) begin
       row_buffer_shadow[word] = 32'hA5C3_0000 | (32'h1111 * word);
       post(axi_op::write_access(ADDR_ROW_BUF + 12'(4 * word), row_buffer_shadow[word]));
@@ -982,7 +994,7 @@ module sdm_tb;
     post(axi_op::read_access(ADDR_STATUS, STATUS_DRAINED | STATUS_IDLE));
     settle();
 
-    // byte strobes
+    // Byte strobes
     post(axi_op::write_access(ADDR_ROW_BUF, 32'h1122_3344));
     post(axi_op::write_access(ADDR_ROW_BUF, 32'hAABB_CCDD, 4'b0101));
     post(axi_op::read_access(ADDR_ROW_BUF, 32'h11BB_33DD));
@@ -1012,7 +1024,7 @@ module sdm_tb;
     post(axi_op::read_access(ADDR_CTRL, 32'h0));
     settle();
 
-    // unmapped addresses, among them aliases of mapped ones
+    // Unmapped addresses and aliases
     unmapped = '{12'h018, 12'h01C, 12'h024, 12'h028, 12'h030, 12'h040, 12'h060, 12'h0FC, 12'h120, 12'h200, 12'h210,
                  12'h300, 12'h420, 12'h800, 12'h808, 12'h810, 12'h820, 12'h900, 12'hFFC, 12'h001, 12'h002, 12'h003,
                  12'h011, 12'h023, 12'h102, 12'h11F};
@@ -1027,7 +1039,7 @@ module sdm_tb;
     post(axi_op::read_access(ADDR_DROPS, 0));
     check_row_buffer();
 
-    // read-only registers
+    // Read-only registers
     post(axi_op::write_access(ADDR_STATUS, 32'hFFFF_FFFF, 4'hF, RESP_SLVERR));
     post(axi_op::write_access(ADDR_PARAMS, 32'hFFFF_FFFF, 4'hF, RESP_SLVERR));
     post(axi_op::read_access(ADDR_STATUS, STATUS_DRAINED | STATUS_IDLE));
@@ -1035,7 +1047,7 @@ module sdm_tb;
     post(axi_op::read_access(ADDR_CTRL, 32'h0));
     settle();
 
-    // a write and a read of one register waiting in the same cycle
+    // Same-cycle write and read
     post(axi_op::write_and_read(ADDR_ROW_BUF + 12'h14, 32'h600D_F00D));
     post(axi_op::write_and_read(ADDR_SCALE1, 32'h0B0C_0D0E));
     post(axi_op::write_and_read(ADDR_CTRL, 32'h1));
@@ -1043,7 +1055,7 @@ module sdm_tb;
     settle();
     row_buffer_shadow[5] = 32'h600D_F00D;
 
-    // tables, with responses held back by bready and rready
+    // Tables under response back-pressure
     master.backpressure = 30;
     load_tables();
     rows = '{0, 255, 1, 128, 77, 200};
@@ -1054,7 +1066,7 @@ module sdm_tb;
       end
     master.backpressure = 0;
 
-    // TABLE_CMD executes with its value after the strobes
+    // TABLE_CMD with partial strobes
     post(axi_op::write_access(ADDR_TABLE_CMD, table_command(1'b1, 1'b1, 2, 16)));
     post(axi_op::read_access(ADDR_TABLE_CMD, table_command(1'b1, 1'b1, 2, 16)));
     post(axi_op::write_access(ADDR_TABLE_CMD, 32'hFFFF_FF21, 4'b0001));
@@ -1069,7 +1081,7 @@ module sdm_tb;
     check_row_buffer();
     settle();
 
-    // a command without strobes runs the stored one again
+    // Command without strobes reruns
     post(axi_op::write_access(ADDR_ROW_BUF, 32'hDEAD_BEEF));
     post(axi_op::write_access(ADDR_ROW_BUF + 12'h18, 32'hDEAD_BEEF));
     post(axi_op::write_access(ADDR_TABLE_CMD, 32'h0000_0000, 4'b0000));
@@ -1077,7 +1089,7 @@ module sdm_tb;
     check_row_buffer();
     settle();
 
-    // unused bits of TABLE_CMD are ignored
+    // Unused TABLE_CMD bits ignored
     post(axi_op::write_access(ADDR_TABLE_CMD, 32'hFFFF_F9FF));
     post(axi_op::read_access(ADDR_TABLE_CMD, table_command(1'b1, 1'b1, 0, 255)));
     for (int word = 0; word < 8; word++)
@@ -1086,12 +1098,12 @@ module sdm_tb;
     settle();
     table_command_shadow = table_command(1'b1, 1'b1, 0, 255);
 
-    // scales and symbols
+    // Scales and symbols
     load_scales(scale_words[0]);
     set_enable(1'b1);
     run_stream(SET_RANDOM, 128, PATTERN_FULL);
 
-    // refused while enabled, with traffic, since a read-back would collide with lookups
+    // Refused while enabled, with traffic
     stream(SET_RANDOM, -1, PATTERN_FULL, 100, 1'b0, 128);
     wait_cycles(8);
     post(axi_op::write_access(ADDR_SCALE0, 32'h0, 4'hF, RESP_SLVERR));
@@ -1107,14 +1119,14 @@ module sdm_tb;
     stop_stream();
     wait_drained();
 
-    // refused while enabled and idle
+    // Refused while enabled and idle
     post(axi_op::read_access(ADDR_STATUS, STATUS_DRAINED));
     post(axi_op::write_access(ADDR_SCALE1, 32'h0, 4'hF, RESP_SLVERR));
     post(axi_op::write_access(ADDR_TABLE_CMD, table_command(1'b0, 1'b1, 0, 9), 4'hF, RESP_SLVERR));
     post(axi_op::read_access(ADDR_TABLE_CMD, table_command_shadow));
     settle();
 
-    // refused while disabled but not drained
+    // Refused while not drained
     for (int attempt = 0; attempt < 4; attempt++) begin
       stream(SET_RANDOM, -1, PATTERN_FULL, 100, 1'b0, 300 + 64 * attempt);
       wait_cycles(30);
@@ -1136,7 +1148,7 @@ module sdm_tb;
       set_enable(1'b1);
     end
 
-    // tables unchanged by the refused commands
+    // Tables unchanged after refusals
     set_enable(1'b0);
     wait_drained();
     check_table_row(1'b0, 0, 5);
@@ -1146,7 +1158,7 @@ module sdm_tb;
     run_stream(SET_RANDOM, 256, PATTERN_RANDOM, 60, 1'b0, 600);
     check_drops();
 
-    // DROPS cleared by a write waiting with its read
+    // DROPS clear with a read
     set_enable(1'b0);
     run_stream(SET_RANDOM, 3, PATTERN_EVERY);
     check_drops();
@@ -1165,7 +1177,7 @@ module sdm_tb;
     load_tables();
     load_scales(scale_words[0]);
 
-    // Disabled, every word dropped and counted
+    // Disabled, every word dropped
     run_stream(SET_RANDOM, 100, PATTERN_EVERY);
     check_register(ADDR_DROPS, 400);
     polled_stream(SET_RANDOM, 37, PATTERN_RANDOM_ANY, 50, 12);
@@ -1177,7 +1189,7 @@ module sdm_tb;
     write_register(ADDR_DROPS, 32'hFFFF_FFFF, 4'b0000);
     check_register(ADDR_DROPS, 0);
 
-    // a clear while words are dropped
+    // Clear while words drop
     for (int round = 0; round < 3; round++) begin
       stream(SET_RANDOM, -1, round == 0 ? PATTERN_EVERY : PATTERN_RANDOM_ANY, 60);
       poll(4);
@@ -1188,7 +1200,7 @@ module sdm_tb;
       check_drops();
     end
 
-    // Enabled at every rate. At N = 12 nothing is dropped, and at N = 8 the accept rule decides.
+    // Enabled at every rate
     set_enable(1'b1);
     write_register(ADDR_DROPS, 32'h0);
     dropped_before = scoreboard.dropped;
@@ -1205,7 +1217,7 @@ module sdm_tb;
     if (candidates == 8 && scoreboard.dropped == dropped_before)
       fail("no word dropped beyond the input contract at N = 8");
 
-    // saturation
+    // DROPS saturation
     set_enable(1'b0);
     write_register(ADDR_DROPS, 32'h0);
     run_stream(SET_RANDOM, 16380, PATTERN_EVERY);
@@ -1237,7 +1249,7 @@ module sdm_tb;
     row_buffer_shadow[2] = 32'h3C3C_0FF0;
   endtask
 
-  // Length of one write, from its valid to its response.
+  // Write transfer length
   task automatic measure_transfer(output int cycles);
     axi_op op;
     op = axi_op::write_access(ADDR_ROW_BUF + 12'h4, 32'h0000_0001);
@@ -1253,7 +1265,7 @@ module sdm_tb;
 
     bring_up(scale_words[0]);
 
-    // mid-traffic, at random points
+    // Mid-traffic at random points
     for (int round = 0; round < 3; round++) begin
       stream(SET_RANDOM, -1, round == 0 ? PATTERN_FULL : PATTERN_RANDOM, 70, 1'b0, 200 * round);
       wait_cycles(generator.range(30, 120));
@@ -1269,7 +1281,7 @@ module sdm_tb;
       run_stream(SET_RANDOM, 96, PATTERN_FULL, 100, 1'b0, 700 + 10 * round);
     end
 
-    // in every clk cycle of a write and of a read, with dropped traffic
+    // Each cycle of a transfer
     set_enable(1'b0);
     measure_transfer(transfer);
     stream(SET_FOLD, -1, PATTERN_RANDOM, 50);
@@ -1291,7 +1303,7 @@ module sdm_tb;
     stop_stream();
     check_drops();
 
-    // tables survive
+    // Tables survive
     load_scales(scale_words[0]);
     set_enable(1'b1);
     run_stream(SET_RANDOM, 256, PATTERN_RANDOM, 80, 1'b0, 64);
@@ -1324,7 +1336,7 @@ module sdm_tb;
 
     bring_up(scale_words[0]);
 
-    // mid-traffic, starting on each phase of axi_clk
+    // Mid-traffic on each axi_clk phase
     for (int round = 0; round < 4; round++) begin
       stream(SET_RANDOM, -1, round < 2 ? PATTERN_FULL : PATTERN_RANDOM, 70, 1'b0, 150 * round);
       post(axi_op::write_access(ADDR_ROW_BUF + 12'h4, 32'hFACE_0000 | round));
@@ -1342,7 +1354,7 @@ module sdm_tb;
       run_stream(SET_RANDOM, 96, PATTERN_FULL, 100, 1'b0, 800 + 10 * round);
     end
 
-    // in every clk cycle of a write and of a read
+    // Each cycle of a transfer
     measure_transfer(transfer);
     stream(SET_EDGE, -1, PATTERN_FULL);
     for (int offset = 0; offset <= transfer + 2; offset++)
@@ -1361,7 +1373,7 @@ module sdm_tb;
           fail("the AXI reset did not start at its place in the transfer");
       end
 
-    // a write held up through a reset by a master that ignores axi_in_reset
+    // Master ignoring axi_in_reset
     stop_stream();
     check_drops();
     set_enable(1'b0);
@@ -1421,6 +1433,7 @@ module sdm_tb;
   // ---------------------------------------------------------------------------
 
   initial begin
+    // Test plusargs
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
     if (!$value$plusargs("seed=%d", seed))
@@ -1428,6 +1441,7 @@ module sdm_tb;
     if (!$value$plusargs("cases=%s", cases))
       cases = "tests/cases";
 
+    // Bench state at power-up
     cycle                = 0;
     monitor_on           = 1'b0;
     phase_prev           = 1'b0;
@@ -1478,6 +1492,7 @@ module sdm_tb;
     master.drops_address  = ADDR_DROPS;
     drops_judged         = 0;
 
+    // Port values at power-up
     rst_n         = 1'b0;
     axi_rst_n     = 1'b0;
     sym_valid     = 1'b0;
@@ -1499,12 +1514,12 @@ module sdm_tb;
     if (failure != "")
       report_failure();
 
-    // power-up reset of both domains
+    // Power-up reset of both domains
     wait_cycles(4);
     monitor_on = 1'b1;
     wait_reset_fall();
 
-    // sizing parameter
+    // Sizing parameter
     read_register(ADDR_PARAMS, parameters);
     candidates = int'(parameters[3:0]);
     latency    = int'(parameters[12:8]);
@@ -1517,6 +1532,7 @@ module sdm_tb;
     scoreboard.passes    = passes;
     check_status(1'b0);
 
+    // Selected test
     case (test_name)
       "workload":      run_workload();
       "random":        run_random();
@@ -1531,6 +1547,7 @@ module sdm_tb;
       default:         fail($sformatf("unknown test %s", test_name));
     endcase
 
+    // Figures and verdict
     stop_stream();
     wait_drained();
     if (carries_symbols) begin

@@ -12,7 +12,7 @@ package sdm_tb_pkg;
   localparam bit [1:0] RESP_SLVERR = 2'b10;
   localparam bit [1:0] RESP_DECERR = 2'b11;
 
-  // State of a word at its accept decision
+  // Word state at accept
   localparam bit [1:0] WORD_ON    = 2'd0;
   localparam bit [1:0] WORD_OFF   = 2'd1;
   localparam bit [1:0] WORD_RESET = 2'd2;
@@ -65,18 +65,23 @@ package sdm_tb_pkg;
   // ---------------------------------------------------------------------------
 
   class axi_op;
+    // Request fields
     bit        do_write;
     bit        do_read;
     bit [11:0] write_address;
     bit [31:0] write_data;
     bit [3:0]  write_strobe;
     bit [11:0] read_address;
+
+    // Expected answer
     bit [1:0]  expected_write_response;
     bit [1:0]  expected_read_response;
     bit        check_data;
     bit [31:0] expected_data;
     bit [31:0] data_mask;
     bit        may_abandon;
+
+    // Observed answer
     bit [1:0]  write_response;
     bit [1:0]  read_response;
     bit [31:0] read_data;
@@ -117,7 +122,7 @@ package sdm_tb_pkg;
       return op;
     endfunction
 
-    // A write and a read of one address, presented in the same cycle
+    // Same-cycle write and read
     static function axi_op write_and_read(bit [11:0] address, bit [31:0] data);
       axi_op op;
       op               = write_access(address, data);
@@ -129,7 +134,7 @@ package sdm_tb_pkg;
       return op;
     endfunction
 
-    // Empty when the access was answered as expected
+    // Fault text, empty if none
     function string problem();
       if (abandoned)
         return may_abandon ? "" : $sformatf("%s was abandoned in a reset", describe());
@@ -168,6 +173,8 @@ package sdm_tb_pkg;
     axi_op     waiting[$];
     axi_op     posted[$];
     axi_op     active;
+
+    // Driven AXI inputs
     bit        awvalid;
     bit [11:0] awaddr;
     bit        wvalid;
@@ -177,12 +184,16 @@ package sdm_tb_pkg;
     bit        arvalid;
     bit [11:0] araddr;
     bit        rready;
+
+    // Progress of the active access
     bit        address_sent;
     bit        data_sent;
     bit        response_taken;
     bit        read_sent;
     bit        read_taken;
     bit        started_now;
+
+    // Values before the edge
     bit        awready_seen;
     bit        wready_seen;
     bit        bvalid_seen;
@@ -191,10 +202,14 @@ package sdm_tb_pkg;
     bit        rvalid_seen;
     bit [31:0] rdata_seen;
     bit [1:0]  rresp_seen;
+
+    // Back-pressure and watchdog
     int        backpressure;
     string     fault;
     int        stalled;
     int        stall_limit;
+
+    // STATUS and DROPS reads
     bit [11:0] status_address;
     longint    status_cycle[$];
     bit [31:0] status_value[$];
@@ -246,7 +261,7 @@ package sdm_tb_pkg;
       return "";
     endfunction
 
-    // Returns the write whose response has just risen.
+    // Write whose response just rose
     function axi_op observe(longint cycle, bit awready, bit wready, bit bvalid, bit [1:0] bresp, bit arready, bit rvalid,
                             bit [31:0] rdata, bit [1:0] rresp);
       awready_seen = awready;
@@ -284,6 +299,7 @@ package sdm_tb_pkg;
       bit ar_handshake;
       bit r_handshake;
 
+      // Stall watchdog
       started_now = 1'b0;
       if (active != null || waiting.size() != 0) begin
         stalled++;
@@ -293,7 +309,7 @@ package sdm_tb_pkg;
       end else
         stalled = 0;
 
-      // handshakes at the edge that just passed
+      // Handshakes at the last edge
       if (axi_edge && !reset_before) begin
         aw_handshake = awvalid && awready_seen;
         w_handshake  = wvalid && wready_seen;
@@ -335,7 +351,7 @@ package sdm_tb_pkg;
         finish_if_complete(cycle);
       end
 
-      // abandon in reset
+      // Abandon in reset
       if (reset_now) begin
         stalled = 0;
         if (active != null) begin
@@ -354,7 +370,7 @@ package sdm_tb_pkg;
       if (!axi_edge)
         return;
 
-      // next inputs
+      // Next inputs
       if (address_sent)
         awvalid = 1'b0;
       if (data_sent)
@@ -460,21 +476,21 @@ package sdm_tb_pkg;
       outputs.push_back(item);
     endfunction
 
-    // The compute reset empties the pipeline and clears the toggle.
+    // Pipeline and toggle cleared
     function void compute_reset();
       foreach (words[n])
         words[n].state = WORD_RESET;
       reset_tiles();
     endfunction
 
-    // CTRL.ENABLE changes for the words from a cycle on.
+    // CTRL.ENABLE from a cycle on
     function void set_state_from(longint from_cycle, bit [1:0] state);
       foreach (words[n])
         if (words[n].cycle >= from_cycle && words[n].state != WORD_RESET)
           words[n].state = state;
     endfunction
 
-    // DROPS in a cycle, counting the words after a clear
+    // DROPS value in a cycle
     function longint drops_in(longint cycle, longint after_cycle);
       longint count;
       count = 0;
@@ -484,7 +500,7 @@ package sdm_tb_pkg;
       return count > DROPS_LIMIT ? DROPS_LIMIT : count;
     endfunction
 
-    // STATUS.DRAINED in a cycle, once the words before it are resolved
+    // STATUS.DRAINED in a cycle
     function bit drained_in(longint cycle);
       for (int n = accepted_cycles.size() - 1; n >= 0; n--) begin
         if (accepted_cycles[n] < cycle - latency)
@@ -519,6 +535,7 @@ package sdm_tb_pkg;
       bit      take;
       int      measured_latency;
 
+      // Due words in order
       while (words.size() != 0 && words[0].cycle + latency <= now) begin
         word = words[0];
         free = (word.cycle - last_accept[toggle]) >= passes;
@@ -564,6 +581,7 @@ package sdm_tb_pkg;
       end
       resolved_through = words.size() != 0 ? words[0].cycle - 1 : now;
 
+      // Output without a word
       if (outputs.size() != 0 && outputs[0].cycle + GRACE_CYCLES < now)
         fault = $sformatf("llr_valid in cycle %0d with no accepted symbol word %0d cycles before", outputs[0].cycle, latency);
     endfunction

@@ -12,7 +12,7 @@ mkdir -p "$OUT"
 failures=0
 cases=0
 
-# Inputs under test: the tile's final views and the newest top netlist
+# Inputs under test
 TILE_RESULTS=build/sdm_tile/results/asap7/sdm_tile/base
 TOP_RESULTS=build/sdm_top/results/asap7/sdm_top/base
 TILE_NETLIST=${FLAT_TILE_NETLIST:-$TILE_RESULTS/6_final.v}
@@ -20,7 +20,7 @@ TILE_SPEF=${FLAT_TILE_SPEF:-$TILE_RESULTS/6_final.spef}
 TOP_NETLIST=${FLAT_TOP_NETLIST:-$TOP_RESULTS/6_final.v}
 TOP_SPEF=${FLAT_TOP_SPEF:-$TOP_RESULTS/6_final.spef}
 
-# The top's SPEF is left out while it does not exist, and said so.
+# Optional top SPEF
 top_allowed=0
 if [[ ! -f $TOP_SPEF ]]; then
     top_allowed=1
@@ -33,6 +33,7 @@ for input in "$TILE_NETLIST" "$TILE_SPEF" "$TOP_NETLIST"; do
     fi
 done
 
+# Slow-corner Liberty and SRAMs
 CONFIG="$PWD/flow/sdm_top/config.mk"
 SLOW_LIBS="$(cd /tmp && TMPDIR=/tmp make -s --no-print-directory -f "$FLOW_HOME/Makefile" \
     DESIGN_CONFIG="$CONFIG" print-WC_NLDM_LIB_FILES | sed -n 's/^WC_NLDM_LIB_FILES: //p')"
@@ -42,7 +43,7 @@ if [[ -z $SLOW_LIBS ]]; then
 fi
 SLOW_LIBS="$SLOW_LIBS $FLOW_HOME/platforms/asap7/lib/NLDM/fakeram_256x128.lib $FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_256x256.lib"
 
-# expect NAME SCRIPT PATTERN VARIABLE=VALUE...: the script exits non-zero and prints PATTERN
+# One case that must fail
 expect() {
     local name=$1 script=$2 pattern=$3
     shift 3
@@ -71,7 +72,7 @@ expect() {
 # Missing inputs
 # ==============================================================================
 
-# No top SPEF and no explicit permission to go without it
+# Top SPEF missing, not allowed
 expect no_top_spef flat_timing "^FAIL  FLAT_TOP_SPEF: cannot read" \
     FLAT_TOP_SPEF="$OUT/none.spef" FLAT_ALLOW_NO_TOP_SPEF=0
 expect no_tile_spef flat_clock "^FAIL  FLAT_TILE_SPEF: cannot read" \
@@ -85,19 +86,19 @@ expect abstract_view flat_clock "^FAIL  FLAT_LIBS names the tile's abstract view
 # Loaded design
 # ==============================================================================
 
-# A 600 ps clock, which the running-minimum loop cannot meet
+# Clock period of 600 ps
 sed 's/-period 889/-period 600/' constraints/sdm_top.sdc >"$OUT/period_600.sdc"
 grep -q -- "-period 600" "$OUT/period_600.sdc" || { echo "FAIL flat_fault cannot write the 600 ps SDC"; exit 1; }
 expect period_600 flat_timing "^FAIL  setup u_tile0 +-[0-9.]+ ps .* around .*u_running_min" \
     FLAT_SDC="$OUT/period_600.sdc"
 
-# Loop registers renamed in the tile's netlist and SPEF, so that none is found
+# Loop registers renamed
 sed 's/u_running_min\.minimum/u_running_min.lowest/g' "$TILE_NETLIST" >"$OUT/renamed.v"
 sed 's/u_running_min\.minimum/u_running_min.lowest/g' "$TILE_SPEF" >"$OUT/renamed.spef"
 expect loop_missing flat_timing "^FAIL  setup u_tile0: no register data pin matches" \
     FLAT_TILE_NETLIST="$OUT/renamed.v" FLAT_TILE_SPEF="$OUT/renamed.spef"
 
-# Twenty nets dropped from the tile's SPEF
+# Tile SPEF missing twenty nets
 awk '/^\*D_NET/ { count++; skip = (count > 200 && count <= 220) } !skip { print } /^\*END/ { skip = 0 }' \
     "$TILE_SPEF" >"$OUT/short.spef"
 expect short_spef flat_clock "^FAIL  u_tile0 +[1-9][0-9]* loaded nets not annotated" \

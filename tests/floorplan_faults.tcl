@@ -8,7 +8,7 @@ set fault_dir  $::env(FAULT_DIR)
 set failures   0
 file mkdir $fault_dir
 
-# Runs the check and returns its exit status and output
+# Check run with exit status
 proc run_check {level floorplan placed config} {
     global check
     set ::env(CHECK_LEVEL)         $level
@@ -54,6 +54,7 @@ proc open_copy {source} {
 # Tile: clock pin moved to the north edge
 # ==============================================================================
 
+# Planted database
 lassign [open_copy $::env(TILE_PLACED_ODB)] database block
 set clock [$block findBTerm clk]
 set pin [lindex [$clock getBPins] 0]
@@ -70,6 +71,7 @@ $pin setPlacementStatus PLACED
 set tile_fault [file join $fault_dir tile_clock_north.odb]
 odb::write_db $database $tile_fault
 
+# Checks as built and planted
 lassign [run_check tile $::env(TILE_FLOORPLAN_ODB) $::env(TILE_PLACED_ODB) $::env(TILE_CONFIG)] status output
 assert_that "tile as built: signal pins on south edge pass" {[item_status $output "signal pins on south edge"] eq "PASS"}
 assert_that "tile as built: clock pin at south midpoint pass" {[item_status $output "clock pin at south midpoint"] eq "PASS"}
@@ -88,6 +90,7 @@ assert_that "tile fault: clock pin at south midpoint fail" {[item_status $output
 # is left out, and the run says so.
 if {[file exists $::env(TOP_PLACED_ODB)]} {
 
+    # Planted database
     lassign [open_copy $::env(TOP_PLACED_ODB)] database block
     set tile [$block findInst u_tile2]
     $tile setPlacementStatus PLACED
@@ -102,6 +105,7 @@ if {[file exists $::env(TOP_PLACED_ODB)]} {
     set top_fault [file join $fault_dir top_tile_mirrored.odb]
     odb::write_db $database $top_fault
 
+    # Checks as built and planted
     lassign [run_check top $::env(TOP_FLOORPLAN_ODB) $::env(TOP_PLACED_ODB) $::env(TOP_CONFIG)] status output
     assert_that "top as built: tile rows pass" {[item_status $output "tile rows"] eq "PASS"}
     assert_that "top as built: tables in band pass" {[item_status $output "tables in band, R0 or MY"] eq "PASS"}

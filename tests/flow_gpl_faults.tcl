@@ -8,6 +8,7 @@ set fault_dir  $::env(FAULT_DIR)
 set failures   0
 file mkdir $fault_dir
 
+# Check run with exit status
 proc run_check {odb sdc libs} {
     global check
     set ::env(CHECK_ODB)  $odb
@@ -45,6 +46,7 @@ proc item_status {output item} {
 # Tile: a port misspelled in a scratch copy of the SDC
 # ==============================================================================
 
+# Misspelled SDC copy
 set handle [open $::env(TILE_SDC)]
 set text [read $handle]
 close $handle
@@ -56,6 +58,7 @@ set handle [open $bad_sdc w]
 puts -nonewline $handle $text
 close $handle
 
+# Checks as built and planted
 lassign [run_check $::env(TILE_GPL_ODB) $::env(TILE_SDC) $::env(TILE_LIBS)] status output
 assert_that "tile as built: constraint objects pass" {[item_status $output "constraint objects"] eq "PASS"}
 
@@ -72,6 +75,7 @@ assert_that "tile fault: constraint objects fail" {[item_status $output "constra
 # is left out, and the run says so.
 if {[file exists $::env(TOP_GPL_ODB)]} {
 
+    # Planted database
     set database [odb::dbDatabase_create]
     odb::read_db $database $::env(TOP_GPL_ODB)
     set block [[$database getChip] getBlock]
@@ -89,6 +93,7 @@ if {[file exists $::env(TOP_GPL_ODB)]} {
     set bad_odb [file join $fault_dir sdm_top_table_overlap.odb]
     odb::write_db $database $bad_odb
 
+    # Checks as built and planted
     lassign [run_check $::env(TOP_GPL_ODB) $::env(TOP_SDC) $::env(TOP_LIBS)] status output
     assert_that "top as built: macro placement pass" {[item_status $output "macro placement"] eq "PASS"}
 

@@ -19,7 +19,7 @@ if [[ ! -s $GOOD ]]; then
     exit 1
 fi
 
-# expect NAME STATUS PATTERN ODB LEVEL: the count exits with STATUS and prints PATTERN
+# One case and its verdict
 expect() {
     local name=$1 status=$2 pattern=$3 odb=$4 level=$5
     cases=$((cases + 1))
@@ -34,7 +34,7 @@ expect() {
     fi
 }
 
-# plant NAME TCL: a copy of the good database with TCL applied to its block
+# Planted copy of the database
 plant() {
     local name=$1 body=$2
     cat >"$OUT/$name.tcl" <<PLANT
@@ -78,7 +78,7 @@ expect no_level 1 "^FAIL hold_classes level must be top or tile" "$GOOD" block
 # Buffers that fit no class
 # ==============================================================================
 
-# A hold buffer whose loads move back onto its input net drives nothing
+# Hold buffer driving nothing
 plant dangling '
 set input [[$hold findITerm A] getNet]
 foreach iterm [[[$hold findITerm Y] getNet] getITerms] {
@@ -88,13 +88,13 @@ foreach iterm [[[$hold findITerm Y] getNet] getITerms] {
     }
 }' && expect dangling 1 "^FAIL hold_classes 1 hold buffers unclassified" "$OUT/dangling.odb" tile
 
-# A hold buffer cut from its driver
+# Hold buffer without driver
 plant undriven '
 set net [odb::dbNet_create $block planted_undriven]
 [$hold findITerm A] disconnect
 [$hold findITerm A] connect $net' && expect undriven 1 "unclassified .*: no driver" "$OUT/undriven.odb" tile
 
-# An inverter under a hold buffer name
+# Inverter named as hold buffer
 plant inverter '
 set inverter [odb::dbInst_create $block [[ord::get_db] findMaster INVx1_ASAP7_75t_L] hold999999]
 [$inverter findITerm A] connect [[$hold findITerm A] getNet]

@@ -11,7 +11,7 @@ mkdir -p "$OUT"
 failures=0
 cases=0
 
-# Inputs under test: the routed top and its sign-off parasitics
+# Inputs under test
 ODB=${MARGIN_ODB:-build/sdm_top/results/asap7/sdm_top/base/6_final.odb}
 SPEF_SS=${MARGIN_SPEF_SS:-build/signoff/sdm_top/parasitics/SS.spef}
 SPEF_FF=${MARGIN_SPEF_FF:-build/signoff/sdm_top/parasitics/FF.spef}
@@ -22,7 +22,7 @@ for input in "$ODB" "$SPEF_SS" "$SPEF_FF"; do
     fi
 done
 
-# expect NAME TARGET PATTERN VARIABLE=VALUE...: the make target exits non-zero and prints PATTERN
+# One case that must fail
 expect() {
     local name=$1 target=$2 pattern=$3
     shift 3
@@ -47,17 +47,17 @@ expect() {
 # No database
 expect no_odb top-margins "^MARGIN ERROR cannot read .*none\.odb" MARGIN_ODB="$OUT/none.odb"
 
-# Twenty nets dropped from the slow corner's parasitics
+# SS parasitics missing twenty nets
 awk '/^\*D_NET/ { count++; skip = (count > 200 && count <= 220) } !skip { print } /^\*END/ { skip = 0 }' \
     "$SPEF_SS" >"$OUT/short.spef"
 expect short_spef top-margins "^MARGIN ERROR [1-9][0-9]* drivers with loads not annotated" MARGIN_SPEF_SS="$OUT/short.spef"
 
-# A shift mode without constraints leaves no path to time for hold.
+# Shift mode without constraints
 echo "# no clock, no delay" >"$OUT/empty.sdc"
 expect empty_sdc top-margins "^MARGIN ERROR hold: no constrained path" \
     MARGIN_SESSIONS=fast:shift MARGIN_SHIFT_SDC="$OUT/empty.sdc"
 
-# The same short parasitics as the route comparison's reference
+# Short reference for route comparison
 expect route_short_spef top-route-variation "^ROUTE ERROR driver .* has loads and no parasitics" \
     A_ODB="$ODB" A_SPEF="$OUT/short.spef" B_ODB="$ODB" B_SPEF="$SPEF_SS"
 

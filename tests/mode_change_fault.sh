@@ -12,7 +12,7 @@ mkdir -p "$OUT"
 failures=0
 cases=0
 
-# Inputs under test: the top's sign-off layout and its slow parasitics
+# Inputs under test
 ODB=${MODE_ODB:-build/signoff/sdm_top/layout/final.odb}
 SPEF=${MODE_SPEF:-build/signoff/sdm_top/parasitics/SS.spef}
 for input in "$ODB" "$SPEF"; do
@@ -22,6 +22,7 @@ for input in "$ODB" "$SPEF"; do
     fi
 done
 
+# Slow-corner Liberty
 CONFIG="$PWD/flow/sdm_top/config.mk"
 LIBS="$(cd /tmp && TMPDIR=/tmp make -s --no-print-directory -f "$FLOW_HOME/Makefile" \
     DESIGN_CONFIG="$CONFIG" print-SLOW_LIB_FILES | sed -n 's/^SLOW_LIB_FILES: //p')"
@@ -33,7 +34,7 @@ fi
 # The reset constraints source the functional ones from their own folder.
 cp constraints/sdm_top.sdc constraints/sdm_top_reset.sdc "$OUT/"
 
-# expect NAME PATTERN VARIABLE=VALUE...: the check exits non-zero and prints PATTERN
+# One case that must fail
 expect() {
     local name=$1 pattern=$2
     shift 2
@@ -57,7 +58,7 @@ expect() {
     fi
 }
 
-# variant NAME FILE EXPRESSION CHECK: a copy of one SDC with a sed edit that must take
+# Edited copy of one SDC
 variant() {
     local name=$1 file=$2 expression=$3 check=$4
     mkdir -p "$OUT/sdc_$name"
@@ -76,7 +77,7 @@ variant() {
 expect no_spef "^FAIL  MODE_SPEF: cannot read" MODE_SPEF="$OUT/none.spef"
 expect no_sdc "^FAIL  MODE_SDC is not set" MODE_SDC=
 
-# Twenty nets dropped from the parasitics
+# Parasitics missing twenty nets
 awk '/^\*D_NET/ { count++; skip = (count > 200 && count <= 220) } !skip { print } /^\*END/ { skip = 0 }' \
     "$SPEF" >"$OUT/short.spef"
 expect short_spef "^FAIL  parasitics: [1-9][0-9]* loaded drivers not annotated" MODE_SPEF="$OUT/short.spef"
@@ -85,19 +86,18 @@ expect short_spef "^FAIL  parasitics: [1-9][0-9]* loaded drivers not annotated" 
 # Constraints
 # ==============================================================================
 
-# A 600 ps clock, which the first reset edge cannot meet at the far row buffer
+# Clock period of 600 ps
 variant period_600 sdm_top.sdc 's/-period 889/-period 600/' "-period 600"
 expect period_600 "^FAIL  setup entry rst to the reset registers +-[0-9.]+ ps" \
     MODE_SDC="$OUT/sdc_period_600/sdm_top_reset.sdc"
 
-# Reset released instead of held, so that no reset register keeps its value
-# and paths at one clk period remain
+# Reset released, not held
 variant released sdm_top_reset.sdc 's/set_case_analysis 1 \$reset_driver/set_case_analysis 0 $reset_driver/' \
     "set_case_analysis 0"
 expect released "^FAIL  0 of 342 reset registers have D held at the reset value" \
     MODE_SDC="$OUT/sdc_released/sdm_top_reset.sdc"
 
-# axi_clk left at half the clk rate, as if the gate were not held open
+# axi_clk at half rate
 variant divided sdm_top_reset.sdc 's/-divide_by 1/-divide_by 2/' "-divide_by 2"
 expect divided "^FAIL  axi_clk period 1778.0 ps, clk period 889.0 ps" \
     MODE_SDC="$OUT/sdc_divided/sdm_top_reset.sdc"
@@ -106,8 +106,7 @@ expect divided "^FAIL  axi_clk period 1778.0 ps, clk period 889.0 ps" \
 # Layout
 # ==============================================================================
 
-# Each scan lockup latch made to drive the data input of the register whose
-# scan input it feeds, which a latch on axi_clk may not
+# Lockup latches driving data inputs
 cat >"$OUT/latch_load.tcl" <<TCL
 read_db $ODB
 set moved 0

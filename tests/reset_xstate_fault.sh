@@ -11,7 +11,7 @@ mkdir -p "$OUT"
 failures=0
 cases=0
 
-# expect NAME STATUS PATTERN: the last run exited with STATUS and logged PATTERN
+# One case and its verdict
 expect() {
     local name=$1 status=$2 actual=$3 pattern=$4
     cases=$((cases + 1))
@@ -26,11 +26,11 @@ expect() {
 
 RTL_LIST=$(python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 
-# Unchanged design, the control case
+# Unchanged design as control
 RESET_XSTATE_OUT="$OUT/clean" scripts/reset_xstate.sh >"$OUT/clean.log" 2>&1
 expect clean 0 $? "^PASS reset_xstate 0 unknown"
 
-# axi_phase without its reset stays unknown after the release
+# axi_phase without reset
 sed 's/axi_phase <= 1.b0;/axi_phase <= axi_phase;/' rtl/sdm_clock_reset.sv >"$OUT/sdm_clock_reset.sv"
 if ! grep -q "axi_phase <= axi_phase;" "$OUT/sdm_clock_reset.sv"; then
     echo "FAIL reset_xstate_fault cannot plant the axi_phase fault"

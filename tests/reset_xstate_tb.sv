@@ -17,10 +17,8 @@ module reset_xstate_tb;
   localparam int LAST_CYCLE       = AXI_RESET_CYCLES + RUN_CYCLES;
   localparam int REPORT_LIMIT     = 20;
 
-  // Both reset inputs are low from time 0, which counts as the falling edge 0.
-  // The two-stage synchronizer makes rst high in cycle 2, and the first reset
-  // edge (edge 3) clears every control register, so outputs must be known
-  // from cycle 3 on.
+  // Outputs must be known from cycle 3, because the two-stage synchronizer raises
+  // rst in cycle 2 and edge 3 clears every control register.
   localparam int KNOWN_FROM = 3;
 
   // ---------------------------------------------------------------------------
@@ -92,6 +90,7 @@ module reset_xstate_tb;
     .scan_out      (scan_out)
   );
 
+  // Compute clock
   initial begin
     forever begin
       #(CLOCK_PERIOD - CLOCK_HIGH) clk = 1'b1;
@@ -106,7 +105,7 @@ module reset_xstate_tb;
     cycle <= cycle + 1;
   end
 
-  // Releases are launched just after the rising edge that ends the reset
+  // Reset releases after input delay
   initial begin
     repeat (RESET_CYCLES) @(posedge clk);
     #(INPUT_DELAY) rst_n = 1'b1;
@@ -127,6 +126,7 @@ module reset_xstate_tb;
   int phase_lows      = 0;
   int in_reset_cycles = 0;
 
+  // One control output sample
   task automatic check(input string name, input logic value);
     string phase;
     samples++;
@@ -145,6 +145,7 @@ module reset_xstate_tb;
     end
   endtask
 
+  // Control outputs mid-cycle
   always @(negedge clk) begin
     if (cycle >= KNOWN_FROM && cycle <= LAST_CYCLE) begin
       check("llr_valid", llr_valid);
@@ -190,6 +191,7 @@ module reset_xstate_tb;
              unknown_bits(s_axi_bresp, 2), unknown_bits(s_axi_rresp, 2),
              unknown_bits(scan_out, SCAN_CHAINS), SCAN_CHAINS);
 
+    // Sample count and verdict
     expected = 8 * (LAST_CYCLE - KNOWN_FROM + 1);
     pass = 1'b1;
     if (unknowns != 0) begin

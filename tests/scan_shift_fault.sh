@@ -16,6 +16,7 @@ if [[ ! -f $NETLIST ]]; then
     exit 1
 fi
 
+# Tile check on one netlist
 run_tile() {
     local level=$1 netlist=$2
     set +e
@@ -41,8 +42,7 @@ expect() {
 # Scan input of one flop tied low
 # ==============================================================================
 
-# The 700th scan flop in file order has its SI pin tied to 0, which cuts its
-# chain in two.
+# 700th scan flop tied low
 awk '
     /^ *SDF[HL]x[0-9]+_ASAP7/ { flops++ }
     flops == 700 && !done && /\.SI\(/ {
@@ -66,8 +66,7 @@ expect "intact chains still pass"           '[[ $(grep -cE "^ +[0-3] .* (334|331
 # Two scan inputs swapped between chains
 # ==============================================================================
 
-# The SI nets of the 100th and 1200th scan flops are exchanged, so two chains
-# cross over and both change length.
+# Flops 100 and 1200 exchanged
 awk '
     /^ *SDF[HL]x[0-9]+_ASAP7/ { flops++ }
     /\.SI\(/ && (flops == 100 || flops == 1200) {

@@ -64,7 +64,7 @@ module scan_shift_tb;
             end
         end
 
-        // Length: cycles until a one reaches scan_out
+        // Chain length measurement
         measured = '0;
         chain_in = '1;
         cycles = 0;
@@ -83,6 +83,7 @@ module scan_shift_tb;
             end
         end
 
+        // Length and polarity checks
         for (int i = 0; i < CHAINS; i++) begin
             if (!measured[i]) begin
                 $display("ERROR chain %0d: no response at scan_out within %0d cycles, chain broken", i, FLUSH);
@@ -102,7 +103,7 @@ module scan_shift_tb;
             end
         end
 
-        // Pattern of length + 64 bits, then zeros until all of it is out
+        // Pattern, then trailing zeros
         total = 0;
         for (int i = 0; i < CHAINS; i++) begin
             if (measured[i] && length[i] <= MAX_LENGTH && 2 * length[i] + EXTRA > total) begin
@@ -136,7 +137,7 @@ module scan_shift_tb;
             end
         end
 
-        // Summary
+        // Summary and verdict
         for (int i = 0; i < CHAINS; i++) begin
             if (mismatches[i] != 0) begin
                 errors++;

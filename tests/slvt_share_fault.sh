@@ -11,7 +11,7 @@ mkdir -p "$OUT"
 failures=0
 cases=0
 
-# expect NAME STATUS PATTERN ARGS...: the check exits with STATUS and prints PATTERN
+# One case and its verdict
 expect() {
     local name=$1 status=$2 pattern=$3
     shift 3
@@ -31,8 +31,8 @@ expect() {
 # Bad inputs
 # ==============================================================================
 
-# Three SLVT of eight logic cells. Fill and tap cells are RVT and would bring
-# the share down to 18.75% if they were counted.
+# Three SLVT of eight logic cells. The RVT fill and tap cells must not count,
+# or the share would drop to 18.75%.
 cat >"$OUT/over.v" <<'EOF'
 module over (a, y);
   input a;
@@ -60,7 +60,7 @@ endmodule
 EOF
 expect over 1 "^FAIL slvt_share 37\.50% of 8 cells" --netlist "$OUT/over.v"
 
-# Behavioral code left in a netlist
+# Behavioral code in netlist
 cat >"$OUT/behavioural.v" <<'EOF'
 module behavioural (clk, d, q);
   input clk;
@@ -112,7 +112,7 @@ expect macros 2 "^FAIL slvt_share cannot run: .*no ASAP7 standard cell" --netlis
 # Levels and multiplicity
 # ==============================================================================
 
-# A block placed twice: one SLVT of two cells, 50% on its own
+# Block placed twice
 cat >"$OUT/block.v" <<'EOF'
 module block (a);
   input a;
@@ -121,7 +121,7 @@ module block (a);
 endmodule
 EOF
 
-# The top: a module flattened twice plus four cells, six LVT in all
+# Top with a flattened module
 cat >"$OUT/top.v" <<'EOF'
 module \part$top.u_part0 (a);
   input a;
@@ -147,7 +147,7 @@ expect wrong_count 2 "^FAIL slvt_share cannot run: block is given 3 times, but t
 expect twice 2 "^FAIL slvt_share cannot run: level block is given more than once" \
     --netlist "$OUT/block.v:2" --netlist "$OUT/block.v:2" --netlist "$OUT/top.v:1"
 
-# The same block also flattened into a second top, which would count it twice
+# Block also flattened into top
 sed 's/^module top /module flat_top /' "$OUT/top.v" >"$OUT/flat_top.v"
 cat "$OUT/block.v" >>"$OUT/flat_top.v"
 expect flattened 2 "^FAIL slvt_share cannot run: block is both its own level and flattened" \

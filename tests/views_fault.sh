@@ -11,8 +11,7 @@ mkdir -p "$OUT"
 failures=0
 cases=0
 
-# Inputs under test: the hand-off views of both levels, and the tile's
-# abstract view that the top's flow reads
+# Inputs under test
 VIEWS_TOP=${VIEWS_TOP:-build/views/sdm_top}
 VIEWS_TILE=${VIEWS_TILE:-build/views/sdm_tile}
 TILE_VIEWS=${TILE_VIEWS:-build/sdm_tile/views}
@@ -25,8 +24,7 @@ for input in "$VIEWS_TOP/sdm_top_slow.lib" "$VIEWS_TOP/sdm_top_fast.lib" "$VIEWS
     fi
 done
 
-# expect NAME PATTERN VARIABLE=VALUE...: make check-views, or the target in
-# TARGET, exits non-zero and prints PATTERN
+# One case that must fail
 expect() {
     local name=$1 pattern=$2
     shift 2
@@ -50,21 +48,19 @@ expect() {
 # No view
 expect no_view "^VIEWS ERROR cannot read .*none\.lib" VIEWS_CORNERS=slow VIEWS_LIB_slow="$OUT/none.lib"
 
-# The slow view timed at the fast corner
+# Slow view at fast corner
 expect slow_at_fast "^VIEWS FAIL fast (llr|s_axi|scan|status) output setup: .*difference" \
     VIEWS_CORNERS=fast VIEWS_LIB_fast="$VIEWS_TOP/sdm_top_slow.lib"
 
-# The late view read for hold as well, so that outputs keep their latest
-# clock-to-output
+# Late view read for hold
 expect late_for_hold "^VIEWS FAIL slow (llr|s_axi|scan|status) output hold: .*difference" \
     VIEWS_CORNERS=slow VIEWS_EARLY_slow="$VIEWS_TOP/sdm_top_slow.lib"
 
-# The tile's abstract view, written without on-chip variation in its check
-# arcs, as the hand-off view
+# Tile abstract as hand-off view
 TARGET=check-tile-views expect tile_abstract "^VIEWS FAIL slow (feed|static|scan|result) input (setup|hold): .*difference" \
     VIEWS_CORNERS=slow VIEWS_TILE_LIB_slow="$TILE_VIEWS/sdm_tile_slow.lib" VIEWS_TILE_EARLY_slow="$TILE_VIEWS/sdm_tile_slow.lib"
 
-# LLR ports without output delays leave their group untimed on both sides.
+# LLR ports without output delays
 sed '/^set_output_delay .*\$llr_ports/d' constraints/sdm_top.sdc >"$OUT/no_llr.sdc"
 expect no_llr "^VIEWS FAIL slow llr: no check timed" VIEWS_CORNERS=slow VIEWS_SDC="$OUT/no_llr.sdc"
 

@@ -18,14 +18,14 @@ for file in "$TOP_NETLIST" "$TILE_NETLIST"; do
     [[ -f $file ]] || { echo "FAIL workload_fault cannot run: missing $file"; exit 2; }
 done
 
-# run NAME TOP TILE: the workload run on one pair of netlists, logged
+# Workload run on one pair
 run() {
     local name=$1
     WORKLOAD_OUT="$OUT/$name" scripts/workload.sh netlist "$2" "$3" >"$OUT/$name.log" 2>&1
     status=$?
 }
 
-# expect NAME STATUS PATTERN: the last run exited with STATUS and logged PATTERN
+# Verdict of the last run
 expect() {
     local name=$1 wanted=$2 pattern=$3
     cases=$((cases + 1))
@@ -42,7 +42,7 @@ expect() {
 # One LLR output bit tied low
 # ==============================================================================
 
-# The driver of llr_data[3] is left open and the port is tied to 0.
+# llr_data[3] tied low
 awk '
     /^module sdm_top[ (]/ { in_top = 1 }
     in_top && !cut && /\(llr_data\[3\]\)/ {
