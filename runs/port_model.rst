@@ -99,3 +99,47 @@ alignment script of ``afa8585`` and the second measures the routed database.
 Only the SS corner is compared. The replay is timed on the ECO stage's
 session and corners, without its repairs, so it predicts the clock tree
 alone.
+
+5 First round of release-1
+==========================
+
+In run release-1 the first round of the second ECO stage resized five clock
+buffers on the west branch that feeds the input registers
+(``clkbuf_2_1_0_clk_regs`` and ``clkbuf_1_0_0_clk_regs`` twice each,
+``clkalign_leaf_17`` once). On its corrected estimate it stopped at a worst of
+38.3 ps, over its target of 24 ps, because no further change improved it.
+The route after the round left the worst port register 16.8 ps from the mean
+at SS, and the second round made no change. The round was replayed with the
+commands of section 4 on the database before it (``6_final_pre_eco2.odb``
+with the round's parasitics) and measured on the database that the second
+round extracted. The replay made the same five changes with the same worst
+offsets as the run's log (54.2, 48.6, 43.9, 41.4, 39.7 and 38.3 ps). The mean
+offsets of each group of port registers at SS are
+given in the next table, in ps from the clk mean.
+
+=============== ===== ========= ========= ======== ======== ========
+Registers       Count Extracted Estimate  Estimate Estimate Routed
+                      before    before    after    change   change
+=============== ===== ========= ========= ======== ======== ========
+Input           129   +31.03    +6.48     -7.42    -13.89   -37.81
+Output          194   -3.98     +5.44     +6.00    +0.56    +1.29
+Other           16    +5.39     +1.84     +0.33    -1.51    -5.72
+=============== ===== ========= ========= ======== ======== ========
+
+On the estimate the resizes moved the input registers by 13.9 ps, and through
+the route by 37.8 ps. The west branch's extracted arrival is 24.5 ps later
+against the mean than its estimate, because its trunk carries more load when
+extracted, and a stronger driver recovers more of an extracted load. The
+correction of each clk pin is a constant taken before the trials, so it does
+not follow a resized driver, and the corrected model underestimates a resize
+of a buffer high in the tree by a factor of about 2.7. In the third round of
+rebuild-5 the errors came from leaf delay buffers, which the correction
+serves. The replay's worst offset on the corrected estimate is 36.8 ps, and its
+largest error on one register 38.2 ps (``u_input.input_data[56]``).
+
+The stage was not changed for this. The error lay on the safe side in
+release-1, and the second round, which starts from the routed result, would
+correct an overshoot. A model that keeps the extracted parasitics of a
+resized driver's nets, whose wires a resize does not change, and estimates
+only the nets that an inserted buffer creates, would serve both kinds of
+change, and has not been tried.
