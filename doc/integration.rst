@@ -20,7 +20,7 @@ in the Interface Specification.
 
 The figures in these notes come from the run named beside each of them. The
 runs table and records of the repository give the commit of each run, and
-the README gives the status of release 1.0.
+the README gives the status of release 1.1.
 
 2 Outline and pins
 ==================
@@ -70,10 +70,10 @@ given in the next table.
 =============================================== ========== ========== ==========
 Figure                                          SS         FF         Run
 =============================================== ========== ========== ==========
-Latest clk register after the clk pin           551.9 ps   384.0 ps   release-1
-Latest axi_clk register after the clk pin       556.7 ps   385.3 ps   release-1
-Skew across the block                           78.3 ps    69.9 ps    release-1
-Port registers of clk, worst from their mean    18.4 ps    18.0 ps    release-1
+Latest clk register after the clk pin           551.9 ps   384.0 ps   release-2
+Latest axi_clk register after the clk pin       556.7 ps   385.3 ps   release-2
+Skew across the block                           78.3 ps    69.9 ps    release-2
+Port registers of clk, worst from their mean    18.4 ps    18.0 ps    release-2
 =============================================== ========== ========== ==========
 
 The specification limits the insertion to 595 ps (714 ps through the divider),
@@ -234,10 +234,10 @@ figures are given in the next table.
 =================================== ============ ===========
 Figure                              Block        Run
 =================================== ============ ===========
-Power, sustained workload, TT       80.5 mW      release-1
-Static IR drop, top-level grid, VDD 1.37%        release-1
-Static IR drop, top-level grid, VSS 1.93%        release-1
-Static IR drop, tile grid           0.076%       release-1
+Power, sustained workload, TT       80.5 mW      release-2
+Static IR drop, top-level grid, VDD 1.37%        release-2
+Static IR drop, top-level grid, VSS 1.93%        release-2
+Static IR drop, tile grid           0.076%       release-2
 =================================== ============ ===========
 
 The block's power and drop are estimates, because the SRAMs have typical
@@ -354,7 +354,7 @@ and from its netlist with the SPEF of the same corner, both under the
 functional constraints with the budgets counted from the clock edge at
 ``clk``. A check fails where a port group's worst slack differs by more than
 10 ps. The next table gives the largest difference of each kind in ps, for
-views written at commit a86e312 from the database of run release-1.
+the views of release 1.1 (run release-2).
 
 ======= ======= ============ ========== ============= ============
 Level   Corner  Input setup  Input hold Output setup  Output hold

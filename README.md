@@ -16,62 +16,75 @@ and the per-bit minima of one symbol every two cycles.
 
 ![sdm_top routed](runs/sdm_top_routed.png)
 
-The picture shows the routed top level of release 1.0: the eight tiles, the
+The picture shows the routed top level of release 1.1: the eight tiles, the
 eight table SRAMs in the band between the tile rows, and the top's cells. The
 routed tile is in [runs/sdm_tile_routed.png](runs/sdm_tile_routed.png).
 
 ## Status
 
-Release 1.0 is the commit tagged `release-1.0`. Every figure in the table below comes from one
-`make signoff NUM_CORES=8` started from an empty `build/` (run release-1,
-[runs/release_1_0.rst](runs/release_1_0.rst)). Its flow and sign-off inputs
-are those of the release commit, and only the mode-change check's script
-changed after the run, as the record describes.
+Release 1.1 is the commit tagged `release-1.1`, and every figure in the table
+below comes from its build. One `make signoff NUM_CORES=8` built both levels
+from an empty `build/` at commit `e963903` (run release-2). A second `make
+signoff` at commit `c5f797f` on the same build found every flow stage up to
+date, signed both levels off again and checked the views
+([runs/release_1_1.rst](runs/release_1_1.rst)). Between those two commits
+only the view writer, the view checks, comments and documents changed. The
+release commit adds documents, run records and the emptied `signoff/pending`
+to `c5f797f`.
 
 - **Tile:** **SIGNOFF PASS** (27 checks), its die-area goal included, and
-  `signoff run signoff/sdm_tile.toml --release` gives **SIGNOFF PASS** (28 checks, the recorded figures included).
-- **Top:** every check of the sign-off passes on the specified outline of
-  336.96 x 280.80 um: setup +58.5 ps and hold +13.4 ps, port registers of
-  clk within 18.8 ps of their mean, worst slew 274 ps, IR drop 1.37% VDD and
-  1.93% VSS, DRC, LVS, gate-level simulation, power 80.5 mW and the die-area
-  goal. The run's own sign-off gave FAIL only because three rows of
-  `signoff/pending`, written for rebuild-5, had nothing left under them. With
-  those rows removed, `signoff run signoff/sdm_top.toml --release` on the same
-  database gives **SIGNOFF PASS** (30 checks, the recorded figures included).
-  That verdict came after the release commit, so the release record in that
-  commit still shows the run's DRC as pending, and the next commit adds it.
-- **Project checks:** flat timing across tile and top with the loop in all eight tiles, flat
-  clock insertion and skew, SLVT share, scan shift through all 40 chains,
-  four-state reset, the workload on RTL and on the final netlist, the
-  floorplan check and the margin table pass. The mode-change check failed in
-  the run, because two scan lockup latches now sit on axi_clk and its
-  register lists did not know them. Taught them at `d96e290`, it passes on
-  the same database, and its six planted faults still fail.
-- **Hand-off views:** `make views` wrote every view of both levels. The
-  block's Liberty views read up to 48 ps more slack at the inputs than
-  its netlist with SPEF, because their setup and hold values carry no on-chip
-  variation, so `make check-views` fails and stands in `signoff/pending`
-  (integration notes, section 9).
+  `signoff run signoff/sdm_tile.toml --release` gives **SIGNOFF PASS** (28
+  checks, the recorded figures included).
+- **Top:** **SIGNOFF PASS** (29 checks) on the specified outline of
+  336.96 x 280.80 um, with setup +58.5 ps and hold +13.4 ps. The port
+  registers of clk stand within 18.8 ps of their mean, and the worst slew is
+  274 ps. IR drop is 1.37% on VDD and 1.93% on VSS, and power is 80.5 mW.
+  DRC, LVS, gate-level simulation and the die-area goal pass.
+  `signoff run signoff/sdm_top.toml --release` gives **SIGNOFF PASS** (30
+  checks, the recorded figures included).
+- **Project checks:** all pass. They cover flat timing across tile and top
+  with the loop in all eight tiles, flat clock insertion and skew, SLVT share,
+  scan shift through all 40 chains, four-state reset, the mode change during
+  a compute reset, the workload on RTL and on the final netlist, the
+  floorplan and the margin table.
+- **Hand-off views:** `make views` writes every view of both levels, with late
+  and early timing views at each corner. `make check-views` and `make
+  check-tile-views` pass at all three corners, the views agreeing with each
+  level's netlist and SPEF within 5.7 ps (integration notes, section 9).
+- `signoff/pending` is empty.
 
-The commit after the release changes comments only, in the build scripts,
-the testbench and the model, to the house style (a comment-stripped
-comparison shows no other difference). Because the content stamps follow the
-files, a build at that commit redoes the stages that those files feed.
+The flow is repeatable: release-2 reproduced every sign-off figure of release
+1.0's run (release-1). Release 1.0 (tag `release-1.0`) left the mode-change
+check and the view check failing, and both pass in release 1.1.
 
-The port registers were the last open cause. The second ECO stage used to
-choose its clock changes on a mix of extracted and estimated parasitics, and
-its predictions missed the routed result by up to 40.6 ps. On one corrected
-estimate the same changes are predicted within 4.1 ps
-([runs/port_model.rst](runs/port_model.rst)), and in this run the worst port
-register stood 18.8 ps from the mean after the route. Ordering the scan
-chains by clock branch after the tree, with lockup latches, cut the top's
-hold buffers from 8,156 (rebuild-5) to 4,272 and the shift-path ones from
-5,129 to 1,177. The RTL is frozen at commit `457901c`
+The port registers were the last open cause of closure. The second ECO stage
+used to choose its clock changes on a mix of extracted and estimated
+parasitics, and its predictions missed the routed result by up to 40.6 ps.
+On one corrected estimate the same changes are predicted within 4.1 ps
+([runs/port_model.rst](runs/port_model.rst)). The worst port register stands
+18.8 ps from the mean after the route. Ordering the scan chains by clock
+branch after the tree, with lockup latches, cut the top's hold buffers from
+8,156 (rebuild-5) to 4,272 (release-1) and the shift-path ones from 5,129 to
+1,177. The RTL is frozen at commit `457901c`
 ([runs/rtl_freeze.rst](runs/rtl_freeze.rst)).
 
+These items are open:
+
+- The corrected estimate of the port alignment underestimates the resize of
+  a buffer high in the clock tree by a factor of about 2.7 (runs/port_model.rst,
+  section 5). The error lay on the safe side, and the stage was not changed.
+- The top's flow reads the tile's abstract views, whose check arcs carry no
+  on-chip variation (up to 17.9 ps of input slack at SS). A 50 ps setup
+  margin on tile inputs and the flat timing check cover it.
+- The views' input checks are single values, not indexed by slew
+  (integration notes, section 9.1).
+- The SRAM views are typical only, so power and IR drop are estimates.
+- The comments of the flow scripts and constraints were not read against the
+  house style, because any change to a stage input redoes the stage.
+
 The targets of the specification against the measured results are given in
-the next table. Every figure is from run release-1 unless the source says
-otherwise.
+the next table. Every figure is from run release-2 at commit `e963903`
+unless the source says otherwise.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -111,16 +124,21 @@ early sign-off of both levels. The flow stages are make targets per level
 `top-eco` and `top-eco2`), with outputs under `build/`. `make signoff` builds both levels
 from a clean checkout to GDS, signs them off and runs the project's own
 checks, writes the hand-off views of both levels and runs `make
-check-views`. The own checks run even when the top's sign-off fails, and
-the target then fails with that status. Each sign-off run of `make signoff`
-records its figures in `runs/signoff.csv` (`SIGNOFF_FLAGS=` leaves the file
-alone). `make views` writes the hand-off views alone.
+check-views` (the block) and `make check-tile-views` (the tile). The own
+checks run even when the top's sign-off fails, and the target then fails
+with that status. Each sign-off run of `make signoff` records its figures in
+`runs/signoff.csv` (`SIGNOFF_FLAGS=` leaves the file alone). `make views`
+writes the hand-off views alone. An integrating level reads each corner's
+late view (`sdm_top_slow.lib`) with `read_liberty -max` and its early view
+(`sdm_top_slow_early.lib`) with `read_liberty -min` (integration notes,
+section 9).
 
 Stages are redone when their inputs' content changes, not their dates: each
 top-level `make` first gives every committed file back the date at which its
 content was first seen (scripts/restamp.py, table in
 `build/stamps/content.tsv`), so a checkout laid anew beside a kept `build/`
-reruns nothing whose inputs are unchanged. A new `build/` starts the table.
+reruns nothing whose inputs are unchanged, as release 1.1's second run
+showed. A new `build/` starts the table.
 The tile's stages list their inputs in make; each top stage has a stamp under
 `build/sdm_top/stamps/` that depends on its hook scripts and its sections of
 `flow/sdm_top/config.mk`, and a newer input removes that stage's results, so
