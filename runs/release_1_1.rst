@@ -162,7 +162,13 @@ tile    typical 1.0          1.4        3.5           2.6
 tile    fast    1.0          0.8        2.3           1.7
 ======= ======= ============ ========== ============= ============
 
-8 Not run
+8 Continuous integration
+========================
+
+``.ci/run`` passed with an empty HOME on commit ``b2f5470``, which differs
+from the release commit only by this section, in 9.5 minutes.
+
+9 Not run
 =========
 
 The top's own flow still reads the tile's abstract views, which carry no
