@@ -39,27 +39,27 @@ set_load 5  [get_ports {scan_out[*]}]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
-# Tile feed from the lane register in the table band
+# Feed from the lane register
 set feed_ports [get_ports {in_valid in_label[*] in_neighbors[*] in_residual[*]}]
 set_input_delay {*}$outside -max 220 $feed_ports
 set_input_delay {*}$outside -min 0   $feed_ports
 
-# Reset and scales, distributed across the block
+# Block-wide reset and scales
 set static_ports [get_ports {rst scale[*]}]
 set_input_delay {*}$outside -max 445 $static_ports
 set_input_delay {*}$outside -min 0   $static_ports
 
-# Scan enable and chain inputs from the block's test ports
+# Scan enable and chain inputs
 set test_inputs [get_ports {scan_en scan_in[*]}]
 set_input_delay {*}$outside -max 550 $test_inputs
 set_input_delay {*}$outside -min 0   $test_inputs
 
-# LLRs to the lane merge register in the table band
+# LLRs to the merge register
 set result_ports [get_ports {out_valid out_llr[*]}]
 set_output_delay {*}$outside -max 200 $result_ports
 set_output_delay {*}$outside -min 0   $result_ports
 
-# Chain outputs to the block's test ports
+# Chain outputs to test ports
 set test_outputs [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -max 550 $test_outputs
 set_output_delay {*}$outside -min 0   $test_outputs

@@ -42,10 +42,12 @@ set_load 5  [get_ports {scan_out[*]}]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
+# Functional and chain inputs
 set inputs [get_ports {rst in_valid in_label[*] in_neighbors[*] in_residual[*] scale[*] scan_in[*]}]
 set_input_delay {*}$outside -max 3000 $inputs
 set_input_delay {*}$outside -min 0    $inputs
 
+# Functional and chain outputs
 set outputs [get_ports {out_valid out_llr[*] scan_out[*]}]
 set_output_delay {*}$outside -max 3000 $outputs
 set_output_delay {*}$outside -min 0    $outputs

@@ -8,9 +8,9 @@ source [file join [file dirname [file normalize [info script]]] sdm_top.sdc]
 # Clocks
 # ==============================================================================
 
-# rst is part of the divider's gate enable, so while it is high the gate
-# passes every clk pulse. The clock is defined again under its own name, which
-# keeps its uncertainty and the AXI port budgets of the functional constraints.
+# axi_clk is defined again at the clk rate, because rst is part of the divider's
+# gate enable and the gate passes every clk pulse while it is high. Under the
+# same name it keeps its uncertainty and the functional AXI port budgets.
 create_generated_clock -name axi_clk -source [get_ports clk] -divide_by 1 \
     [get_pins -of_objects $axi_gate -filter "direction == output"]
 

@@ -36,7 +36,7 @@ set_timing_derate -late  1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late  1.05 -net_delay
 
-# The table macros have a typical view only, so they take twice the derate.
+# The table macros take twice the derate, because they have a typical view only.
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram*]
 set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram*]
 
@@ -57,7 +57,7 @@ source /opt/signoff/sdc.tcl
 set clk_outside [at_mean_arrival clk]
 set axi_outside [at_mean_arrival axi_clk]
 
-# AXI4-Lite ports on the AXI registers' clock
+# AXI4-Lite on axi_clk
 set axi_inputs  [get_ports s_axi_* -filter "direction == input"]
 set axi_outputs [get_ports s_axi_* -filter "direction == output"]
 set_input_delay  {*}$axi_outside -max 3000 $axi_inputs

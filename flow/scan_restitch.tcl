@@ -2,13 +2,11 @@
 # scan_restitch.tcl    Scan chains by clock branch, lockup latches
 # ------------------------------------------------------------------------------
 
-# The chains are stitched by location before the clock tree exists, so
-# consecutive registers often hang on different leaves of the tree. Once the
-# tree is built, each chain is reordered here so that the registers of one
-# leaf net follow each other, and a crossing from an early leaf to a later one
-# whose skew exceeds the path's own hold tolerance gets a lockup latch. The
-# chain keeps its registers, its length and both end points.
+# Each chain is reordered by leaf net once the tree is built, keeping its
+# registers and both end points, because the stitch by location before the tree
+# leaves consecutive registers on different leaves.
 
+# Latch and search settings
 namespace eval ::scan_restitch {
     variable latch_master    DLLx1_ASAP7_75t_L
     variable latch_cost_um   25.0
@@ -19,6 +17,7 @@ namespace eval ::scan_restitch {
     variable counter         0
 }
 
+# Cell and pin queries
 proc ::scan_restitch::master {inst} {
     return [[$inst getMaster] getName]
 }
@@ -47,7 +46,7 @@ proc ::scan_restitch::distance {a b} {
     return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
 }
 
-# Arrival of the rising clock edge at a register at one corner, in ps
+# Rising clock arrival (ps)
 proc ::scan_restitch::arrival {inst corner} {
     set pin [get_pins [$inst getName]/CLK]
     set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
@@ -59,8 +58,7 @@ proc ::scan_restitch::arrival {inst corner} {
     utl::error FLW 941 "No $corner clock arrival at [$inst getName]/CLK."
 }
 
-# Hold tolerance of a shift path at the fast corner in ps, which is its hold
-# slack plus the fast-corner skew between its two registers
+# Fast-corner hold tolerance (ps)
 proc ::scan_restitch::tolerance {launch capture_pin} {
     set ends [find_timing_paths -path_delay min -corner fast \
         -from [get_pins [$launch getName]/CLK] -to [get_pins [$capture_pin getName]]]
@@ -77,11 +75,7 @@ proc ::scan_restitch::tolerance {launch capture_pin} {
 # Chain trace
 # ==============================================================================
 
-# Registers from a scan input port to its scan output port, through buffers.
-# Returns the net that feeds the first SI pin, the registers in order, the
-# pin on the last register's QN net that leads to the output port, and the
-# buffers passed on the way. The buffers that repair put on the long links
-# to the ports stay where they are.
+# Chain walk from port to port
 proc ::scan_restitch::trace {in_port out_port} {
     set block [ord::get_db_block]
     set net [[$block findBTerm $in_port] getNet]
@@ -123,8 +117,7 @@ proc ::scan_restitch::trace {in_port out_port} {
             }
         }
 
-        # Next step along the chain. Buffers that lead nowhere on the chain
-        # are dropped from the choice.
+        # Next step along the chain
         set choice {}
         foreach entry $next {
             lassign $entry kind object
@@ -167,7 +160,7 @@ proc ::scan_restitch::trace {in_port out_port} {
     return [list $first_net $registers $exit_pin $buffers]
 }
 
-# Whether a net leads through buffers to a scan register's SI or the output port
+# Chain reach through buffers
 proc ::scan_restitch::reaches_chain {net out_port} {
     set pending [list $net]
     while {[llength $pending]} {
@@ -194,7 +187,7 @@ proc ::scan_restitch::reaches_chain {net out_port} {
     return 0
 }
 
-# Manhattan scan wire length of a chain, in um
+# Chain scan wire length (um)
 proc ::scan_restitch::wire_length {first_net registers end_pin} {
     set total 0
     set source [location [$first_net getFirstOutput]]
@@ -216,9 +209,7 @@ proc ::scan_restitch::wire_length {first_net registers end_pin} {
 # Order
 # ==============================================================================
 
-# Serpentine through a group's registers, in bands about as wide as the
-# spacing between them, across x (axis 1) or across y (axis 2). Members are
-# lists of instance, x, y, arrival and place in the old chain.
+# Serpentine through a group
 proc ::scan_restitch::serpentine {members axis} {
     set other [expr {3 - $axis}]
     set along  [lmap member $members {lindex $member $axis}]
@@ -237,8 +228,7 @@ proc ::scan_restitch::serpentine {members axis} {
     return [lmap entry [lsort -integer -index 1 [lsort -integer -index 2 $keyed]] {lindex $entry 0}]
 }
 
-# Shorter path between the same two ends, by reversing any run of members
-# that crosses its neighbors (2-opt)
+# Path untangling (2-opt)
 proc ::scan_restitch::untangle {path} {
     set count [llength $path]
     set xs [lmap member $path {lindex $member 1}]
@@ -271,7 +261,7 @@ proc ::scan_restitch::untangle {path} {
     return $path
 }
 
-# Serpentine ways through a group, as {entry exit length order}
+# Group ways {entry exit length order}
 proc ::scan_restitch::group_ways {members} {
     set ways {}
     foreach axis {1 2} {
@@ -290,11 +280,9 @@ proc ::scan_restitch::group_ways {members} {
     return $ways
 }
 
-# Cost of a group sequence, with the ways through each group chosen by
-# dynamic programming. Every step to a group that arrives later by more than
-# the threshold adds a latch cost. The links to the chain's two ports count
-# four times, so that the chain ends stay near the ports, whose budgets
-# leave them about half a period.
+# Sequence cost by dynamic programming. The links to the two ports count four
+# times, to keep the chain ends near the ports, whose budgets leave them about
+# half a period.
 proc ::scan_restitch::sequence_cost {sequence} {
     upvar #0 ::scan_restitch::plan_ways ways
     upvar #0 ::scan_restitch::plan_arrival arrival
@@ -364,9 +352,7 @@ proc ::scan_restitch::sequence_cost {sequence} {
     return [list $best $picked]
 }
 
-# New register order of one chain. The groups start in the order of their
-# mean position in the old chain, and single groups are moved and runs of
-# groups reversed, within a window, while the cost falls.
+# Register order of a chain
 proc ::scan_restitch::plan {first_net registers end_pin threshold} {
     variable latch_cost_um
     variable improve_passes
@@ -440,7 +426,7 @@ proc ::scan_restitch::plan {first_net registers end_pin threshold} {
 # Restitch
 # ==============================================================================
 
-# Chains as {scan input port, scan output port} pairs
+# Chains as {in_port out_port}
 proc ::scan_restitch::run {chains max_length} {
     variable latch_master
     variable sample_pairs
@@ -467,7 +453,7 @@ proc ::scan_restitch::run {chains max_length} {
     sta::worst_slack_cmd max
     sta::worst_slack_cmd min
 
-    # Chains as stitched, with each register's leaf net and arrival
+    # Chains as stitched
     set traced {}
     set pairs {}
     foreach chain $chains {
@@ -487,8 +473,7 @@ proc ::scan_restitch::run {chains max_length} {
         }
     }
 
-    # The threshold is the least hold tolerance at the fast corner among
-    # shift paths within one leaf, less the flow's hold margin.
+    # Latch threshold from sampled pairs
     set step [expr {max(1, [llength $pairs] / $sample_pairs)}]
     set tolerances {}
     for {set i 0} {$i < [llength $pairs]} {incr i $step} {
@@ -533,7 +518,7 @@ proc ::scan_restitch::run {chains max_length} {
         $end_pin connect $previous
     }
 
-    # Buffers left without a load on the old links
+    # Unloaded buffers on old links
     set removed 0
     dict for {in_port entry} $traced {
         foreach buffer [lreverse [lindex $entry 4]] {
@@ -552,11 +537,10 @@ proc ::scan_restitch::run {chains max_length} {
         }
     }
 
-    # Lockup latches where a crossing to a later leaf is beyond both the
-    # threshold and its own tolerance. A path that is fast on its own leaf
-    # is left to hold repair. The latch is open while the launching clock is
-    # low and hangs on the launching register's leaf, so the capture
-    # register sees the value of the previous edge, half a period later.
+    # A crossing to a later leaf beyond both the threshold and its own tolerance
+    # gets a lockup latch. The latch hangs on the launching leaf and is open
+    # while that clock is low, so the capture register sees the value of the
+    # previous edge half a period later.
     estimate_parasitics -placement
     sta::worst_slack_cmd min
     set latches {}

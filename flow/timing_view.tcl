@@ -4,6 +4,7 @@
 
 namespace eval ::timing_view {}
 
+# Errors and inputs
 proc ::timing_view::stop {text} {
     puts "TIMING VIEW ERROR $text"
     exit 1
@@ -32,10 +33,9 @@ proc ::timing_view::ps {seconds} {
 # Check margins with on-chip variation
 # ==============================================================================
 
-# write_timing_model sets the derates aside, so its check values carry no
-# on-chip variation, and a derate above never reaches a check arc. Each value
-# is found again with the derates on, and the reset bound, which ignores the
-# clock latency, counts none.
+# Each check value is found again with the derates on, because
+# write_timing_model sets them aside and a derate above never reaches a check
+# arc. The reset bound ignores the clock latency, so it counts none.
 proc ::timing_view::check_margins {inputs} {
     set margins {}
     set period [get_property [get_clocks clk] period]
@@ -82,10 +82,10 @@ proc ::timing_view::check_margins {inputs} {
 # Clock-to-output delays at the specified loads
 # ==============================================================================
 
-# The model's tables follow the output driver's curve from an unloaded port,
-# which misses the resistance of long output wires. Each table is moved to
-# the arrival at the specified load, found without derates because the level
-# above applies its own.
+# Each table is moved to the arrival at the specified load, because the model
+# follows the driver's curve from an unloaded port and misses the resistance of
+# long output wires. The arrival carries no derates, since the level above
+# applies its own.
 proc ::timing_view::output_arrivals {outputs} {
     set arrivals {}
     foreach port $outputs {
@@ -189,7 +189,7 @@ proc ::timing_view::rewrite {source target library margins arrivals kind} {
 # Views
 # ==============================================================================
 
-# Late view for setup, early view for hold
+# Late and early views
 proc ::timing_view::write {block corner folder spef} {
     set inputs  [lsearch -all -inline -not -exact [lmap port [all_inputs] {get_full_name $port}] clk]
     set outputs [all_outputs]
@@ -197,7 +197,7 @@ proc ::timing_view::write {block corner folder spef} {
     set raw $folder/${block}_${corner}_model.lib
     write_timing_model -library_name ${block}_$corner $raw
 
-    # The model leaves the port nets without parasitics
+    # The SPEF is read again, because the model leaves the port nets bare.
     read_spef $spef
 
     # Figures relative to the clk edge
@@ -216,7 +216,7 @@ proc ::timing_view::write {block corner folder spef} {
     set early [rewrite $raw $folder/${block}_${corner}_early.lib ${block}_${corner}_early $margins $arrivals min]
     file delete $raw
 
-    # Every margin must have replaced a check arc
+    # Rewrite count check
     set found 0
     dict for {pin checks} $margins {
         dict for {check edges} $checks {
@@ -250,8 +250,7 @@ foreach library [::timing_view::setting VIEW_LIBS] {
 read_verilog $netlist
 link_design $block
 
-# Sign-off parasitics of this corner. A driver without loads, such as a
-# tree's dummy load, has nothing to annotate.
+# Sign-off parasitics of the corner
 read_spef $spef
 sta::redirect_string_begin
 report_parasitic_annotation -report_unannotated
@@ -259,6 +258,9 @@ set text [sta::redirect_string_end]
 if {[regexp -all {Found \d+ (?:partially )?unannotated drivers} $text] != 2} {
     ::timing_view::stop "unparsed parasitic annotation report: $text"
 }
+
+# Unannotated drivers without loads (a tree's dummy load) are not counted,
+# because they have nothing to annotate.
 set bare 0
 foreach line [split $text "\n"] {
     set name [string trim $line]
@@ -289,7 +291,7 @@ if {[llength [get_clocks -quiet clk]] != 1 || [get_full_name [get_property [get_
     ::timing_view::stop "the constraints define no clock clk on the port clk"
 }
 
-# Port drivers are cleared, because write_timing_model adds the clock
+# Port drivers are cleared, because write_timing_model would add the clock
 # driver's delay to every arc.
 foreach port [all_inputs] {
     sta::set_drive_cell_cmd NULL NULL $port NULL 0 0 NULL rise_fall all

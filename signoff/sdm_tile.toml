@@ -36,9 +36,8 @@ sdc  = ["constraints/sdm_tile_shift.sdc"]
 # Port budgets of the tile
 # ------------------------------------------------------------------------------
 
-# The tile's inputs come from the lane's feed register in the table band, and
-# its outputs go to the lane merge register there. The budgets are derived in
-# the specification, section on the tile's ports.
+# The budgets are derived in the Rankweil-SDM Specification, section 7.3 (Tile
+# port budgets).
 
 [[timing.port]]
 name     = "clk"

@@ -12,7 +12,7 @@ file mkdir $views
 
 read_db $::env(RESULTS_DIR)/$stage.odb
 
-# Parasitics
+# Stage parasitics
 set spef $::env(RESULTS_DIR)/$stage.spef
 if {[file exists $spef]} {
     read_spef $spef
@@ -21,7 +21,7 @@ if {[file exists $spef]} {
     estimate_parasitics -placement
 }
 
-# Constraints without port drivers, on the built tree
+# Constraints on the built tree
 set ::sdm_tile_timing_view 1
 set ::clock_tree_built 1
 read_sdc $::env(TILE_SDC_FILE)
@@ -32,7 +32,7 @@ if {[file exists $spef]} {
     estimate_parasitics -placement
 }
 
-# The view carries the tile's own insertion delay, and no source latency
+# View without source latency
 set_clock_latency -source 0 [all_clocks]
 
 write_timing_model -library_name sdm_tile_$corner $views/sdm_tile_$corner.lib

@@ -13,15 +13,15 @@ export DESIGN_NAME     = sdm_tile
 export DESIGN_NICKNAME = sdm_tile
 export PLATFORM        = asap7
 
-# LVT first, so that flops and clock buffers are LVT and SLVT is used only
-# where timing needs it
+# LVT is listed first, so that flops and clock buffers stay LVT and SLVT is
+# used only where timing needs it.
 export ASAP7_USE_VT    = LVT SLVT
 
 export CORNERS         = slow fast
 export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES)
 export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES)
 
-# Typical only for the timing view that the block's power analysis reads
+# Typical view for power
 export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES)
 
 export TILE_SDC_FILE   = $(PROJECT_ROOT)/constraints/sdm_tile.sdc
@@ -37,7 +37,8 @@ export SDC_FILE           = $(TILE_SDC_FILE)
 export SYNTH_HDL_FRONTEND = slang
 export CORNER             = WC
 
-# Plain adders and no early ABC pass give faster arithmetic on this kit
+# Plain adders and no early ABC pass, because they give faster arithmetic on
+# this kit.
 export ADDER_MAP_FILE     =
 export SYNTH_ARGS         = -noabc
 
@@ -45,21 +46,22 @@ export SYNTH_ARGS         = -noabc
 # Floorplan
 # ==============================================================================
 
-# Square tile at 58% of the core after scan replacement, margins of 1.08 um
+# Square tile at 58% utilization
 export DIE_AREA           = 0 0 58.32 58.32
 export CORE_AREA          = 1.08 1.08 57.24 57.24
 
 export MIN_ROUTING_LAYER  = M2
 export MAX_ROUTING_LAYER  = M6
 
+# Floorplan hooks
 export FOOTPRINT_TCL      = $(TILE_FLOW_DIR)/pins.tcl
 export POST_FLOORPLAN_TCL = $(TILE_FLOW_DIR)/scan_replace.tcl
 export PDN_TCL            = $(TILE_FLOW_DIR)/pdn.tcl
 
 export LAYER_PARASITICS_FILE = $(TILE_FLOW_DIR)/parasitics.tcl
 
-# Repair beyond zero, because flat timing inside the block reads hold 4 to
-# 6 ps worse than the tile alone
+# Repair aims 10 ps beyond zero, because flat timing inside the block reads
+# hold 4 to 6 ps worse than the tile alone.
 export SETUP_SLACK_MARGIN = 10
 export HOLD_SLACK_MARGIN  = 10
 

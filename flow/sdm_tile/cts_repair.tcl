@@ -2,8 +2,8 @@
 # cts_repair.tcl    Port budgets on the built tree, then timing repair
 # ------------------------------------------------------------------------------
 
-# The port budgets count from the mean register clock arrival, which exists
-# only once the tree is built, so the constraints are read again here.
+# The constraints are read again, because the port budgets count from the mean
+# register clock arrival, which exists only once the tree is built.
 set ::clock_tree_built 1
 read_sdc $::env(TILE_SDC_FILE)
 estimate_parasitics -placement
@@ -22,6 +22,7 @@ source [file join [file dirname [file normalize [info script]]] scan_enable.tcl]
 detailed_placement
 estimate_parasitics -placement
 
+# Timing repair
 repair_timing_helper
 
 detailed_placement

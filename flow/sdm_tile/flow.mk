@@ -14,18 +14,19 @@ TILE_VIEWS   := $(TILE_WORK)/views
 TILE_RTL     := rtl/sdm_pkg.sv rtl/sdm_clock_gate.sv $(sort $(wildcard rtl/sdm_tile*.sv))
 TILE_SDC     := constraints/sdm_tile.sdc
 
-# The platform overwrites DONT_USE_CELLS, so the whole list goes on the command
-# line. DFFHQx4 has no scan twin, and SDFH stays free so that repair can size
-# the scan flops.
+# The whole list goes on the command line, because the platform overwrites
+# DONT_USE_CELLS. DFFHQx4 has no scan twin, and SDFH stays free so that repair
+# can size the scan flops.
 TILE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4_ASAP7*
 
-# ABC hangs where TERM is unset and TMPDIR is long, so TMPDIR is kept short.
+# TMPDIR is kept short, because ABC hangs where TERM is unset and TMPDIR is long.
 TILE_MAKE = TMPDIR=/tmp $(MAKE) --no-print-directory -C $(TILE_WORK) -f $(FLOW_HOME)/Makefile \
             DESIGN_CONFIG=$(abspath $(TILE_CONFIG)) \
             WORK_HOME=$(TILE_WORK) \
             NUM_CORES=$(NUM_CORES) \
             'DONT_USE_CELLS=$(TILE_DONT_USE)'
 
+# Stage targets
 .PHONY: tile-synth tile-floorplan tile-gpl tile-place tile-cts tile-route tile-final tile-abstract \
         tile-views
 
@@ -42,9 +43,9 @@ tile-abstract:  $(TILE_VIEWS)/sdm_tile.lef
 # Stage settings
 # ==============================================================================
 
-# Each titled section of config.mk is copied out on its own, named by the first
-# word of its title, and the copy is replaced only when its text changes, so a
-# stage reruns only for its own settings.
+# Each titled section of config.mk is copied out under the first word of its
+# title and replaced only when its text changes, so that a stage reruns only for
+# its own settings.
 $(TILE_WORK)/settings/%.mk: $(TILE_CONFIG)
 	@mkdir -p $(@D)
 	@awk -v name="$*" 'previous ~ /^# =+$$/ && /^# / { inside = ($$2 == name) } inside { print } { previous = $$0 }' $< >$@.new
@@ -64,7 +65,7 @@ $(TILE_RESULTS)/2_floorplan.odb: $(TILE_RESULTS)/1_synth.odb $(TILE_WORK)/settin
                                  $(TILE_FLOW)/pdn.tcl $(TILE_FLOW)/parasitics.tcl
 	set -o pipefail; $(TILE_MAKE) do-floorplan 2>&1 | tee $(TILE_WORK)/tile-floorplan.log
 
-# Global placement alone, as far as continuous integration takes the tile
+# Global placement for CI
 $(TILE_RESULTS)/3_3_place_gp.odb: $(TILE_RESULTS)/2_floorplan.odb $(TILE_WORK)/settings/Placement.mk \
                                   $(TILE_FLOW)/scan_stitch.tcl
 	set -o pipefail; $(TILE_MAKE) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp 2>&1 | tee $(TILE_WORK)/tile-gpl.log
@@ -116,7 +117,7 @@ TILE_SDC_VIEWS  := $(foreach mode,$(TILE_MODES),$(TILE_HANDOFF)/sdm_tile_$(mode)
 TILE_SPEF_VIEWS := $(foreach corner,$(TILE_CORNERS),$(TILE_HANDOFF)/sdm_tile_$(corner).spef)
 TILE_EXTRACTION := $(TILE_WORK)/views_signoff
 
-# Mode constraints as the sign-off configuration pairs them
+# Constraints of each mode
 TILE_MODE_SDC_func  := $(TILE_SDC)
 TILE_MODE_SDC_shift := constraints/sdm_tile_shift.sdc
 
@@ -132,10 +133,9 @@ $(TILE_HANDOFF)/sdm_tile.lef: $(TILE_VIEWS)/sdm_tile.lef
 	@mkdir -p $(@D)
 	cp $< $@
 
-# The hand-off timing views are written as the top's are, from the netlist
-# and the sign-off extraction, one session a corner. The top's own flow reads
-# the abstract views above, which carry no on-chip variation in their check
-# arcs.
+# Hand-off timing views come from the netlist and the sign-off extraction. The
+# top's flow reads the abstract views above, whose check arcs carry no on-chip
+# variation.
 $(TILE_LIB_VIEWS) &: $(TILE_SPEF_VIEWS) $(TILE_HANDOFF)/sdm_tile.v $(TILE_SDC) flow/timing_view.tcl
 	@mkdir -p $(TILE_HANDOFF)
 	set -o pipefail; for corner in $(TILE_CORNERS); do \
@@ -153,8 +153,7 @@ $(TILE_LIB_VIEWS) &: $(TILE_SPEF_VIEWS) $(TILE_HANDOFF)/sdm_tile.v $(TILE_SDC) f
 	    test -s $(TILE_HANDOFF)/sdm_tile_$$corner.lib -a -s $(TILE_HANDOFF)/sdm_tile_$${corner}_early.lib || exit 1; \
 	done
 
-# Each mode's constraints in a session of their own on the built tree, as
-# sign-off reads them
+# Each mode's constraints
 $(TILE_SDC_VIEWS) &: $(addprefix $(TILE_RESULTS)/$(TILE_ABSTRACT_SOURCE).,odb spef) $(TILE_FLOW)/mode_sdc.tcl \
                      $(foreach mode,$(TILE_MODES),$(TILE_MODE_SDC_$(mode)))
 	@mkdir -p $(TILE_HANDOFF)
@@ -168,7 +167,7 @@ $(TILE_SDC_VIEWS) &: $(addprefix $(TILE_RESULTS)/$(TILE_ABSTRACT_SOURCE).,odb sp
 	    test -s $(TILE_HANDOFF)/sdm_tile_$$mode.sdc || exit 1; \
 	done
 
-# Parasitics at each corner from the sign-off command's own extraction
+# Sign-off extraction per corner
 $(TILE_SPEF_VIEWS) &: $(TILE_RESULTS)/6_final.odb signoff/sdm_tile.toml
 	@mkdir -p $(TILE_HANDOFF)
 	set -o pipefail; signoff run signoff/sdm_tile.toml --only parasitics --out $(TILE_EXTRACTION) -j $(NUM_CORES) \

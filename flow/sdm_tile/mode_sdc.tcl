@@ -11,7 +11,7 @@ set stage $::env(TILE_ABSTRACT_SOURCE)
 read_db $::env(RESULTS_DIR)/$stage.odb
 read_spef $::env(RESULTS_DIR)/$stage.spef
 
-# The mode's constraints with their drivers, on the built tree
+# Constraints on the built tree
 set ::clock_tree_built 1
 read_sdc $::env(TILE_HANDOFF_SDC)
 set_propagated_clock [all_clocks]

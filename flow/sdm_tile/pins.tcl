@@ -2,11 +2,7 @@
 # pins.tcl    Tile pins on the south edge, grouped by function
 # ------------------------------------------------------------------------------
 
-# Every pin lies on the south edge, which faces the table band. The neighbor
-# rows take the west half and the clock sits at the middle. The rest of the
-# inputs and then the outputs take the east half, so that no input and output
-# buses interleave.
-
+# Edge length, middle and gap
 set block  [ord::get_db_block]
 set side   [ord::dbu_to_microns [[$block getDieArea] dx]]
 set middle [expr {$side / 2.0}]
@@ -21,7 +17,7 @@ proc ordered_ports {patterns} {
     return $names
 }
 
-# Spread the pins evenly over [start, end] on M5 tracks
+# Even spread over [start, end]
 proc place_row {names start end} {
     set offset 0.012
     set pitch  0.048
@@ -40,7 +36,7 @@ proc place_row {names start end} {
 set west [ordered_ports {in_neighbors[*]}]
 place_row $west $gap [expr {$middle - $gap}]
 
-# Clock
+# Clock pin at the middle
 place_row {clk} [expr {$middle - 0.024}] [expr {$middle + 0.024}]
 
 # Other inputs, then outputs, east half

@@ -2,6 +2,7 @@
 # scan_enable.tcl    Scan enable buffer tree by location
 # ------------------------------------------------------------------------------
 
+# Buffer tree settings
 namespace eval ::scan_enable {
     variable leaf_master   BUFx6f_ASAP7_75t_L
     variable branch_master BUFx12f_ASAP7_75t_L
@@ -17,8 +18,7 @@ proc ::scan_enable::is_buffer {inst} {
     return [regexp {^(BUF|HB)} [[$inst getMaster] getName]]
 }
 
-# Split sinks {object x y} along the wider side until every group holds at
-# most max_count of them within a half perimeter of max_span
+# Bisection of sinks {object x y}
 proc ::scan_enable::bisect {sinks max_count max_span} {
     set xs [lmap sink $sinks {lindex $sink 1}]
     set ys [lmap sink $sinks {lindex $sink 2}]
@@ -58,7 +58,7 @@ proc ::scan_enable::run {port} {
     set block [ord::get_db_block]
     set db [ord::get_db]
 
-    # Buffer masters that the flow may use
+    # Buffer master check
     foreach name [list $leaf_master $branch_master $gate_master] {
         if {[$db findMaster $name] eq "NULL"} {
             utl::error FLW 963 "Scan enable buffer $name is not in the libraries."
@@ -113,9 +113,9 @@ proc ::scan_enable::run {port} {
         utl::error FLW 962 "Scan enable $port feeds no pin."
     }
 
-    # The tree that the placement repair built is taken down. It buffers
-    # scan_en by fanout, and the long nets that it leaves give a routed slew
-    # at SE that costs setup time which the placement estimate does not see.
+    # The tree that placement repair built is taken down. It buffers by fanout,
+    # and the routed slew of its long nets at SE costs setup time that the
+    # placement estimate does not see.
     set direct {}
     set placed {}
     foreach sink $sinks {
@@ -180,9 +180,9 @@ proc ::scan_enable::run {port} {
         [lindex $sink 0] connect $root
     }
 
-    # The clock gates' SE pins get a buffer of their own beside the port
-    # buffer. A gate is clocked near the root of the clock tree, about 150 ps
-    # before the mean register, so its enable has the least time of all.
+    # The clock gates' SE pins get a separate buffer beside the port buffer. A
+    # gate is clocked near the tree root, about 150 ps before the mean register,
+    # which leaves its enable the least time of all.
     if {[llength $direct]} {
         set inst [odb::dbInst_create $block [$db findMaster $gate_master] scan_enable_gates]
         set net [odb::dbNet_create $block scan_enable_gates_y]

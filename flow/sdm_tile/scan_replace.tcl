@@ -2,14 +2,14 @@
 # scan_replace.tcl    Swap every flop for its scan twin
 # ------------------------------------------------------------------------------
 
-# The kit's scan flop SDFH matches DFFHQN in D, CLK and QN and adds SE and SI.
-# The flow's scan_replace crashes on this kit, so each flop is rebuilt under
-# its own name with the scan master.
+# Each DFFHQN is rebuilt under its own name as SDFH, which matches it in D, CLK
+# and QN and adds SE and SI. The flow's scan_replace crashes on this kit.
 
 set db          [ord::get_db]
 set block       [ord::get_db_block]
 set scan_enable [[$block findBTerm scan_en] getNet]
 
+# Flop replacement
 set replaced 0
 foreach inst [$block getInsts] {
     set master_name [[$inst getMaster] getName]
@@ -34,13 +34,13 @@ foreach inst [$block getInsts] {
     [$scan findITerm QN]  connect $output
     [$scan findITerm SE]  connect $scan_enable
 
-    # SI closes on the flop's own QN until the chains are stitched after
-    # global placement, so that no input floats meanwhile.
+    # SI is tied to the flop's own QN until the chains are stitched after
+    # global placement, so that no input floats.
     [$scan findITerm SI]  connect $output
     incr replaced
 }
 
-# Utilization on the cell area after replacement
+# Utilization after replacement
 set cell_area 0.0
 set cell_count 0
 set slvt_count 0

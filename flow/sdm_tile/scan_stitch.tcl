@@ -6,8 +6,7 @@ set block  [ord::get_db_block]
 set chains [llength [get_ports {scan_in[*]}]]
 set band   [expr {8 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
 
-# A buffer at a scan port, as buffer_ports gives every other port. The scan
-# ports had no load when buffer_ports ran, so they are buffered here.
+# Scan ports are buffered here, because they had no load when buffer_ports ran.
 proc add_port_buffer {block bterm input output} {
     set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
     set name   [string map {[ _ ] {}} [$bterm getName]]
@@ -21,7 +20,7 @@ proc add_port_buffer {block bterm input output} {
     return $buffer
 }
 
-# Net on the core side of an input port, past its buffer
+# Net past the input buffer
 proc core_side_net {block bterm} {
     set net [$bterm getNet]
     if {$net eq "NULL"} {
@@ -39,7 +38,7 @@ proc core_side_net {block bterm} {
     return $core_net
 }
 
-# Remove the tie cell that drives a net
+# Tie driver removal
 proc remove_tie_driver {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal] && [string match TIE* [[[$iterm getInst] getMaster] getName]]} {
@@ -48,7 +47,7 @@ proc remove_tie_driver {net} {
     }
 }
 
-# Remove a tie cell and its net once they drive nothing
+# Tie removal with its net
 proc remove_tie {net} {
     remove_tie_driver $net
     if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
@@ -56,7 +55,7 @@ proc remove_tie {net} {
     }
 }
 
-# One vertical stripe of scan flops per chain
+# Vertical stripe per chain
 set flops {}
 foreach inst [$block getInsts] {
     if {[string match SDFH* [[$inst getMaster] getName]]} {
@@ -70,7 +69,7 @@ set per_chain [expr {([llength $flops] + $chains - 1) / $chains}]
 for {set chain 0} {$chain < $chains} {incr chain} {
     set stripe [lrange $flops [expr {$chain * $per_chain}] [expr {($chain + 1) * $per_chain - 1}]]
 
-    # Serpentine order in bands of eight rows
+    # Serpentine in eight-row bands
     set keyed {}
     foreach flop $stripe {
         lassign $flop inst x y
@@ -80,8 +79,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     }
     set ordered [lsort -integer -index 1 [lsort -integer -index 2 $keyed]]
 
-    # Chain from scan_in to scan_out. It inverts at every stage, because SDFH
-    # has only QN.
+    # The chain inverts at every stage, because SDFH has only QN.
     set previous [core_side_net $block [$block findBTerm "scan_in\[$chain\]"]]
     foreach entry $ordered {
         set inst [lindex $entry 0]
@@ -91,6 +89,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
         set previous [[$inst findITerm QN] getNet]
     }
 
+    # Last flop to scan_out
     set out_bterm [$block findBTerm "scan_out\[$chain\]"]
     set out_net   [$out_bterm getNet]
     set buffer    ""
@@ -113,7 +112,6 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     utl::report "Scan chain $chain: [llength $ordered] flops"
 }
 
-# The supplies of the cells that global placement added are connected here.
-# The flow connects them only in its final report, and the placement gate
-# fails on an open supply pin.
+# Supplies of the added cells are connected now. The flow connects them only in
+# its final report, and the placement gate fails on an open supply pin.
 global_connect

@@ -9,6 +9,7 @@ set results $::env(TOP_HANDOFF_SOURCE)
 set views   $::env(TOP_HANDOFF)
 file mkdir $views
 
+# Final database and parasitics
 read_db $results/6_final.odb
 read_spef $results/6_final.spef
 
@@ -16,9 +17,8 @@ read_spef $results/6_final.spef
 # Constraints of one mode
 # ==============================================================================
 
-# A session started with SIGNOFF_MODE writes that mode's constraints alone.
-# They are read on the built tree, so that the written SDC holds the port
-# budgets against the mean register arrival, as sign-off times them.
+# The SDC is read on the built tree, so that its port budgets are set against
+# the mean register arrival, as sign-off times them.
 if {[info exists ::env(SIGNOFF_MODE)]} {
     set mode $::env(SIGNOFF_MODE)
     set ::clock_tree_built 1
@@ -33,6 +33,6 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
 # Layout view
 # ==============================================================================
 
-# The timing views are written apart, by timing_view.tcl.
+# Abstract LEF
 write_abstract_lef -bloat_occupied_layers $views/sdm_top.lef
 utl::report "Wrote the layout view of $results to $views"

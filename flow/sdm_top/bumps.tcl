@@ -2,10 +2,9 @@
 # bumps.tcl    Supply bump array on the M9 and M8 mesh
 # ------------------------------------------------------------------------------
 
-# Each rail has bumps at a 50 um pitch, and the two arrays are offset by half
-# a pitch, so that every bump lands on a crossing of its own M9 and M8 straps.
-# A bump pad is 16 um wide, so each bump feeds its M9 strap at three points.
-# The lines printed are the power sources of the sign-off configuration.
+# Each rail's bumps sit at a 50 um pitch, half a pitch from the other rail's, so
+# that every bump lands where two straps of its rail cross. A 16 um pad feeds
+# its M9 strap at three points.
 
 read_db $::env(BUMPS_ODB)
 set block [ord::get_db_block]
@@ -33,9 +32,7 @@ proc strap_centers {net layer} {
     return [lsort -real -unique $centers]
 }
 
-# Each array is centered on the die. VDD takes as many columns and rows as fit
-# with the edge clearance around its pads. VSS takes one fewer of each, which
-# puts its bumps half a pitch from the VDD bumps in x and y.
+# Centered bump lines
 proc centred_lines {straps extent count} {
     set first [expr {($extent - ($count - 1) * $::bump_pitch) / 2}]
     set lines {}
@@ -55,6 +52,7 @@ proc centred_lines {straps extent count} {
     return $lines
 }
 
+# Bump lines of each rail
 set span_x [expr {$die_width - 2 * $edge_clearance - $pad_width}]
 set span_y [expr {$die_height - 2 * $edge_clearance - $pad_width}]
 set columns [expr {int(floor($span_x / $bump_pitch + 1e-9)) + 1}]
@@ -64,6 +62,7 @@ set vdd_y [centred_lines [strap_centers VDD M8] $die_height $rows]
 set vss_x [centred_lines [strap_centers VSS M9] $die_width [expr {$columns - 1}]]
 set vss_y [centred_lines [strap_centers VSS M8] $die_height [expr {$rows - 1}]]
 
+# Power sources for sign-off
 foreach net {VDD VSS} xs [list $vdd_x $vss_x] ys [list $vdd_y $vss_y] {
     set points {}
     foreach x $xs {

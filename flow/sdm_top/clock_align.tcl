@@ -12,10 +12,11 @@ namespace eval ::clock_align {
     variable floor_margin_ps 20.0
     variable counter         0
     variable corner          slow
-    # Tile insertion from its slow view, in ps
+    # Tile insertion, slow view (ps)
     variable fixed_insertion {}
 }
 
+# Instance queries
 proc ::clock_align::master_name {inst} {
     return [[$inst getMaster] getName]
 }
@@ -42,7 +43,7 @@ proc ::clock_align::output_net {inst} {
     return NULL
 }
 
-# Rising arrival midway between early and late, in ps
+# Midway rising arrival (ps)
 proc ::clock_align::arrival {iterm} {
     variable corner
     set pin [get_pins [$iterm getName]]
@@ -70,10 +71,9 @@ proc ::clock_align::location {iterm} {
 # Tree walk
 # ==============================================================================
 
-# Nets of the tree with their gating domain (the gate above, or root), and
-# the branches. A branch is the input pin of a clock gate on the ungated tree,
-# or of a leaf buffer whose output drives sinks only. A sink on a net that
-# also drives buffers first gets a leaf buffer of its own, so that it can move.
+# A branch is the clock pin of a gate on the ungated tree, or the input of a
+# leaf buffer that drives sinks only. A sink on a net that also drives buffers
+# first gets a leaf buffer, so that it can move.
 proc ::clock_align::walk {root_net} {
     variable nets
     variable units
@@ -130,7 +130,7 @@ proc ::clock_align::walk {root_net} {
     }
 }
 
-# Sinks below a branch, each with the insertion that a tile adds behind its pin
+# Sinks below a branch
 proc ::clock_align::unit_sinks {iterm} {
     variable fixed_insertion
     set inst [$iterm getInst]
@@ -162,10 +162,8 @@ proc ::clock_align::unit_sinks {iterm} {
 # Leaf split
 # ==============================================================================
 
-# A leaf whose sinks see more clock slew than the limit is split in two along
-# its longer side, the second half on a copy of its buffer at that half's
-# center, fed from the same tap. The builder's leaves in the input stage are
-# long enough to need it once routed.
+# A leaf over the slew limit is split in two along its longer side, because some
+# of the builder's leaves in the input stage are too long once routed.
 proc ::clock_align::split_leaves {root_net limit_ps} {
     variable units
     variable counter
@@ -188,6 +186,7 @@ proc ::clock_align::split_leaves {root_net limit_ps} {
         }
         if {$worst <= $limit_ps || [llength $sinks] < 2} continue
 
+        # Halves along the longer side
         set xs [lmap sink $sinks {lindex $sink 1}]
         set ys [lmap sink $sinks {lindex $sink 2}]
         set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
@@ -197,6 +196,7 @@ proc ::clock_align::split_leaves {root_net limit_ps} {
         set moved [lrange $sinks $half end]
         set kept [lrange $sinks 0 [expr {$half - 1}]]
 
+        # Buffer copy for one half
         set copy_name "clkalign_split_[incr counter]"
         set copy [odb::dbInst_create $block [$buffer getMaster] $copy_name]
         set copy_net [odb::dbNet_create $block "${copy_name}_net"]
@@ -219,9 +219,9 @@ proc ::clock_align::split_leaves {root_net limit_ps} {
     return $split
 }
 
-# A tap net over the slew limit is split as a leaf is, with its far half on a
-# copy of its driver. A tap feeds clock gates and buffers but no register,
-# and the tree builder does not repair it once branches move onto it.
+# A tap over the slew limit is split too, with its far half on a copy of its
+# driver, because the tree builder does not repair a tap once branches move onto
+# it.
 proc ::clock_align::split_taps {root_net limit_ps} {
     variable nets
     variable counter
@@ -255,6 +255,7 @@ proc ::clock_align::split_taps {root_net limit_ps} {
         set half [expr {[llength $loads] / 2}]
         set moved [lrange $loads $half end]
 
+        # Driver copy, far half
         set copy_name "clkalign_tapsplit_[incr counter]"
         set copy [odb::dbInst_create $block [$buffer getMaster] $copy_name]
         set copy_net [odb::dbNet_create $block "${copy_name}_net"]
@@ -276,7 +277,7 @@ proc ::clock_align::split_taps {root_net limit_ps} {
     return $split
 }
 
-# Clock input pins over a slew limit at the present estimate, worst first
+# Slow clock pins, worst first
 proc ::clock_align::slow_pins {limit_ps} {
     sta::worst_slack_cmd max
     set found {}
@@ -328,7 +329,7 @@ proc ::clock_align::sweep {} {
     return $removed
 }
 
-# The unit's own delay buffers, from its pin upwards
+# Delay chain of a branch
 proc ::clock_align::own_chain {iterm} {
     set chain {}
     set net [$iterm getNet]
@@ -343,6 +344,7 @@ proc ::clock_align::own_chain {iterm} {
     return $chain
 }
 
+# Delay buffers at a pin
 proc ::clock_align::insert_delays {iterm count} {
     variable delay_master
     variable counter
@@ -364,9 +366,10 @@ proc ::clock_align::insert_delays {iterm count} {
     $iterm connect $net
 }
 
+# Mean sink arrival per branch
 proc ::clock_align::measure_units {} {
     variable units
-    # Arrivals are read from the timer's paths, which a slack query updates
+    # Slack query updates arrivals
     sta::worst_slack_cmd max
     sta::worst_slack_cmd min
     set measured {}
@@ -391,7 +394,7 @@ proc ::clock_align::measure_units {} {
     return $measured
 }
 
-# Tap nets, which drive no sink directly and are no branch's output
+# Tap nets
 proc ::clock_align::taps {} {
     variable nets
     variable units
@@ -438,7 +441,7 @@ proc ::clock_align::distance {points x y} {
     return $best
 }
 
-# Alignment pass toward a target arrival
+# Alignment pass toward a target
 proc ::clock_align::pass {root_net target} {
     walk $root_net
     variable floor_margin_ps
@@ -450,7 +453,7 @@ proc ::clock_align::pass {root_net target} {
     set measured [measure_units]
     set taps [taps]
 
-    # Earliest reachable arrival of each branch
+    # Earliest reachable arrival per branch
     set choices {}
     set floor 0
     set binding ""
@@ -458,7 +461,7 @@ proc ::clock_align::pass {root_net target} {
         lassign $entry kind iterm domain input below mean count
         lassign [location $iterm] x y
         set candidates {}
-        # Taps up the branch's own path to the root
+        # Taps up the root path
         set path {}
         set net [$iterm getNet]
         while {$net ne "NULL"} {
@@ -491,15 +494,15 @@ proc ::clock_align::pass {root_net target} {
         }
         dict set choices $name $candidates
     }
-    # The target is the earliest arrival that every ungated branch can reach,
-    # or the given one if that is later. It keeps a margin above that
-    # arrival, because branches moved up load their taps.
+    # The target is floor_margin_ps above the earliest arrival that every
+    # ungated branch can reach, or the given one if that is later. The margin is
+    # kept because branches moved up load their taps.
     puts [format "  earliest common arrival %.1f ps, bound by %s" $floor $binding]
     if {$target eq "" || $target < $floor + $floor_margin_ps} {
         set target [expr {$floor + $floor_margin_ps}]
     }
 
-    # Leaves below a gate aim at their group's mean
+    # Gated leaves to group mean
     set group_sum {}
     dict for {name entry} $measured {
         lassign $entry kind iterm domain input below mean count
@@ -511,6 +514,8 @@ proc ::clock_align::pass {root_net target} {
     set delays 0
     set removed_delays 0
     set errors {}
+
+    # Branches toward their goal
     dict for {name candidates} $choices {
         lassign [dict get $measured $name] kind iterm domain input below mean count
         set goal $target
@@ -577,7 +582,7 @@ proc ::clock_align::pass {root_net target} {
     return $target
 }
 
-# Gates, and leaves more than 30 ps off, with their figures
+# Gates and far-off leaves
 proc ::clock_align::report {root_net target} {
     walk $root_net
     set measured [measure_units]

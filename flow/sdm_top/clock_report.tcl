@@ -10,11 +10,13 @@ read_db $::env(CLOCK_ODB)
 source $::env(LAYER_PARASITICS_FILE)
 set corner [lindex $::env(CORNERS) 0]
 
-# The functional view of the constraints, as sign-off reads it
+# Functional constraints, as in sign-off
 set ::env(SIGNOFF_MODE) func
 set ::clock_tree_built 1
 source $::env(TOP_SDC_FILE)
 set_propagated_clock [all_clocks]
+
+# Extracted or estimated parasitics
 if {[info exists ::env(CLOCK_SPEF)] && [file exists $::env(CLOCK_SPEF)]} {
     read_spef $::env(CLOCK_SPEF)
 } else {
@@ -25,8 +27,7 @@ if {[info exists ::env(CLOCK_SPEF)] && [file exists $::env(CLOCK_SPEF)]} {
 # Tile insertion from its view
 # ==============================================================================
 
-# The view gives the earliest and latest register of the tile as the rising
-# edge's min and max clock tree path.
+# Clock tree path bounds
 set tile_lib [lsearch -inline -glob $::env([string toupper $corner]_LIB_FILES) *sdm_tile*]
 set text [read [open $tile_lib]]
 regexp {timing_type : min_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $text -> tile_min
@@ -36,6 +37,7 @@ regexp {timing_type : max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("(
 # Arrivals
 # ==============================================================================
 
+# Rising arrivals by clock (ps)
 proc arrival {pin side} {
     set vertex [lindex [$pin vertices] 0]
     set found {}
@@ -51,8 +53,7 @@ proc arrival {pin side} {
 sta::worst_slack_cmd max
 sta::worst_slack_cmd min
 
-# Registers with early, late and middle arrival. The middle time is the one
-# that the port budgets take, and the insertion limit is read on the late time.
+# Early, late and middle arrivals
 set sinks {}
 foreach pin [sta::all_registers -clock_pins] {
     if {![regexp {^(SDFH|DFF)} [get_property [$pin instance] ref_name]]} continue
@@ -66,8 +67,7 @@ foreach pin [sta::all_registers -clock_pins] {
 }
 set registers [dict size $sinks]
 
-# Table clock pins count as register sinks, and tile registers through the
-# tile's view.
+# Table and tile sinks
 set blocks [concat [get_cells -hierarchical -filter "ref_name =~ fakeram*" *] \
     [get_cells -hierarchical -filter "ref_name == sdm_tile" *]]
 foreach inst $blocks {
@@ -126,15 +126,12 @@ puts [format "Flat block: %.1f to %.1f ps, skew %.1f ps" $flat_low $flat_high [e
 # Registers on port paths
 # ==============================================================================
 
-# Scan inputs reach only the scan flops' SI pins, which case analysis blocks in
-# the functional mode, and the resets keep a bound from the pin, so neither
-# is a port budget.
+# Register cells
 proc is_register {inst} {
     return [regexp {^(SDFH|DFF)} [[$inst getMaster] getName]]
 }
 
-# Registers reached from the named ports through logic, forward from inputs
-# and backward from outputs
+# Registers behind the ports
 proc port_registers {patterns} {
     set block [ord::get_db_block]
     set found {}
@@ -183,9 +180,8 @@ proc port_registers {patterns} {
     return [dict keys $found]
 }
 
-# Scan inputs reach only the scan flops' SI pins, which case analysis blocks in
-# the functional mode, and the resets keep a bound from the pin, so neither
-# is a port budget.
+# Scan inputs and resets carry no port budget. Case analysis blocks the SI pins
+# in the functional mode, and the resets keep a bound from the pin.
 set port_registers {}
 foreach name [port_registers {sym_* s_axi_*}] {
     dict set port_registers $name input
@@ -194,6 +190,7 @@ foreach name [port_registers {llr_* s_axi_* axi_phase axi_in_reset scan_out*}] {
     dict set port_registers $name output
 }
 
+# Worst offset from the mean
 foreach clock {clk axi_clk} {
     set mean [dict get $means $clock register]
     set worst 0

@@ -10,8 +10,7 @@ proc is_tree_buffer {inst} {
     return [regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]
 }
 
-# Nets of the tree below a root through buffers and inverters, stopping at
-# clock gates. A leaf net drives sinks only.
+# Leaf nets below a root
 proc leaf_nets {root} {
     set leaves {}
     set pending [list $root]
@@ -41,7 +40,7 @@ proc leaf_nets {root} {
     return $leaves
 }
 
-# Slow-corner arrival of the rising clock edge at a pin, in ps
+# Slow rising arrival (ps)
 proc clock_arrival {iterm clock} {
     sta::worst_slack_cmd max
     sta::worst_slack_cmd min
@@ -54,10 +53,7 @@ proc clock_arrival {iterm clock} {
 # Table clock pins on the register tree
 # ==============================================================================
 
-# Each table joins a leaf net of the register tree within reach of its clock
-# pin, the one whose arrival is nearest to the mean register arrival. The
-# builder's delay chains end in leaf nets too, and the nearest of those can
-# clock a table hundreds of ps after the registers.
+# Mean register arrival
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 sta::worst_slack_cmd max
@@ -72,6 +68,9 @@ foreach pin [sta::all_registers -clock_pins] {
 set register_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
 set reach [ord::microns_to_dbu 60]
 
+# Each table joins the leaf net within reach whose arrival is nearest the
+# register mean. The nearest leaf can end one of the builder's delay chains and
+# clock the table hundreds of ps after the registers.
 foreach entry $::table_clock_pins {
     lassign $entry inst root
     set iterm [$inst findITerm clk]
@@ -91,9 +90,7 @@ foreach entry $::table_clock_pins {
             set best_distance $distance
         }
     }
-    # The table gets a buffer of its own beside its pin, fed from the tap
-    # that feeds the chosen leaf, so that the alignment below moves it as a
-    # branch of its own.
+    # Separate branch per table
     set tap [[[[$best getFirstOutput] getInst] findITerm A] getNet]
     set name "clkalign_table_[incr ::clock_align::counter]"
     set buffer [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $::clock_align::leaf_master] $name]
@@ -112,12 +109,9 @@ foreach entry $::table_clock_pins {
 # Branch alignment
 # ==============================================================================
 
-# Every clock gate and leaf buffer, the tables' own buffers among them, is
-# brought to one arrival of its sinks. The tiles count with their own
-# insertion, midway between the earliest and latest register of the slow
-# view. The divider's gate is one of the branches, which brings its axi_clk
-# registers to the arrival of the clk registers. The generated clock is taken
-# off while this is measured, so that clk itself is traced through the gate.
+# Tile insertion, slow view
+# Each tile counts with its own insertion, midway between the earliest and
+# latest register of its slow view.
 set tile_lib [lsearch -inline -glob $::env(SLOW_LIB_FILES) *sdm_tile*]
 set text [read [open $tile_lib]]
 regexp {timing_type : min_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $text -> tile_min
@@ -128,11 +122,15 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
 }
 
+# The generated clock is taken off while branches are measured, so that clk is
+# traced through the divider's gate and the axi_clk registers are brought to the
+# arrival of the clk registers.
 set block [ord::get_db_block]
 delete_generated_clock [get_clocks axi_clk]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Four alignment passes
 set clock_root [[$block findBTerm clk] getNet]
 set align_target ""
 for {set pass 0} {$pass < 4} {incr pass} {
@@ -142,12 +140,10 @@ for {set pass 0} {$pass < 4} {incr pass} {
     estimate_parasitics -placement
 }
 
-# Leaf slew is held to 45 ps against a limit of 60 ps at TT, because the
-# routed slew comes out about a quarter above the placement estimate. Tap
-# nets, which feed gates and buffers only, are held to 150 ps at SS against
-# 320 ps, because their routed slew comes out up to 1.4 times the estimate.
-# Split and alignment alternate until nothing is split, because alignment can
-# load a tap anew.
+# Leaves are split above 45 ps against the 60 ps limit at TT, and taps above
+# 150 ps against 320 ps at SS, because routed slew comes out about a quarter
+# above the placement estimate on leaves and up to 1.4 times on taps. Split and
+# alignment alternate, because alignment can load a tap anew.
 set tap_limit 150.0
 for {set round 1} {$round <= 3} {incr round} {
     set split [::clock_align::split_leaves $clock_root 45.0]
@@ -163,6 +159,8 @@ for {set round 1} {$round <= 3} {incr round} {
         estimate_parasitics -placement
     }
 }
+
+# Result and slow clock pins
 puts "Clock branch alignment, result"
 ::clock_align::report $clock_root $align_target
 set slow [::clock_align::slow_pins $tap_limit]
@@ -175,8 +173,7 @@ foreach entry [lrange $slow 0 9] {
 # Scan chains by clock branch
 # ==============================================================================
 
-# The top's own chains only. The tile chains pass through the tiles, whose
-# ends stay on their ports.
+# Top chains only
 source [file join [file dirname [file normalize [info script]]] .. scan_restitch.tcl]
 set scan_chains {}
 for {set bit 32} {$bit < 40} {incr bit} {
@@ -189,9 +186,9 @@ for {set bit 32} {$bit < 40} {incr bit} {
 # ==============================================================================
 
 # The AXI registers are timed on clk through the divider's gate, so that each
-# corner has its own latency. With axi_clk every second clk edge, paths
-# between them and at their ports get two cycles. Sign-off times axi_clk
-# itself, one corner a session.
+# corner has its own latency (sign-off times axi_clk itself). Paths between them
+# and at their ports get two cycles, because axi_clk takes every second clk
+# edge.
 set ::clock_tree_built 1
 set ::sdm_top_flow_clk_only 1
 source $::env(TOP_SDC_FILE)
@@ -201,9 +198,9 @@ foreach {from to} [list $axi_inputs $axi_registers $axi_registers $axi_registers
     set_multicycle_path 1 -hold  -from $from -to $to
 }
 
-# The functional constraints take no hold check on the reset inputs. Scan
-# shift times them as plain inputs against the mean register arrival, so the
-# flow repairs their hold that way.
+# The reset inputs get a hold check against the mean register arrival, as scan
+# shift times them. The functional constraints take none, because a
+# synchronizer takes any arrival.
 set reset_ports [get_ports {rst_n axi_rst_n}]
 set_input_delay {*}$clk_outside -min 0 $reset_ports
 unset_path_exceptions -hold -from $reset_ports
@@ -213,8 +210,8 @@ estimate_parasitics -placement
 # Repair
 # ==============================================================================
 
-# Shift paths between branches of the tree need more hold buffers than the
-# resizer's default limit of a fifth of the instances.
+# The hold buffer limit is raised to 35%, because shift paths between branches
+# of the tree need more than the default fifth of the instances.
 repair_timing_helper -max_buffer_percent 35
 global_connect
 detailed_placement

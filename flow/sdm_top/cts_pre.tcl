@@ -2,9 +2,9 @@
 # cts_pre.tcl    Table clock pins off the tree builder
 # ------------------------------------------------------------------------------
 
-# The tree builder puts the table macros on the hard-block tree beside the
-# tiles, which clocks them far from their registers. Their clock pins are
-# taken off here and hung on the register tree once it is built.
+# Table clock pins are taken off before the tree is built and joined to the
+# register tree afterwards. The builder would otherwise put the tables on the
+# hard-block tree beside the tiles, far from their registers.
 set ::table_clock_pins {}
 foreach inst [[ord::get_db_block] getInsts] {
     if {![string match fakeram* [[$inst getMaster] getName]]} continue

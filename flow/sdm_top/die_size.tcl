@@ -6,8 +6,7 @@
 # Areas by query
 # ==============================================================================
 
-# Blocks and cells count at their outlines over the core, as the tile counts
-# its own core. The blocks' row keep-outs (MACRO_HALO) stay out of the count.
+# Outline areas, halos excluded
 set block_area 0.0
 set cell_area 0.0
 set block_count 0
@@ -38,8 +37,8 @@ set core_area   [expr {($block_area + $cell_area) / $utilization}]
 set core_height [expr {sqrt($core_area / $ratio)}]
 set core_width  [expr {$ratio * $core_height}]
 
-# Core sides go up to 2.16 um, a common multiple of the row height, the site
-# width and the M4 and M5 track pitches. The margin is 2.16 um too.
+# Core sides round up to 2.16 um, a common multiple of the row height, the site
+# width and the M4 and M5 track pitches.
 set grid 2.16
 set core_width  [expr {$grid * ceil($core_width / $grid - 1e-9)}]
 set core_height [expr {$grid * ceil($core_height / $grid - 1e-9)}]
@@ -70,5 +69,6 @@ puts [format "  tile                     %.3f x %.3f um" $tile_width $tile_heigh
 puts [format "  tile row                 %.2f um" $row_width]
 puts [format "  table band               %.2f um" $band_height]
 
+# Die and core areas
 set ::env(DIE_AREA)  "0 0 $width $height"
 set ::env(CORE_AREA) "$margin $margin [expr {$width - $margin}] [expr {$height - $margin}]"

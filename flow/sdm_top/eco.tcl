@@ -4,31 +4,30 @@
 
 source $::env(SCRIPTS_DIR)/load.tcl
 
-# The flow's constraints time the AXI registers on clk, so that each corner
-# keeps its own latency.
+# Flow constraints, AXI on clk
 load_design 6_final.odb 6_final.sdc
 
 # Routing layers as in the flow
 source $::env(PRE_GLOBAL_ROUTE_TCL)
 set_propagated_clock [all_clocks]
 
+# Routed parasitics, both corners
 foreach corner {slow fast} {
     read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
 }
 
-# A net that the repair adds or changes is estimated from its Steiner tree
-# with the layer parasitics of set_rc.tcl. It has no extracted parasitics,
-# and without a source of estimates the resizer would time it as if its loads
-# sat on its driver. Every other net keeps its extracted parasitics.
+# New and changed nets are estimated from placement, because the resizer would
+# otherwise time them as if their loads sat on the driver. Every other net keeps
+# its extracted parasitics.
 est::set_parasitics_src placement
 
 # ==============================================================================
 # Scan shift view of the resets
 # ==============================================================================
 
-# The functional constraints take no hold check on the reset inputs, which
-# count from the clock edge itself. Scan shift times them as plain inputs
-# against the mean register arrival, so the ECO checks their hold that way.
+# The reset inputs get a hold check against the mean register arrival, as scan
+# shift times them. The functional constraints take none, because the resets
+# count from the clock edge itself.
 source /opt/signoff/sdc.tcl
 set reset_ports [get_ports {rst_n axi_rst_n}]
 set_input_delay {*}[at_mean_arrival clk] -min 0 $reset_ports
@@ -38,6 +37,7 @@ unset_path_exceptions -hold -from $reset_ports
 # Repair
 # ==============================================================================
 
+# Instance masters and locations
 proc state_of {block} {
     set found {}
     foreach inst [$block getInsts] {
@@ -48,6 +48,7 @@ proc state_of {block} {
     return $found
 }
 
+# Slack before repair
 set block [ord::get_db_block]
 set before [state_of $block]
 
@@ -68,6 +69,7 @@ repair_design -slew_margin 15 -cap_margin 15 -verbose
 repair_timing -setup -setup_margin 10 -skip_buffer_removal -verbose
 repair_timing -hold -hold_margin 5 -setup_margin 0 -verbose
 
+# Legalize repaired cells
 set_placement_padding -global \
     -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
     -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
@@ -78,10 +80,7 @@ check_placement -verbose
 # Reroute
 # ==============================================================================
 
-# Every signal net loses its wires and is routed again from the guides. A
-# route of only the changed nets can stop with DRT-1231 on pins of untouched
-# nets that it can no longer reach, and leaves shorts where moved cells lie
-# under old wires.
+# Nets on changed instances
 set touched {}
 set after [state_of $block]
 dict for {name state} $after {
@@ -96,6 +95,9 @@ dict for {name state} $after {
 set changed [expr {[dict size $after] - [dict size $before]}]
 utl::report "ECO: [dict size $touched] nets on changed instances, $changed instances added"
 
+# Every signal net is routed again from the guides. A route of the changed nets
+# alone can stop with DRT-1231 on pins that it can no longer reach, and leaves
+# shorts where moved cells lie under old wires.
 global_route -end_incremental
 foreach net [$block getNets] {
     if {[$net isSpecial]} continue
@@ -111,6 +113,7 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 
+# Final slack and results
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min

@@ -17,11 +17,10 @@ proc fail {text} {
 # Sign-off parasitics
 # ==============================================================================
 
-# The tree builder escapes the slashes in the names that it gives under the
-# kept lane modules, and the sign-off extraction writes them plain. Those nets
-# and instances take the plain names while the files are read and their own
-# names after, because otherwise the drivers of the lanes' gated clocks get no
-# parasitics and are timed at wire load.
+# Names that the tree builder escapes under the kept lane modules are made plain
+# while the files are read, as the sign-off extraction writes them. Otherwise
+# the drivers of the lanes' gated clocks get no parasitics and are timed at wire
+# load.
 proc read_signoff_parasitics {} {
     set block [ord::get_db_block]
     set escaped {}
@@ -49,16 +48,15 @@ proc read_signoff_parasitics {} {
 }
 read_signoff_parasitics
 
-# A net that the repair adds or changes is estimated from its Steiner tree
-# with the layer parasitics of set_rc.tcl. It has no extracted parasitics,
-# and without a source of estimates the resizer would time it with no wire
-# at all. Every other net keeps its extracted parasitics.
+# Estimates for changed nets
 est::set_parasitics_src placement
 
 # ==============================================================================
 # Scan shift view of the resets, as in the first round
 # ==============================================================================
 
+# The reset inputs get a hold check against the mean register arrival, as scan
+# shift times them.
 source /opt/signoff/sdc.tcl
 set reset_ports [get_ports {rst_n axi_rst_n}]
 set_input_delay {*}[at_mean_arrival clk] -min 0 $reset_ports
@@ -75,10 +73,10 @@ if {![regexp -line {^set_clock_uncertainty -setup ([\d.]+) clk$} $sdc_text -> cl
     fail "no setup uncertainty on clk in 6_final.sdc"
 }
 
-# Paths into the tiles get 50 ps more setup uncertainty. The tile's timing
-# view has scalar setup checks, characterized at a sharp input edge and
-# without the early clock derate, and flat timing finds less slack on these
-# paths than the view gives.
+# Paths into the tiles get 50 ps more setup uncertainty, because flat timing
+# finds less slack on them than the tile's view gives. The view has scalar setup
+# checks, characterized at a sharp input edge and without the early clock
+# derate.
 set tile_margin 50
 set tile_clocks [get_pins u_tile*/clk]
 if {[llength $tile_clocks] != 8} {
@@ -91,11 +89,9 @@ utl::report "ECO round 2: setup uncertainty [expr {$clock_setup + $tile_margin}]
 # Sharp edges at the tiles' inputs
 # ==============================================================================
 
-# A slow edge at a tile input slows the tile's first cell, which the view
-# does not see because its setup checks assume a sharp edge. Each tile input
-# under tile_input_slack of setup slack, margin included, and over
-# tile_input_slew of slew gets a buffer beside its pin to drive a short wire
-# alone.
+# A tile input under tile_input_slack of setup slack, margin included, and over
+# tile_input_slew of slew gets a buffer beside its pin. The view does not see
+# the slow edge, because its setup checks assume a sharp one.
 set tile_input_slew  100.0
 set tile_input_slack 100.0
 set tile_input_cell  BUFx4f_ASAP7_75t_L
@@ -120,10 +116,9 @@ proc slow_tile_inputs {} {
 # Hold margin at the top's first scan registers
 # ==============================================================================
 
-# The top registers that the scan inputs reach get 15 ps more hold
-# uncertainty. Flat timing takes the scan inputs' latency from a register near
-# the mean of all registers, the tiles' among them, and finds hold short on
-# some of these paths where the top's own view finds it met.
+# The top registers that the scan inputs reach get 15 ps more hold uncertainty.
+# Flat timing takes the scan inputs' latency from a register near the mean of
+# all registers, tiles included, and finds hold short on some of these paths.
 if {![regexp -line {^set_clock_uncertainty -hold ([\d.]+) clk$} $sdc_text -> clock_hold]} {
     fail "no hold uncertainty on clk in 6_final.sdc"
 }
@@ -165,6 +160,8 @@ proc scan_firsts {} {
     }
     return [dict keys $found]
 }
+
+# Hold uncertainty at their clocks
 set firsts {}
 foreach name [scan_firsts] {
     dict set firsts $name 1
@@ -196,6 +193,7 @@ set port_worst [lindex [::port_align::worst] 0]
 # Repair
 # ==============================================================================
 
+# Instance masters and locations
 proc state_of {block} {
     set found {}
     foreach inst [$block getInsts] {
@@ -232,6 +230,7 @@ proc slew_violators {} {
     return $pins
 }
 
+# State before repair
 set block [ord::get_db_block]
 set before [state_of $block]
 report_state "before repair"
@@ -262,6 +261,7 @@ if {$setup_slack >= 0 && $hold_slack >= 0 && [dict size $over_limit] == 0 && [ll
     exit 0
 }
 
+# Port register alignment
 remove_fillers
 global_route -start_incremental
 
@@ -269,23 +269,21 @@ set_dont_use $::env(DONT_USE_CELLS)
 utl::report "ECO round 2: [::port_align::run] clock buffers resized for the port registers"
 
 # The extracted parasitics are read again, because the alignment leaves every
-# net on its estimate. Only the nets that it created stay estimated. The
-# source is set again after the read, or the resizer stops with EST-0104.
+# net on its estimate. The source is set again after the read, or the resizer
+# stops with EST-0104.
 read_signoff_parasitics
 est::set_parasitics_src placement
 
-# Slew is repaired to 85% of the kit's Liberty limit of 320 ps. The margin is
-# wide because a full route also moves the slew of nets that no repair
-# touched, as make top-route-variation measures.
+# Slew is repaired to 85% of the kit's 320 ps limit, because a full route also
+# moves the slew of untouched nets, as make top-route-variation measures.
 set slew_limit 320
 set slew_target [expr {0.85 * $slew_limit}]
 set_max_transition $slew_target [current_design]
 repair_design -cap_margin 15 -verbose
 
-# The repair buffers a net by its estimated tree, which is shorter than some
-# routed nets, so a few drivers stay over the target on their routed
-# parasitics. Those drivers are sized up, one step of drive a pass, while their
-# nets and parasitics stay as they are.
+# Drivers still over the target on their routed parasitics are sized up one step
+# a pass, with their nets left as they are. The repair buffers by the estimated
+# tree, which is shorter than some routed nets.
 proc drive_of {master} {
     if {![regexp {^([A-Za-z0-9]+?)x(\d+)(p\d+)?(f?)_ASAP7_75t_([A-Z]+)$} $master -> family whole part variant vt]} {
         return {}
@@ -412,12 +410,12 @@ utl::report "ECO round 2: $buffered tile inputs buffered"
 # global route with GRT-0703.
 repair_timing -setup -setup_margin 10 -skip_buffer_removal -verbose
 
-# Hold is repaired 15 ps over its limit. The clock nets that a round changes
-# are routed again, which can turn a met hold check into a violation between
-# input registers whose branch the port alignment moved.
+# Hold is repaired with a 15 ps margin, because routing the changed clock nets
+# again can break hold between input registers whose branch the port alignment
+# moved.
 repair_timing -hold -hold_margin 15 -setup_margin 0 -verbose
 
-# Legalization of new and resized cells only
+# Legalize changed cells only
 set repaired [state_of $block]
 set statuses {}
 foreach inst [$block getInsts] {
@@ -454,8 +452,8 @@ dict for {name state} $before {
     }
 }
 
-# Cells within a halo of a changed cell. Their nets are routed again too,
-# because their pin access and the wires near them change.
+# Nets of cells within a halo of a changed cell are routed again too, because
+# their pin access and the wires near them change.
 set dbu [$block getDbUnitsPerMicron]
 set bucket [expr {5 * $dbu}]
 set halo_x [expr {2 * $dbu}]
@@ -490,7 +488,7 @@ foreach inst $changed {
     }
 }
 
-# Nets of changed cells and the halo
+# Nets to route
 set touched {}
 set reroute {}
 foreach inst $changed {
@@ -519,8 +517,7 @@ utl::report "ECO round 2: [dict size $touched] nets on them, [dict size $reroute
 
 global_route -end_incremental
 
-# With ECO2_FULL_ROUTE=1, which the make recipe sets, every signal net is
-# routed again from the guides. Otherwise only the nets above are.
+# Full or local reroute
 set full_route [expr {[info exists ::env(ECO2_FULL_ROUTE)] && $::env(ECO2_FULL_ROUTE) eq "1"}]
 if {$full_route} {
     set reroute {}
@@ -538,11 +535,10 @@ dict for {name net} $reroute {
     }
 }
 
-# A local route can stop with DRT-1231 on a pin of a kept net that the router
-# cannot reach. The round then fails here rather than routing a second time
-# in the same session, because such a second route leaves violations that no
-# iteration clears. With TOP_ECO2_FULL_ROUTE=0 the make recipe then runs the
-# round again from the same database with ECO2_FULL_ROUTE=1.
+# The round fails on any violation left rather than routing a second time,
+# because a second route in the same session leaves violations that no iteration
+# clears. A local route can stop with DRT-1231 on a pin of a kept net, and make
+# then repeats the round with ECO2_FULL_ROUTE=1.
 set drc_report $::env(REPORTS_DIR)/eco2_route_drc.rpt
 file delete $drc_report
 detailed_route -output_drc $drc_report -or_seed $::env(OR_SEED) -verbose 1
@@ -561,6 +557,6 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 
-# Constraints as read, without this round's margins
+# SDC as read, without margins
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 file copy -force $::env(RESULTS_DIR)/6_final.sdc $::env(RESULTS_DIR)/6_1_fill.sdc

@@ -7,11 +7,11 @@ TOP_WORK    := $(abspath $(BUILD)/sdm_top)
 TOP_RESULTS := $(TOP_WORK)/results/asap7/sdm_top/base
 TOP_LOGS    := $(TOP_WORK)/logs/asap7/sdm_top/base
 
-# The platform sets its own list, so the flop without a scan twin is added here
-# on make's command line.
+# The whole list goes on make's command line, because the platform sets its own.
+# DFFHQx4 has no scan twin.
 TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4_ASAP7*
 
-# ABC hangs where TERM is unset and TMPDIR is long, so TMPDIR is kept short.
+# TMPDIR is kept short, because ABC hangs where TERM is unset and TMPDIR is long.
 TOP_ORFS = TMPDIR=/tmp $(MAKE) --no-print-directory -C $(TOP_WORK) -f $(FLOW_HOME)/Makefile \
            DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) \
            NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(TOP_DONT_USE)'
@@ -26,18 +26,16 @@ $(TOP_WORK):
 # Stage inputs
 # ==============================================================================
 
-# The flow's own make redoes a stage when an earlier stage's database or one
-# of the few hook scripts that it tracks is newer. The other inputs of each
-# stage are listed here, namely its titled sections of config.mk, copied out
-# on their own as the tile does, and its hook scripts. A stage whose stamp is
-# missing or older than one of them has its results removed, so that the flow
-# redoes it and every later stage. SLEW_MARGIN and CAP_MARGIN, in the clock
-# section, act at placement too.
+# A stage's results are removed when its stamp is older than a config section or
+# hook script that the flow's own make does not track, so that the flow redoes
+# it and every later stage. The clock section counts for placement too, because
+# SLEW_MARGIN and CAP_MARGIN act there.
 $(TOP_WORK)/settings/%.mk: $(TOP_CONFIG)
 	@mkdir -p $(@D)
 	@awk -v name="$*" 'previous ~ /^# =+$$/ && /^# / { inside = ($$2 == name) } inside { print } { previous = $$0 }' $< >$@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
+# Inputs of each stage
 TOP_STAGE_INPUTS_1 := $(addprefix $(TOP_WORK)/settings/,Design.mk Corners.mk Synthesis.mk Run.mk) \
                       constraints/sdm_top.sdc
 TOP_STAGE_INPUTS_2 := $(TOP_WORK)/settings/Floorplan.mk \
@@ -80,9 +78,7 @@ top-route: $(call TOP_STAMPS_UPTO,5) | $(TOP_WORK)
 top-final: $(call TOP_STAMPS_UPTO,5) | $(TOP_WORK)
 	set -o pipefail; $(TOP_ORFS) finish 2>&1 | tee $(TOP_WORK)/top-final.log
 
-# Timing ECO on the routed database, then the final report and GDS again. The
-# database before it is kept as 6_final_pre_eco.odb, and a stamp keeps the
-# ECO from running twice on one route.
+# Timing ECO, once per route
 top-eco: top-final
 	$(MAKE) --no-print-directory $(TOP_RESULTS)/eco.done
 
@@ -94,14 +90,9 @@ $(TOP_RESULTS)/eco.done: $(wildcard $(TOP_RESULTS)/5_route.odb) flow/sdm_top/eco
 	set -o pipefail; $(TOP_ORFS) do-6_report do-gds 2>&1 | tee -a $(TOP_WORK)/top-eco.log
 	touch $@
 
-# Second ECO stage on the parasitics that the sign-off command extracts from
-# the database before it, in rounds until a round finds nothing to repair. The
-# database before the stage is kept as 6_final_pre_eco2.odb.
-#
-# Each round routes every signal net again (TOP_ECO2_FULL_ROUTE=1). The local
-# route of only the touched nets and their neighbors (TOP_ECO2_FULL_ROUTE=0,
-# with the full route as fallback) can stop with DRT-1231 and leave
-# violations across the die.
+# Each round routes every signal net again (TOP_ECO2_FULL_ROUTE=1), because the
+# local route of only the touched nets and their neighbors can stop with
+# DRT-1231 and leave violations across the die.
 TOP_ECO2_SIGNOFF    := $(TOP_WORK)/eco2_signoff
 TOP_ECO2_ROUNDS     ?= 2
 TOP_ECO2_FULL_ROUTE ?= 1
@@ -114,6 +105,8 @@ TOP_ECO2_ROUND = $(TOP_ECO2_RUN) RUN_LOG_NAME_STEM=6_eco2_$$round 2>&1 | tee -a 
                  $(TOP_ECO2_RUN) RUN_LOG_NAME_STEM=6_eco2_$${round}_full ECO2_FULL_ROUTE=1 \
                      2>&1 | tee -a $(TOP_WORK)/top-eco2.log
 endif
+
+# ECO rounds on sign-off parasitics
 top-eco2: top-eco
 	$(MAKE) --no-print-directory $(TOP_RESULTS)/eco2.done
 
@@ -134,11 +127,11 @@ $(TOP_RESULTS)/eco2.done: $(TOP_RESULTS)/eco.done flow/sdm_top/eco2.tcl flow/sdm
 # Checks
 # ==============================================================================
 
-# Power sources of the sign-off configuration, from the built grid
+# Bump list from the grid
 top-bumps:
 	BUMPS_ODB=$(TOP_RESULTS)/2_floorplan.odb openroad -exit -no_init -no_splash flow/sdm_top/bumps.tcl
 
-# Flat insertion and skew, one corner a session
+# Flat insertion and skew
 TOP_CLOCK_ODB ?= $(TOP_RESULTS)/4_cts.odb
 top-clocks:
 	set -o pipefail; for corner in slow fast; do \
@@ -146,7 +139,7 @@ top-clocks:
 	        CORNERS=$$corner CLOCK_ODB=$(TOP_CLOCK_ODB) 2>&1 | grep -A40 '^Corner' || exit 1; \
 	done | tee $(TOP_WORK)/clocks.txt
 
-# Layout picture of the routed top, or of the latest database before the GDS
+# Layout picture
 TOP_PICTURE := $(TOP_WORK)/sdm_top.png
 TOP_PICTURE_ODB = $(lastword $(wildcard $(addprefix $(TOP_RESULTS)/,3_place.odb 4_cts.odb 5_1_grt.odb 5_route.odb)))
 top-picture:
@@ -169,7 +162,7 @@ top-clean:
 # Hand-off views
 # ==============================================================================
 
-# TOP_HANDOFF_SOURCE can name any folder that holds the routed 6_final files.
+# Hand-off folders
 TOP_HANDOFF_SOURCE ?= $(TOP_RESULTS)
 TOP_HANDOFF        ?= $(BUILD)/views/sdm_top
 TOP_HANDOFF_WORK   ?= $(TOP_WORK)
@@ -181,7 +174,7 @@ TOP_SDC_VIEWS      := $(foreach mode,$(TOP_MODES),$(TOP_HANDOFF)/sdm_top_$(mode)
 TOP_SPEF_VIEWS     := $(foreach corner,$(TOP_CORNERS),$(TOP_HANDOFF)/sdm_top_$(corner).spef)
 TOP_EXTRACTION     := $(TOP_HANDOFF_WORK)/views_signoff
 
-# Mode constraints as the sign-off configuration pairs them
+# Constraints of each mode
 TOP_MODE_SDC_func  := constraints/sdm_top.sdc
 TOP_MODE_SDC_shift := constraints/sdm_top_shift.sdc
 
@@ -200,9 +193,8 @@ $(TOP_LEF_VIEW): $(TOP_HANDOFF_SOURCE)/6_final.odb flow/sdm_top/abstract.tcl
 	    RUN_LOG_NAME_STEM=views_lef TOP_HANDOFF_SOURCE=$(abspath $(TOP_HANDOFF_SOURCE)) \
 	    TOP_HANDOFF=$(abspath $(TOP_HANDOFF)) 2>&1 | tee $(TOP_HANDOFF_WORK)/top-views-lef.log
 
-# Timing views from the hand-off netlist and the sign-off extraction, one
-# session a corner, because a session with several corners gives the fast
-# view the slow clock-to-output and hides hold misses
+# One session a corner, because a session with several corners gives the fast
+# view the slow clock-to-output and hides hold misses.
 $(TOP_LIB_VIEWS) &: $(TOP_SPEF_VIEWS) $(TOP_HANDOFF)/sdm_top.v constraints/sdm_top.sdc flow/timing_view.tcl \
                     $(foreach corner,$(TOP_CORNERS),$(TILE_VIEWS)/sdm_tile_$(corner).lib)
 	@mkdir -p $(TOP_HANDOFF) $(TOP_HANDOFF_WORK)
@@ -221,9 +213,7 @@ $(TOP_LIB_VIEWS) &: $(TOP_SPEF_VIEWS) $(TOP_HANDOFF)/sdm_top.v constraints/sdm_t
 	    test -s $(TOP_HANDOFF)/sdm_top_$$corner.lib -a -s $(TOP_HANDOFF)/sdm_top_$${corner}_early.lib || exit 1; \
 	done
 
-# Each mode's constraints are read in a session of their own on the built
-# tree, as sign-off reads them, and written with the reference registers of
-# the port budgets resolved.
+# Mode constraints, references resolved
 $(TOP_SDC_VIEWS) &: $(addprefix $(TOP_HANDOFF_SOURCE)/6_final.,odb spef) flow/sdm_top/abstract.tcl \
                     $(foreach mode,$(TOP_MODES),$(TOP_MODE_SDC_$(mode))) \
                     $(TILE_VIEWS)/sdm_tile_slow.lib
@@ -238,9 +228,8 @@ $(TOP_SDC_VIEWS) &: $(addprefix $(TOP_HANDOFF_SOURCE)/6_final.,odb spef) flow/sd
 	    test -s $(TOP_HANDOFF)/sdm_top_$$mode.sdc || exit 1; \
 	done
 
-# Parasitics at each corner from the sign-off command's own extraction. Its
-# configuration names the database in TOP_RESULTS, so a hand-off from another
-# folder must hold the same database.
+# The hand-off database must equal the one in TOP_RESULTS, because the sign-off
+# configuration extracts that one.
 $(TOP_SPEF_VIEWS) &: $(TOP_HANDOFF_SOURCE)/6_final.odb signoff/sdm_top.toml
 	@mkdir -p $(TOP_HANDOFF) $(TOP_HANDOFF_WORK)
 	@cmp -s $(TOP_HANDOFF_SOURCE)/6_final.odb $(TOP_RESULTS)/6_final.odb || \

@@ -21,9 +21,9 @@ proc snap {value grid} {
     return [expr {$grid * round($value / $grid)}]
 }
 
-# Moves a block so that its signal pins lie on the routing tracks of their
-# layers. Mirrored copies need this, because their pins are offset by the
-# block's size instead of its origin.
+# A block is moved so that its signal pins lie on their layers' tracks. Mirrored
+# copies need this, because their pins are offset by the block's size instead of
+# its origin.
 proc snap_pins_to_tracks {inst} {
     set block [ord::get_db_block]
     set moved {}
@@ -58,6 +58,7 @@ proc snap_pins_to_tracks {inst} {
     }
 }
 
+# Place, snap and lock
 proc place_block {inst x y orientation} {
     $inst setOrient $orientation
     $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
@@ -102,10 +103,9 @@ set grid    0.192
 # Tile rows
 # ==============================================================================
 
-# Lane i owns column i. North tiles sit at the top of the core in R0 with their
-# pins on the south edge, south tiles at the bottom in MX, so that every tile
-# faces the table band. The pitch is rounded down to the placement grid, so
-# that no channel grows beyond its width.
+# North tiles (R0) and south tiles (MX) both turn their pin edge to the table
+# band. The pitch rounds down to the placement grid, so that no channel grows
+# beyond its width.
 set pitch       [expr {$grid * floor(($tile_width + $channel) / $grid)}]
 set row_width   [expr {$lanes * $tile_width + ($lanes - 1) * ($pitch - $tile_width)}]
 set west_margin [expr {(($core_x1 - $core_x0) - $row_width) / 2}]
@@ -115,6 +115,7 @@ set south_y     [expr {$grid * ceil($core_y0 / $grid)}]
 set band_y0     [expr {$south_y + $tile_height}]
 set band_y1     $north_y
 
+# Even tiles north, odd south
 puts "Tile rows"
 foreach inst $tiles {
     regexp {u_tile(\d+)} [$inst getName] -> number
@@ -131,23 +132,21 @@ foreach inst $tiles {
 # Table band
 # ==============================================================================
 
-# In each column the two tables stand back to back with their pin edges facing
-# a shared logic channel. The index table (MY) faces the slicer and fold logic,
-# the neighbor table (R0) the row capture and tile feed. The channel lies under
-# the west half of the tiles, where their neighbor row pins are. Where the tile
-# pitch is too small for the channel, the band columns are spread wider.
+# Table pairs back to back
 set table_pair    [expr {$index_width + $neighbor_width + 2 * $halo}]
 set band_pitch    [expr {max($pitch, $table_pair + $::env(TABLE_CHANNEL))}]
 set logic_channel [expr {$band_pitch - $table_pair}]
 set band_middle   [expr {$row_x0 + $row_width / 2 - $tile_width / 4}]
 set table_y       [snap [expr {($band_y0 + $band_y1 - $table_height) / 2}] $grid]
 
+# Band within the core
 set band_west [expr {$band_middle - ($lanes - 1) / 2.0 * $band_pitch - $logic_channel / 2 - $index_width}]
 set band_east [expr {$band_middle + ($lanes - 1) / 2.0 * $band_pitch + $logic_channel / 2 + $neighbor_width}]
 if {$band_west < $core_x0 + $halo || $band_east > $core_x1 - $halo} {
     utl::error FLW 903 "Table band from [format %.2f $band_west] to [format %.2f $band_east] um leaves the core."
 }
 
+# Tables by lane
 puts "Table band"
 foreach inst [concat $index_tables $neighbor_tables] {
     regexp {u_lane(\d+)} [$inst getName] -> lane

@@ -7,8 +7,7 @@ proc fail {text} {
     exit 1
 }
 
-# Setup, slew, capacitance and fanout at the slow corner in the functional
-# mode, hold at the fast corner in both modes, slew and capacitance there too
+# Rows of each session
 set session_corner [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : ""}]
 set margin_mode $::env(MARGIN_MODE)
 set expected_rows {slow,func 4 fast,func 3 fast,shift 1}
@@ -30,11 +29,10 @@ foreach input [list $::env(MARGIN_ODB) $::env(MARGIN_SPEF) $sdc_file] {
 # Design, constraints and parasitics
 # ==============================================================================
 
-# The kit's clock gates give their falling output arc the condition
-# "(ENA) + (!ENA * SE)", and the timer then disables the default rising arc
-# too. A gate held open by test_mode in shift mode would pass no rising edge,
-# and axi_clk would start at the gate output with no latency. Plain copies of
-# the kit's files get the condition removed, as the sign-off timer reads them.
+# Plain copies of the kit's Liberty files lose the condition
+# "(ENA) + (!ENA * SE)" on the clock gates' falling arc, as the sign-off timer
+# reads them. With it the timer disables the rising arc too, and in shift mode
+# axi_clk would start at the gate output with no latency.
 set liberty_dir $::env(MARGIN_LIBERTY)
 file mkdir $liberty_dir
 set lib_key "[string toupper $session_corner]_LIB_FILES"
@@ -59,13 +57,12 @@ foreach lib $::env($lib_key) {
 set ::env($lib_key) $libs
 puts "MARGIN $mended clock gate arc conditions removed"
 
+# Libraries and database
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(MARGIN_ODB)
 
-# The clock tree builder escapes the slashes in the names that it gives under
-# a kept module, and the sign-off extraction writes those names plain. They
-# are renamed here, in this session only, so that the parasitics find them.
+# Plain names for the SPEF
 set block [ord::get_db_block]
 foreach object [concat [$block getNets] [$block getInsts]] {
     if {[regsub -all {\\/} [$object getName] / plain]} {
@@ -73,15 +70,16 @@ foreach object [concat [$block getNets] [$block getInsts]] {
     }
 }
 
+# SPEF with its own divider
 proc read_parasitics {path} {
     sta::set_path_divider [lindex [exec grep -m1 {^\*DIVIDER} $path] 1]
     read_spef $path
     sta::set_path_divider /
 }
 
-# The SDC asks for clock arrivals when it sets the port budgets, so the
-# parasitics are read before it. They are read again after it, because a load
-# set once the timer holds a net's reduced model does not reach that model.
+# Parasitics are read before the SDC, whose port budgets ask for clock arrivals,
+# and again after it, because a load set once the timer holds a net's reduced
+# model does not reach that model.
 read_parasitics $::env(MARGIN_SPEF)
 set ::env(SIGNOFF_MODE) $margin_mode
 set ::clock_tree_built 1
@@ -89,13 +87,12 @@ source $sdc_file
 set_propagated_clock [all_clocks]
 read_parasitics $::env(MARGIN_SPEF)
 
+# Recovery, removal and gating checks
 set sta_recovery_removal_checks_enabled 1
 set sta_gated_clock_checks_enabled 1
 set_cmd_units -time ps -capacitance fF
 
-# Every net with a load must carry extracted parasitics, or its delays and
-# slews would be taken at wire load. Drivers without a load (the tree's dummy
-# loads) have nothing to annotate.
+# Unannotated loaded drivers fail
 sta::redirect_string_begin
 report_parasitic_annotation -report_unannotated
 set text [sta::redirect_string_end]
@@ -128,8 +125,7 @@ if {[llength $bare]} {
 
 set rows {}
 
-# Rows in table order, timing before slew, capacitance and fanout, and slow
-# before fast
+# Table order of the rows
 set row_order {setup,SS,func 1 hold,FF,func 2 hold,FF,shift 3 slew,SS,func 4 slew,FF,func 5
                capacitance,SS,func 6 capacitance,FF,func 7 fanout,SS,func 8}
 
@@ -149,7 +145,7 @@ proc ps {seconds} {
 # Path checks
 # ==============================================================================
 
-# Setup and hold take recovery, removal and clock gating checks with them.
+# Worst path over all checks
 proc path_row {class side} {
     set worst [sta::worst_slack_cmd $side]
     set ends [find_timing_paths -path_delay $side -sort_by_slack -group_path_count 1 -endpoint_path_count 1]
@@ -170,12 +166,13 @@ proc path_row {class side} {
     set arrival [ps [$end data_arrival_time]]
     set required [ps [$end data_required_time]]
 
-    # A later search frees the path ends of this one.
+    # This search comes last, because it frees the path ends of the one above.
     set violators [llength [find_timing_paths -path_delay $side -slack_max -1e-6 \
                                 -group_path_count 1000000 -endpoint_path_count 1]]
     add_row $class $arrival $required [ps $slack] ps $violators $where
 }
 
+# Setup slow, hold fast
 if {$margin_mode eq "func" && $session_corner eq "slow"} {
     path_row setup max
 }
@@ -187,9 +184,7 @@ if {$session_corner eq "fast"} {
 # Electrical checks
 # ==============================================================================
 
-# report_check_types prints one section for the class, a table header and
-# one line per pin, which is the worst pin alone or every violator. A class
-# with no limit anywhere prints no section.
+# Lines of a check report
 proc check_lines {class args} {
     set title [dict get {max_slew "max slew" max_capacitance "max capacitance" max_fanout "max fanout"} $class]
     sta::redirect_string_begin
@@ -215,6 +210,7 @@ proc check_lines {class args} {
     return $found
 }
 
+# Worst pin and violator count
 proc electrical_row {class label unit} {
     set worst [check_lines $class]
     if {[llength $worst] != 1} {
@@ -225,14 +221,14 @@ proc electrical_row {class label unit} {
     add_row $label $value $limit $slack $unit $violators $pin
 }
 
+# Slew and capacitance
 if {$margin_mode eq "func"} {
     electrical_row max_slew slew ps
     electrical_row max_capacitance capacitance fF
 }
 
-# Neither the kit's Liberty nor the SDC sets a fanout limit, so the timer
-# reports no fanout section. The largest fanout is then counted from the
-# netlist and shown with no limit.
+# The largest fanout is counted from the netlist and shown without a limit,
+# because neither the kit's Liberty nor the SDC sets one.
 if {$margin_mode eq "func" && $session_corner eq "slow"} {
     set worst [check_lines max_fanout]
     if {[llength $worst] == 1} {

@@ -16,8 +16,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Core grid
 # ==============================================================================
 
-# Rails and the lower straps follow the platform's standard-cell grid. M7
-# joins them, and the tiles' M6 straps, to the M8 and M9 mesh under the bumps.
+# Rails and straps
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
@@ -28,11 +27,13 @@ add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -off
 add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 3.4   -pitch 10.0 -offset 5.0 -extend_to_boundary
 add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 3.4   -pitch 10.0 -offset 5.0 -extend_to_boundary
 
+# Via connections
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
-# The default via arrays break the cut spacing rules of V6 and V8.
+# V6 and V8 take an explicit cut pitch, because the default via arrays break
+# their cut spacing rules.
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
@@ -41,7 +42,7 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # Tiles
 # ==============================================================================
 
-# The tiles' grid ends in M6 straps, reached from the M7 straps above them.
+# Tile M6 straps from M7
 define_pdn_grid -name tile -macro -cells sdm_tile -voltage_domains CORE \
     -halo "$::env(MACRO_HALO) $::env(MACRO_HALO) $::env(MACRO_HALO) $::env(MACRO_HALO)"
 add_pdn_connect -grid tile -layers {M6 M7} -cut_pitch 0.078
@@ -50,8 +51,7 @@ add_pdn_connect -grid tile -layers {M6 M7} -cut_pitch 0.078
 # Table macros
 # ==============================================================================
 
-# The tables' supply pins are M4 bars across the macro, reached from the M5
-# straps above them.
+# Table M4 bars from M5
 define_pdn_grid -name table -macro -cells {fakeram_256x128 fakeram7_256x256} -voltage_domains CORE \
     -halo "$::env(MACRO_HALO) $::env(MACRO_HALO) $::env(MACRO_HALO) $::env(MACRO_HALO)"
 add_pdn_connect -grid table -layers {M4 M5}

@@ -3,12 +3,11 @@
 # ------------------------------------------------------------------------------
 
 # Run as: klayout -zz -r picture.py -rd layout=FILE -rd png=FILE [-rd lefs="A B"]
-# A GDS is drawn as it stands. A DEF (a database before the GDS) is read with
-# the LEFs given, without its supply grid and blockages.
 
 import klayout.db as db
 import klayout.lay as lay
 
+# Arguments from klayout -rd
 layout_file = layout
 png_file = png
 width = int(globals().get("width", "1000"))
@@ -17,8 +16,7 @@ width = int(globals().get("width", "1000"))
 # Layers and colors
 # ==============================================================================
 
-# Routing layers M1 to M7 as GDS layer numbers, then the block outlines. The
-# supply mesh on M8 and M9 is left out, because it would cover the rest.
+# Routing layers, no supply mesh
 metals = [
     ("M1", 19, 0x9a9a9a),
     ("M2", 20, 0x3060c0),
@@ -34,6 +32,7 @@ outline = (1000, 0)
 # Layout
 # ==============================================================================
 
+# DEF without grid or blockages
 options = db.LoadLayoutOptions()
 if layout_file.endswith(".def"):
     config = db.LEFDEFReaderConfiguration()
@@ -49,6 +48,7 @@ if layout_file.endswith(".def"):
     config.produce_obstructions = False
     options.lefdef_config = config
 
+# View without grid or text
 view = lay.LayoutView()
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
@@ -57,8 +57,7 @@ view.set_config("cell-box-visible", "false")
 index = view.load_layout(layout_file, options, True)
 view.max_hier()
 
-# Outlines of the tiles, the tables and the die on a layer of their own, so
-# that the standard cells' boundaries stay out of the picture.
+# Outlines of blocks and die
 cellview = view.cellview(index)
 top = cellview.cell
 target = cellview.layout().layer(*outline)
@@ -73,8 +72,7 @@ for instance in top.each_inst():
 # Layer properties
 # ==============================================================================
 
-# Before the GDS there is no signal routing, and the supply grid would hide
-# the rest, so the cells are drawn by their outlines instead.
+# DEF cells by their outlines
 shown = metals if layout_file.endswith(".gds") else [("cells", 101, 0x40a040)]
 view.clear_layers()
 for name, number, color in shown:
@@ -87,6 +85,7 @@ for name, number, color in shown:
     node.width = 0
     view.insert_layer(view.end_layers(), node)
 
+# Block outlines on top
 node = lay.LayerPropertiesNode()
 node.source = f"{outline[0]}/{outline[1]}@1"
 node.name = "outline"

@@ -42,13 +42,14 @@ set west_end [lindex $south_edges 0 0]
 # Clock and resets
 # ==============================================================================
 
-# The clock pin sits at the south-west corner, where the clock spine ends.
+# Clock pin, southwest corner
 set clock_layer [[[ord::get_db] getTech] findLayer $::env(IO_PLACER_V)]
 set clock_width [ord::dbu_to_microns [$clock_layer getWidth]]
 place_pin -pin_name clk -layer $::env(IO_PLACER_V) \
     -location [list [expr {$die_x0 + 1.0}] $die_y0] \
     -pin_size [list $clock_width 0.4] -force_to_die_boundary
 
+# Resets beside the clock
 set_io_pin_constraint -pin_names [port_names {rst_n axi_rst_n}] \
     -region bottom:[expr {$die_x0 + 2.0}]-[expr {$die_x0 + 6.0}]
 
@@ -56,8 +57,7 @@ set_io_pin_constraint -pin_names [port_names {rst_n axi_rst_n}] \
 # Data streams
 # ==============================================================================
 
-# Symbols enter on the west edge and LLRs leave on the east edge, both within
-# the height of the table band that carries them.
+# Symbols west, LLRs east
 set_io_pin_constraint -pin_names [port_names {sym_valid sym_data[*]}] \
     -region left:$band_y0-$band_y1
 set_io_pin_constraint -pin_names [port_names {llr_valid llr_data[*]}] \
@@ -67,8 +67,7 @@ set_io_pin_constraint -pin_names [port_names {llr_valid llr_data[*]}] \
 # AXI4-Lite
 # ==============================================================================
 
-# The register block sits at the west end of the band, so its ports use the
-# north edge above the west margin.
+# North edge, west margin
 set_io_pin_constraint -pin_names [port_names {s_axi_* axi_phase axi_in_reset}] \
     -region top:$die_x0-$west_end
 
@@ -76,8 +75,7 @@ set_io_pin_constraint -pin_names [port_names {s_axi_* axi_phase axi_in_reset}] \
 # Test
 # ==============================================================================
 
-# The test mode pin and the top's own chains use the south edge of the west
-# margin, beside the divider's clock gate.
+# Test mode and top chains
 set top_chains {}
 for {set bit 32} {$bit < 40} {incr bit} {
     lappend top_chains "scan_in\[$bit\]" "scan_out\[$bit\]"
@@ -85,18 +83,14 @@ for {set bit 32} {$bit < 40} {incr bit} {
 set_io_pin_constraint -pin_names [concat [port_names test_mode] $top_chains] \
     -region bottom:[expr {$die_x0 + 6.0}]-[expr {$west_end - 10.0}]
 
-# Scan enable is also the test enable of every clock gate, whose clock pins
-# come early in the tree, so it enters in the middle channel of the south row
-# to keep the distance to the farthest gate short.
+# Scan enable enters in the middle channel of the south row, to keep it short to
+# the farthest clock gate. It is the test enable of every gate, and their clock
+# pins come early in the tree.
 set middle [expr {[llength $south_edges] / 2}]
 set_io_pin_constraint -pin_names scan_en \
     -region bottom:[lindex $south_edges [expr {$middle - 1}] 1]-[lindex $south_edges $middle 0]
 
-# Each tile's chains leave the die beside its own row, in the margin or
-# channel west of its column. The south row uses the south edge and the north
-# row the north edge, because scan inputs of the north tiles that cross the
-# table band have the worst setup of the block at SS. A port belongs to the
-# tile that its net reaches through buffers.
+# Tile behind a chain port
 proc chain_tile {bterm} {
     set pending [list [$bterm getNet]]
     set visited {}
@@ -122,6 +116,7 @@ proc chain_tile {bterm} {
     return ""
 }
 
+# Chain ports by tile
 set tile_chains {}
 foreach bterm [$block getBTerms] {
     if {![regexp {^scan_(in|out)\[(\d+)\]$} [$bterm getName] -> direction bit]} continue
@@ -133,6 +128,9 @@ foreach bterm [$block getBTerms] {
     dict lappend tile_chains [$tile getName] [$bterm getName]
 }
 
+# Each tile's chain ports leave beside its row, in the margin or channel west of
+# its column. North tiles use the north edge, because their scan inputs have the
+# worst setup of the block at SS when they cross the table band.
 foreach {row edge} {MX bottom R0 top} {
     set columns {}
     foreach inst [$block getInsts] {

@@ -3,9 +3,8 @@
 # ------------------------------------------------------------------------------
 
 namespace eval ::port_align {
-    # The specification allows the port registers 30 ps from the mean clk
-    # arrival at each corner. The target is 6 ps tighter to leave room for
-    # the route that follows.
+    # The target is 6 ps inside the specification's 30 ps limit on the offset
+    # from the mean clk arrival, to leave room for the route that follows.
     variable target_ps   24.0
     variable max_changes 24
     variable sizes       {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
@@ -21,11 +20,10 @@ namespace eval ::port_align {
     variable bias        {}
 }
 
-# Trials are timed on estimated parasitics throughout, with each clk pin
-# corrected by its difference between the loaded parasitics and the estimate
-# at the start. A change re-estimates only its own nets, and a mix of those
-# estimates with the routed parasitics around them mispredicts the changed
-# leaf by far more than the target allows.
+# Trials are timed on estimates, with each clk pin corrected by its starting
+# difference from the loaded parasitics. A mix of estimates on the changed nets
+# and routed parasitics around them would mispredict the changed leaf by far
+# more than the target.
 proc ::port_align::calibrate {} {
     variable bias
     set loaded [::clock_arrival::latencies [::clock_arrival::macros]]
@@ -51,6 +49,7 @@ proc ::port_align::calibrate {} {
         [dict size $bias] [expr {$sum / $count * 1e12}]]
 }
 
+# Calibrated arrival
 proc ::port_align::corrected {pin corner time} {
     variable bias
     if {[dict exists $bias $pin $corner]} {
@@ -89,7 +88,7 @@ proc ::port_align::axi_sinks {} {
     return $found
 }
 
-# Registers at the ends of port paths, found once
+# Port path registers
 proc ::port_align::find_registers {} {
     variable registers
     variable excluded
@@ -179,14 +178,12 @@ proc ::port_align::worst {} {
     return [concat $worst $excess [list $envelope]]
 }
 
-# A trial is better when it lowers the worst offset by 0.5 ps, or keeps it
-# and lowers the squared excess over the target of all port registers. The
-# excess lets an early and a late branch at about the same offset both move.
-#
-# A trial that moves the earliest or the latest clk register of the top by
-# more than 1 ps is rejected. A slowed tap can otherwise push the latest
-# register past the insertion limit and move the last register of a scan
-# chain far from the mean.
+# A trial is better when it lowers the worst offset by 0.5 ps, or keeps it and
+# lowers the squared excess over the target, so that an early and a late branch
+# near the same offset can both move. A trial that moves the earliest or latest
+# clk register of the top by more than 1 ps is rejected, because a slowed tap
+# could push the latest register past the insertion limit and a chain's last
+# register far from the mean.
 proc ::port_align::better {trial reference} {
     variable start_envelope
     lassign [lindex $trial 4] earliest latest
@@ -201,6 +198,7 @@ proc ::port_align::better {trial reference} {
     return [expr {$trial_worst <= $reference_worst + 0.1 && [lindex $trial 3] < [lindex $reference 3] - 1.0}]
 }
 
+# Driving cell of a pin
 proc ::port_align::driver {pin} {
     foreach other [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"] {
         return [get_cells -of_objects $other]
@@ -208,7 +206,7 @@ proc ::port_align::driver {pin} {
     return ""
 }
 
-# Buffer master one step stronger or weaker
+# Next buffer size
 proc ::port_align::resized {master step} {
     variable sizes
     if {![regexp {^(BUFx\d+f?)_ASAP7_75t_([A-Z]+)$} $master -> size vt]} {
@@ -225,9 +223,8 @@ proc ::port_align::resized {master step} {
     return ${other}_ASAP7_75t_$vt
 }
 
-# Candidate changes on a register's branch, each {kind instance data}. Only
-# the leaf of an early register is slowed, because a slower buffer above it
-# delays every register behind the same tap.
+# Changes as {kind instance data}. Only an early register's leaf is slowed,
+# because a slower buffer above it delays every register behind the same tap.
 proc ::port_align::candidates {register late} {
     variable max_delays
     set leaf [driver [get_pins $register/CLK]]
@@ -253,7 +250,7 @@ proc ::port_align::candidates {register late} {
         }
     }
     if {$late && [llength $chain] > 1} {
-        # The leaf moves onto the net above its tap, behind delay buffers
+        # Leaf onto the upper net
         set upper [get_nets -of_objects [get_pins [get_full_name [lindex $chain 1]]/A]]
         for {set count 0} {$count <= $max_delays} {incr count} {
             lappend found [list reparent $leaf [list $upper $count]]
@@ -266,10 +263,10 @@ proc ::port_align::candidates {register late} {
     return $found
 }
 
-# The nets of each change are estimated again at once. A net whose
-# connections change through the database loses its parasitics until the
-# next repair command, and meanwhile times its sinks far too early. An undo
-# needs the whole design estimated again, because its delays stay stale.
+# The nets of each change are estimated again at once, because a net rewired
+# through the database has no parasitics until the next repair command and times
+# its sinks far too early. An undo needs the whole design estimated again,
+# because its delays stay stale.
 proc ::port_align::refresh {nets} {
     foreach net $nets {
         if {$net ne ""} {
@@ -286,7 +283,7 @@ proc ::port_align::input_net {cell} {
     return [get_nets -quiet -of_objects [get_pins -quiet [get_full_name $cell]/A]]
 }
 
-# Resize or delay chain, returning its undo
+# Change with its undo
 proc ::port_align::apply {change} {
     variable delay_master
     variable counter
@@ -348,7 +345,7 @@ proc ::port_align::undo {change} {
     estimate_parasitics -placement
 }
 
-# Greedy alignment, returning the changes kept
+# Greedy alignment
 proc ::port_align::run {} {
     variable target_ps
     variable max_changes
@@ -359,6 +356,8 @@ proc ::port_align::run {} {
     set start_envelope [lindex $worst 4]
     utl::report [format "Port registers: %d, worst %.1f ps at %s (%s), excess %.0f ps2" \
         [llength $::port_align::registers] {*}$worst]
+
+    # Offsets toward the target
     while {abs([lindex $worst 0]) > $target_ps && $kept < $max_changes} {
         lassign $worst offset register corner excess
         set best ""
@@ -387,7 +386,7 @@ proc ::port_align::run {} {
             $kind [get_full_name $cell] $data {*}$worst]
     }
 
-    # Latest register of the top under latest_ps
+    # Latest register under latest_ps
     variable latest_ps
     variable latest_register
     set step 0

@@ -7,6 +7,7 @@ proc fail {text} {
     exit 1
 }
 
+# Slow corner and inputs
 if {![info exists ::env(CORNERS)] || $::env(CORNERS) ne "slow"} {
     fail "the slow corner alone is loaded, not '[expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : ""}]'"
 }
@@ -28,8 +29,7 @@ source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ROUTE_ODB)
 
-# The sign-off extraction writes plain the slashes that the clock tree
-# builder escapes under a kept module, so the names are made to match.
+# Plain names for the SPEF
 set block [ord::get_db_block]
 foreach object [concat [$block getNets] [$block getInsts]] {
     if {[regsub -all {\\/} [$object getName] / plain]} {
@@ -37,14 +37,15 @@ foreach object [concat [$block getNets] [$block getInsts]] {
     }
 }
 
+# SPEF with its own divider
 proc read_parasitics {path} {
     sta::set_path_divider [lindex [exec grep -m1 {^\*DIVIDER} $path] 1]
     read_spef $path
     sta::set_path_divider /
 }
 
-# Read before the SDC, whose port budgets ask for clock arrivals, and again
-# after it, so that its loads reach the reduced net models.
+# Parasitics are read before the SDC, whose port budgets ask for clock arrivals,
+# and again after it, so that its loads reach the reduced net models.
 read_parasitics $spef_file
 set ::env(SIGNOFF_MODE) func
 set ::clock_tree_built 1
@@ -53,8 +54,7 @@ set_propagated_clock [all_clocks]
 read_parasitics $spef_file
 set_cmd_units -time ps -capacitance fF
 
-# A driver with loads and no extracted parasitics stops the run, because its
-# slews would be at wire load.
+# Unannotated loaded drivers fail
 sta::redirect_string_begin
 report_parasitic_annotation -report_unannotated
 set text [sta::redirect_string_end]
@@ -81,8 +81,7 @@ foreach line [split $text "\n"] {
 # Nets of this database
 # ==============================================================================
 
-# Pins, cells, wire capacitance, pin slews and driver's input nets of each
-# loaded net
+# Record of each loaded net
 sta::worst_slack_cmd max
 set scene [sta::cmd_scene]
 set nets {}
@@ -125,6 +124,8 @@ foreach net [get_nets *] {
 if {![dict size $nets]} {
     fail "no net with a load in $::env(ROUTE_ODB)"
 }
+
+# Dump for a later comparison
 set handle [open $dump_file w]
 dict for {name record} $nets {
     puts $handle [list $name {*}$record]
@@ -140,6 +141,7 @@ if {$reference_file eq ""} {
 # Comparison with the reference database
 # ==============================================================================
 
+# Reference dump
 set reference {}
 set handle [open $reference_file]
 while {[gets $handle line] >= 0} {
@@ -147,7 +149,7 @@ while {[gets $handle line] >= 0} {
 }
 close $handle
 
-# Untouched nets, with the same name, pins and cells in both
+# Untouched nets
 set untouched {}
 set common 0
 set resized 0
@@ -166,6 +168,7 @@ if {![dict size $untouched]} {
     fail "no untouched net between $reference_file and $::env(ROUTE_ODB)"
 }
 
+# Nearest-rank percentiles
 proc percentile {sorted percent} {
     set index [expr {int(ceil($percent / 100.0 * [llength $sorted])) - 1}]
     return [lindex $sorted [expr {max($index, 0)}]]
@@ -184,10 +187,9 @@ proc report_changes {title unit changes} {
         [lindex $rising 0 1] $unit [lindex $rising 0 0] [lindex $rising end 1] $unit [lindex $rising end 0]]
 }
 
-# The slew at a pin also moves with its driver's input slew. The second set
-# keeps only nets whose driver's own input nets are untouched too. The third
-# keeps pins over three quarters of the kit's 320 ps limit in either
-# database, where the margin is spent.
+# A pin's slew also moves with its driver's input slew, so a second set keeps
+# the nets whose fan-in is untouched too. A third keeps pins over three quarters
+# of the kit's 320 ps limit in either database, where the margin is spent.
 set near_limit 240
 set slew_changes {}
 set settled_changes {}
@@ -216,6 +218,7 @@ dict for {name _} $untouched {
     }
 }
 
+# Change report
 puts "ROUTE reference $reference_file: [dict size $reference] nets"
 puts "ROUTE compared  $::env(ROUTE_ODB): [dict size $nets] nets"
 puts "ROUTE $common nets in both by name, [dict size $untouched] untouched (same pins on the same cells),\

@@ -2,16 +2,16 @@
 # scan_replace.tcl    Swap the top's own flops for scan flops
 # ------------------------------------------------------------------------------
 
-# The kit's scan flop SDFH matches DFFHQN in D, CLK and QN and adds SE and SI.
-# Each flop is rebuilt under its own name with the scan master. The divider's
-# toggle and the first stage of each synchronizer stay plain flops, because
-# shifting through them would disturb the clock divider or the reset crossing.
+# The divider toggle and the first stage of each synchronizer stay plain flops,
+# because shifting through them would disturb the clock divider or the reset
+# crossing.
 
 set db          [ord::get_db]
 set block       [ord::get_db_block]
 set scan_enable [[$block findBTerm scan_en] getNet]
 set non_scan    {*divider_toggle* *sync_first*}
 
+# DFFHQN to its SDFH twin
 set replaced 0
 set kept {}
 foreach inst [$block getInsts] {
@@ -44,6 +44,7 @@ foreach inst [$block getInsts] {
         set output [odb::dbNet_create $block ${name}_qn]
     }
 
+    # Same name, scan master
     odb::dbInst_destroy $inst
     set scan [odb::dbInst_create $block $scan_master $name]
     [$scan findITerm D]   connect $data
@@ -57,6 +58,7 @@ foreach inst [$block getInsts] {
     incr replaced
 }
 
+# Three plain flops expected
 utl::report "Scan replacement: $replaced flops, [llength $kept] kept plain"
 foreach name $kept {
     utl::report "  plain: $name"

@@ -8,8 +8,7 @@ set chains      8
 set max_length  1000
 set band        [expr {8 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
 
-# A buffer at a scan port, as buffer_ports gives every other port. The top's
-# chain ports had no load when buffer_ports ran, so they are buffered here.
+# Scan ports are buffered here, because they had no load when buffer_ports ran.
 proc add_port_buffer {block bterm input output} {
     set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
     set name   [string map {[ _ ] {}} [$bterm getName]]
@@ -23,7 +22,7 @@ proc add_port_buffer {block bterm input output} {
     return $buffer
 }
 
-# Serpentine order of flops in bands of rows, upward or downward
+# Serpentine order by row band
 proc serpentine {flops band upward} {
     set keyed {}
     foreach flop $flops {
@@ -40,7 +39,7 @@ proc serpentine {flops band upward} {
     return $ordered
 }
 
-# Net on the far side of a chain of buffers from a pin, either way
+# Net beyond a buffer chain
 proc through_buffers {net direction} {
     while {1} {
         set next ""
@@ -64,6 +63,7 @@ proc through_buffers {net direction} {
 # Top chains
 # ==============================================================================
 
+# Scan flops by x
 set flops {}
 foreach inst [$block getInsts] {
     if {[string match SDFH* [[$inst getMaster] getName]]} {
@@ -78,9 +78,7 @@ if {$per_chain > $max_length} {
 }
 
 for {set chain 0} {$chain < $chains} {incr chain} {
-    # One stripe per chain, west to east. The chain runs up the west half of
-    # its stripe and back down the east half, so that it starts and ends at
-    # the south edge where its ports are.
+    # West half up, east down
     set bit [expr {$first_chain + $chain}]
     set stripe [lrange $flops [expr {$chain * $per_chain}] [expr {($chain + 1) * $per_chain - 1}]]
     set half [expr {[llength $stripe] / 2}]
@@ -98,7 +96,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     set previous [odb::dbNet_create $block scan_in_${bit}_core]
     add_port_buffer $block $in_bterm $in_net $previous
 
-    # Flop to flop. The chain inverts at every stage, because SDFH has only QN.
+    # The chain inverts at every stage, because SDFH has only QN.
     foreach inst $ordered {
         set si [$inst findITerm SI]
         $si disconnect
@@ -106,7 +104,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
         set previous [[$inst findITerm QN] getNet]
     }
 
-    # Output port buffer in place of the RTL's tie cell
+    # Tie cell to output buffer
     set out_bterm [$block findBTerm "scan_out\[$bit\]"]
     set out_net [$out_bterm getNet]
     foreach iterm [$out_net getITerms] {
@@ -120,6 +118,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     }
     add_port_buffer $block $out_bterm $previous $out_net
 
+    # Chain end check
     set last [lindex $ordered end]
     if {[string match *sync_first* [$last getName]]} {
         utl::error FLW 923 "Chain $bit ends on a synchronizer's first stage."
@@ -131,8 +130,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 # Tile chains
 # ==============================================================================
 
-# Each tile's chain i must reach scan_in and scan_out bit 4t+i, through port
-# buffers at most.
+# Tile chains at bits 4t+i
 set tile_chains 4
 set broken 0
 foreach inst [$block getInsts] {

@@ -2,8 +2,8 @@
 # tapcell.tcl    Row cutting, well taps and end caps
 # ------------------------------------------------------------------------------
 
-# Rows shorter than 14 um, such as those in the channels between tiles, would
-# get no tap, so they are removed and the channels carry routing only.
+# Rows shorter than 14 um, as in the channels between tiles, are removed because
+# they would get no tap. The channels carry routing only.
 tapcell \
     -distance 25 \
     -tapcell_master $::env(TAP_CELL_NAME) \
