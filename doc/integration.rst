@@ -316,6 +316,10 @@ as follows.
   found again with the 5% derates on: data arrival plus the register's check
   less the clock latency (setup), or latency less arrival plus check (hold),
   the worst over the path ends of one input edge.
+- Input transition. Each check is a table over the transition at the input
+  pin (``constrained_pin_transition``), at the kit's seven points of 5, 10,
+  20, 40, 80, 160 and 320 ps. Each point is found with that transition set
+  at every data input, while ``clk`` keeps an ideal edge.
 - Reset inputs. Their bound of one compute period counts from the pin with
   the clock latency ignored, so their setup value counts no latency.
 - Clock to output. Each table is moved so that, at the specified load (the
@@ -331,12 +335,14 @@ arcs to clock ports only. The AXI ports, which the block times against
 ``axi_clk``, therefore need a two-cycle path at the integrating level (setup
 2, hold 1) when the block is timed from its view.
 
-The input checks are single values, found with a sharp edge at the pin and
-not indexed by slew. At the block's own level the tile's view read 43.7 ps
-more setup slack than flat timing on a tile input that saw 145 ps of slew. An
-integrating level should therefore drive the block's inputs with sharp edges,
-or leave about that much setup margin on paths into the block, or time it
-flat from the netlist and SPEF.
+The check tables give an integrating level the setup and hold of each input
+for the slew of its own driver. A slow edge delays the block's first gate,
+so setup grows and hold shrinks along every table. From 5 to 160 ps the
+setup of a tile input grows by 23 to 39 ps at SS, and that of a block input
+by 12 to 33 ps. Beyond 320 ps the timer extrapolates the last two points.
+The checks are not indexed by the transition at ``clk``, whose tree is timed
+from an ideal edge. A BUFx4 edge at the tile's ``clk`` (20 ps) slows its first
+clock buffer by 4.1 ps at SS, which the view leaves out.
 
 The top's own flow and its sign-off read the tile's abstract views, which
 ``write_timing_model`` writes without these corrections. On the tile of run
@@ -352,25 +358,41 @@ levels.
 time each level's ports from its late and early views in a one-cell wrapper,
 and from its netlist with the SPEF of the same corner, both under the
 functional constraints with the budgets counted from the clock edge at
-``clk``. A check fails where a port group's worst slack differs by more than
-10 ps. The next table gives the largest difference of each kind in ps, for
-the views of release 1.1 (run release-2).
+``clk``. In the plain comparison the inputs keep the constraints' BUFx4
+driver. In the slow-edge comparison every data input of both sides gets a
+transition of 150 ps in place of the driver, which tests the check tables
+between their points. A check fails where a port group's worst slack differs
+by more than 10 ps in either comparison. The next table gives the largest
+difference of each kind in ps, for views written from the netlists and SPEF
+of run release-2.
 
-======= ======= ============ ========== ============= ============
-Level   Corner  Input setup  Input hold Output setup  Output hold
-======= ======= ============ ========== ============= ============
-block   slow    4.4          4.7        0.0           0.3
-block   typical 4.3          5.3        1.6           1.6
-block   fast    3.7          4.2        2.0           1.9
-tile    slow    0.9          2.6        5.7           4.3
-tile    typical 1.0          1.4        3.5           2.6
-tile    fast    1.0          0.8        2.3           1.7
-======= ======= ============ ========== ============= ============
+======= ======= ========== ============ ========== ============= ============
+Level   Corner  Comparison Input setup  Input hold Output setup  Output hold
+======= ======= ========== ============ ========== ============= ============
+block   slow    plain      7.5          6.9        0.0           0.3
+block   typical plain      4.5          2.6        1.6           1.6
+block   fast    plain      3.2          1.8        2.0           1.9
+block   slow    slow edge  0.3          0.1        0.0           0.3
+block   typical slow edge  1.7          1.7        1.6           1.6
+block   fast    slow edge  2.0          2.2        2.0           1.9
+tile    slow    plain      4.5          6.2        5.7           4.3
+tile    typical plain      2.8          3.8        3.5           2.6
+tile    fast    plain      1.9          2.5        2.3           1.7
+tile    slow    slow edge  4.4          5.9        5.7           4.3
+tile    typical slow edge  2.7          3.6        3.5           2.6
+tile    fast    slow edge  1.8          2.4        2.3           1.7
+======= ======= ========== ============ ========== ============= ============
 
-The views of release 1.0, written by ``write_timing_model`` alone, read 23 to
-48 ps more input setup slack, 11 to 27 ps more input hold slack and 10 to
-19 ps more output hold slack than the netlist, and 312 to 447 ps more on the
-reset inputs.
+In the plain comparison the view takes the driver's delay and edge into the
+pin's lumped capacitance, where the netlist has the same driver on the port
+net. The tile's input differences are mostly the clock edge of section 9.1.
+The views of release 1.1, whose input checks are single values, pass the
+plain comparison within 5.3 ps but differ in the slow-edge comparison by up
+to 31.4 ps of input setup and 29.2 ps of input hold at the block, and by up
+to 34.2 ps and 22.4 ps at the tile. The views of release 1.0, written by
+``write_timing_model`` alone, read 23 to 48 ps more input setup slack, 11 to
+27 ps more input hold slack and 10 to 19 ps more output hold slack than the
+netlist, and 312 to 447 ps more on the reset inputs.
 
 The SRAM timing views are typical only. Paths through the SRAMs are timed with
 a derate of 10%, and every figure that rests on them is an estimate.
@@ -379,6 +401,5 @@ a derate of 10%, and every figure that rests on them is an estimate.
 =============
 
 The block passes every check of the sign-off, and its views agree with its
-netlist within 5.7 ps. The README lists what is open. An integrating level
-must allow for the single-valued input checks of the views (section 9.1), or
-time the block flat from its netlist and SPEF.
+netlist within 7.5 ps. The README lists what is open. The views' checks are
+not indexed by the edge at ``clk`` (section 9.1).

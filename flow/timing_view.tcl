@@ -36,41 +36,44 @@ proc ::timing_view::ps {seconds} {
 # Each check value is found again with the derates on, because
 # write_timing_model sets them aside and a derate above never reaches a check
 # arc. The reset bound ignores the clock latency, so it counts none.
-proc ::timing_view::check_margins {inputs} {
+proc ::timing_view::check_margins {inputs slews} {
     set margins {}
     set period [get_property [get_clocks clk] period]
-    foreach port $inputs {
-        set name [get_full_name $port]
-        foreach rf {rise fall} {
-            foreach {check delay roles} {setup max {setup recovery} hold min {hold removal}} {
-                set ends {}
-                catch {
-                    set ends [find_timing_paths -${rf}_from $port -path_delay $delay \
-                                  -group_path_count 100000 -endpoint_path_count 1]
-                }
-                set worst {}
-                foreach end $ends {
-                    if {[$end check_role] ni $roles} {
-                        continue
+    foreach slew $slews {
+        set_input_transition $slew $inputs
+        foreach port $inputs {
+            set name [get_full_name $port]
+            foreach rf {rise fall} {
+                foreach {check delay roles} {setup max {setup recovery} hold min {hold removal}} {
+                    set ends {}
+                    catch {
+                        set ends [find_timing_paths -${rf}_from $port -path_delay $delay \
+                                      -group_path_count 100000 -endpoint_path_count 1]
                     }
-                    set arrival [ps [$end data_arrival_time]]
-                    set latency [ps [$end target_clk_delay]]
-                    set check_time [ps [$end margin]]
-                    if {[$end is_path_delay]} {
-                        set bound [expr {[ps [$end data_required_time]] + $check_time}]
-                        if {abs($bound - $period) > 0.1} {
-                            stop "$name: path delay of $bound ps, where only the reset bound of one period ignores the latency"
+                    set worst {}
+                    foreach end $ends {
+                        if {[$end check_role] ni $roles} {
+                            continue
                         }
-                        set latency 0.0
+                        set arrival [ps [$end data_arrival_time]]
+                        set latency [ps [$end target_clk_delay]]
+                        set check_time [ps [$end margin]]
+                        if {[$end is_path_delay]} {
+                            set bound [expr {[ps [$end data_required_time]] + $check_time}]
+                            if {abs($bound - $period) > 0.1} {
+                                stop "$name: path delay of $bound ps, where only the reset bound of one period ignores the latency"
+                            }
+                            set latency 0.0
+                        }
+                        set margin [expr {$check eq "setup" ? $arrival + $check_time - $latency
+                                                            : $latency - $arrival + $check_time}]
+                        if {$worst eq "" || $margin > $worst} {
+                            set worst $margin
+                        }
                     }
-                    set margin [expr {$check eq "setup" ? $arrival + $check_time - $latency
-                                                        : $latency - $arrival + $check_time}]
-                    if {$worst eq "" || $margin > $worst} {
-                        set worst $margin
+                    if {$worst ne ""} {
+                        dict set margins $name $check $rf $slew $worst
                     }
-                }
-                if {$worst ne ""} {
-                    dict set margins $name $check $rf $worst
                 }
             }
         }
@@ -126,13 +129,19 @@ proc ::timing_view::lookup {index values x} {
 # Library text
 # ==============================================================================
 
-# New check values and clock-to-output tables
-proc ::timing_view::rewrite {source target library margins arrivals kind} {
+# Check tables on the transition axis, and moved clock-to-output tables
+proc ::timing_view::rewrite {source target library margins slews arrivals kind} {
     set handle [open $source r]
     set lines [split [read $handle] "\n"]
     close $handle
 
+    set axis [join [lmap slew $slews {format %.5f $slew}] ", "]
+    if {[lsearch -regexp $lines {check_template}] >= 0} {
+        stop "$source already uses the name check_template"
+    }
+
     set out {}
+    set templates 0
     set pin {}
     set pin_cap {}
     set type {}
@@ -142,6 +151,12 @@ proc ::timing_view::rewrite {source target library margins arrivals kind} {
     foreach line $lines {
         if {[regexp {^\s*library \((\S+)\) \{} $line -> name]} {
             set line [string map [list "($name)" "($library)"] $line]
+        } elseif {[regexp {^(\s*)lu_table_template\(} $line -> indent] && !$templates} {
+            lappend out "${indent}lu_table_template(check_template) \{" \
+                        "${indent}  variable_1 : constrained_pin_transition;" \
+                        "${indent}  index_1(\"$axis\");" \
+                        "${indent}\}"
+            incr templates
         } elseif {[regexp {^\s*pin\("([^"]+)"\) \{} $line -> pin]} {
             set type {}
             set pin_cap {}
@@ -150,6 +165,12 @@ proc ::timing_view::rewrite {source target library margins arrivals kind} {
         } elseif {[regexp {^\s*timing_type : (\w+);} $line -> type]} {
         } elseif {[regexp {^\s*(rise_constraint|fall_constraint|cell_rise|cell_fall|rise_transition|fall_transition)\(} $line -> table]} {
             set index {}
+            if {$type in {setup_rising hold_rising}} {
+                if {![regexp {^(\s*\w+)\(scalar\)( \{)$} $line -> head tail]} {
+                    stop "$pin has a $type table that is not scalar: [string trim $line]"
+                }
+                set line "$head\(check_template\)$tail"
+            }
         } elseif {[regexp {^\s*index_1\("([^"]*)"\);} $line -> text]} {
             set index [lmap value [split $text ,] {string trim $value}]
         } elseif {[regexp {^(\s*values\(")([^"]*)("\);.*)$} $line -> head text tail] && $table ne ""} {
@@ -160,7 +181,14 @@ proc ::timing_view::rewrite {source target library margins arrivals kind} {
                 if {![dict exists $margins $pin $check $rf]} {
                     stop "no $check margin found for $pin ($rf)"
                 }
-                set line "$head[format %.5f [dict get $margins $pin $check $rf]]$tail"
+                set found [dict get $margins $pin $check $rf]
+                if {[dict keys $found] ne $slews} {
+                    stop "$check margins of $pin ($rf) found at transitions [dict keys $found], not at $slews"
+                }
+                set values [lmap slew $slews {format %.5f [dict get $found $slew]}]
+                regexp {^(\s*)} $head -> indent
+                lappend out "${indent}index_1(\"$axis\");"
+                set line "$head[join $values ", "]$tail"
                 incr changed
             } elseif {$type eq "rising_edge" && $table in {cell_rise cell_fall}} {
                 if {![dict exists $arrivals $pin $rf $kind] || $pin_cap eq "" || [llength $index] != [llength $values]} {
@@ -177,6 +205,9 @@ proc ::timing_view::rewrite {source target library margins arrivals kind} {
             set table {}
         }
         lappend out $line
+    }
+    if {$templates != 1} {
+        stop "$source has no lu_table_template ahead of which the check template can go"
     }
 
     set handle [open $target w]
@@ -203,17 +234,21 @@ proc ::timing_view::write {block corner folder spef} {
     # Figures relative to the clk edge
     set_input_delay 0 -clock clk [get_ports $inputs]
     set_output_delay 0 -clock clk $outputs
-    set margins [check_margins [get_ports $inputs]]
 
-    # Output arrivals without derates
+    # Margins at the kit's own transition points
+    set slews {5 10 20 40 80 160 320}
+    set margins [check_margins [get_ports $inputs] $slews]
+
+    # Output arrivals without derates, from sharp input edges
+    set_input_transition 0 [get_ports $inputs]
     foreach kind {-cell_delay -net_delay} {
         set_timing_derate -early 1.0 $kind
         set_timing_derate -late  1.0 $kind
     }
     set arrivals [output_arrivals $outputs]
 
-    set late  [rewrite $raw $folder/${block}_$corner.lib ${block}_$corner $margins $arrivals max]
-    set early [rewrite $raw $folder/${block}_${corner}_early.lib ${block}_${corner}_early $margins $arrivals min]
+    set late  [rewrite $raw $folder/${block}_$corner.lib ${block}_$corner $margins $slews $arrivals max]
+    set early [rewrite $raw $folder/${block}_${corner}_early.lib ${block}_${corner}_early $margins $slews $arrivals min]
     file delete $raw
 
     # Rewrite count check
@@ -225,9 +260,9 @@ proc ::timing_view::write {block corner folder spef} {
     }
     set clocked [expr {2 * [llength $outputs]}]
     if {$late != $found + $clocked || $early != $late} {
-        stop "$found margins and $clocked clock-to-output tables, but $late values rewritten in the late view and $early in the early view"
+        stop "$found margins and $clocked clock-to-output tables, but $late tables rewritten in the late view and $early in the early view"
     }
-    puts "TIMING VIEW $corner: $late values rewritten in the late view, $early in the early view"
+    puts "TIMING VIEW $corner: $late tables rewritten in the late view, $early in the early view, checks at [join $slews {, }] ps"
 }
 
 # ==============================================================================

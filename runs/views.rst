@@ -103,3 +103,66 @@ which fail as they must: no view, the slow view timed at the fast corner, the
 late view read for hold (18.3 ps of output hold), the tile's abstract view as
 the hand-off view (15.6 ps of input hold) and LLR ports without output
 delays.
+
+5 Input checks on a transition axis
+===================================
+
+The views of release 1.1 gave each input one setup and one hold value,
+found with a sharp edge at the pin. The second ECO stage had already met the
+cost of that on the tile's abstract view: an input that saw 145 ps of slew
+read 43.7 ps more setup slack than flat timing. The hand-off views carried
+the same kind of value, and the view check could not see it, because its
+inputs were driven by a BUFx4 with a short edge (11.4 ps at the tile's
+``in_valid``). With 150 ps at every data input, the old views fail by 20 to
+34 ps, as the next lines of the tile's report show.
+
+::
+
+    slow     feed    input setup       608.97     588.16      20.81  FAIL  slow-edge
+    slow     feed    input hold       -138.74    -116.54     -22.20  FAIL  slow-edge
+    slow     scan    input setup       240.09     205.91      34.18  FAIL  slow-edge
+
+``flow/timing_view.tcl`` now finds every input's margins at the kit's seven
+transition points (5 to 320 ps), with ``set_input_transition`` on every data
+input and ``clk`` left ideal, and writes each check as a table on a template
+whose variable is ``constrained_pin_transition``. In a one-cell wrapper on the
+tile's slow view, ``in_valid`` then read a rise setup of 40.81 ps at 5 ps,
+41.59 ps at 7.5 ps and 64.15 ps at 150 ps, as the table interpolates, and
+86.35 ps at 500 ps by extrapolation. The view check gained a slow-edge
+comparison with 150 ps at every data input on both sides. A driving cell
+takes precedence over ``set_input_transition`` in OpenSTA (without the
+drivers cleared, ``in_valid`` kept its 11.4 ps edge), so the check clears
+them and stops unless every data port shows the transition.
+
+Both levels' views were written from the netlists and SPEF of run release-2.
+The largest input differences in ps are given in the next table for the old
+and new views in the slow-edge comparison.
+
+======= ======= ============ ========== ============ ==========
+Level   Corner  Old setup    Old hold   New setup    New hold
+======= ======= ============ ========== ============ ==========
+block   slow    31.4         29.2       0.3          0.1
+block   typical 29.1         23.5       1.7          1.7
+block   fast    25.4         20.4       2.0          2.2
+tile    slow    34.2         22.4       4.4          5.9
+tile    typical 31.4         21.3       2.7          3.6
+tile    fast    26.5         18.1       1.8          2.4
+======= ======= ============ ========== ============ ==========
+
+In the plain comparison the block's largest input difference rose from
+4.4 ps to 7.5 ps (``s_axi`` setup at SS) and the tile's from 2.6 ps to
+6.2 ps. The old single values, taken at a sharp edge, had offset part of two
+errors that remain: the driver's delay into the view pin's lumped
+capacitance, and at the tile the BUFx4 edge at ``clk``, which slows the
+first clock buffer by 4.1 ps in the netlist. The output figures did not
+change.
+
+Writing the views took 94 to 100 s a corner for the tile and 231 to 276 s
+for the block on four threads, with at most 0.6 GB. The file times of
+release-2 give about 36 s and 62 s for the single values. The fault test
+gained a case that cuts every check table of the block's slow views back to
+its first point. It fails the slow-edge
+comparison by 17.1 to 30.0 ps of input setup and hold, while the plain
+comparison passes, and all six cases failed as they must. The flows of the
+tile and the block, which read the tile's abstract views, were not rerun,
+and ``make views`` was not run as a whole.

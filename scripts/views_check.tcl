@@ -27,9 +27,14 @@ set corner    [setting VIEWS_CORNER]
 set block     [setting VIEWS_BLOCK]
 set sdc_file  [readable [setting VIEWS_SDC]]
 set rows_file [setting VIEWS_ROWS]
-file delete $rows_file
+set slow_edge [setting VIEWS_SLOW_EDGE]
+set slow_rows_file [file rootname $rows_file]_slow_edge.tsv
+file delete $rows_file $slow_rows_file
 if {$side ni {view netlist}} {
     stop "VIEWS_SIDE is '$side', not view or netlist"
+}
+if {![string is double -strict $slow_edge] || $slow_edge <= 0} {
+    stop "VIEWS_SLOW_EDGE is '$slow_edge', not a transition in ps"
 }
 
 # ==============================================================================
@@ -231,35 +236,66 @@ proc worst {side direction ports} {
 }
 
 # Figures per group
-set rows {}
-dict for {group ports} $members {
-    set inputs {}
-    set outputs {}
-    foreach port $ports {
-        if {[get_property $port direction] eq "input"} {
-            lappend inputs $port
-        } else {
-            lappend outputs $port
+proc group_rows {members corner side variant} {
+    set rows {}
+    dict for {group ports} $members {
+        set inputs {}
+        set outputs {}
+        foreach port $ports {
+            if {[get_property $port direction] eq "input"} {
+                lappend inputs $port
+            } else {
+                lappend outputs $port
+            }
         }
-    }
-    set figures [list [llength $inputs] [llength $outputs]]
-    foreach {direction ports_of} [list -from $inputs -to $outputs] {
-        foreach check {max min} {
-            lappend figures [expr {[llength $ports_of] ? [worst $check $direction $ports_of] : "-"}]
+        set figures [list [llength $inputs] [llength $outputs]]
+        foreach {direction ports_of} [list -from $inputs -to $outputs] {
+            foreach check {max min} {
+                lappend figures [expr {[llength $ports_of] ? [worst $check $direction $ports_of] : "-"}]
+            }
         }
-    }
-    lappend rows [join [concat $corner $side $group $figures] "\t"]
+        lappend rows [join [concat $corner $side $group $figures] "\t"]
 
-    # Worst paths for the log
-    foreach {direction ports_of} [list -from $inputs -to $outputs] {
-        if {[llength $ports_of]} {
-            report_checks $direction $ports_of -path_delay min_max -fields {slew cap input_pins} -digits 2
+        # Worst paths for the log
+        foreach {direction ports_of} [list -from $inputs -to $outputs] {
+            if {[llength $ports_of]} {
+                report_checks $direction $ports_of -path_delay min_max -fields {slew cap input_pins} -digits 2
+            }
         }
+        puts "VIEWS [format {%-7s %-7s %-6s %3d in %3d out  input setup %8s hold %8s  output setup %8s hold %8s} \
+            $corner $side $group {*}$figures][expr {$variant eq "" ? "" : "  $variant"}]"
     }
-    puts "VIEWS [format {%-7s %-7s %-6s %3d in %3d out  input setup %8s hold %8s  output setup %8s hold %8s} \
-        $corner $side $group {*}$figures]"
+    return $rows
 }
 
-set handle [open $rows_file w]
-puts $handle [join $rows "\n"]
-close $handle
+proc write_rows {path rows} {
+    set handle [open $path w]
+    puts $handle [join $rows "\n"]
+    close $handle
+}
+
+write_rows $rows_file [group_rows $members $corner $side ""]
+
+# ==============================================================================
+# Slow edges
+# ==============================================================================
+
+# The drivers are cleared, because a driving cell would set the port's slew
+# over the transition given here.
+set data_inputs [get_ports [lsearch -all -inline -not -exact [lmap port [all_inputs] {get_full_name $port}] clk]]
+foreach port $data_inputs {
+    sta::set_drive_cell_cmd NULL NULL $port NULL 0 0 NULL rise_fall all
+}
+set_input_transition $slow_edge $data_inputs
+
+# Port slews as set
+foreach port $data_inputs {
+    foreach property {slew_max_rise slew_max_fall slew_min_rise slew_min_fall} {
+        set slew [get_property $port $property]
+        if {abs($slew - $slow_edge) > 0.01} {
+            stop "[get_full_name $port] has a $property of $slew ps, not $slow_edge ps"
+        }
+    }
+}
+
+write_rows $slow_rows_file [group_rows $members $corner $side slow-edge]

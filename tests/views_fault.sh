@@ -60,6 +60,21 @@ expect late_for_hold "^VIEWS FAIL slow (llr|s_axi|scan|status) output hold: .*di
 TARGET=check-tile-views expect tile_abstract "^VIEWS FAIL slow (feed|static|scan|result) input (setup|hold): .*difference" \
     VIEWS_CORNERS=slow VIEWS_TILE_LIB_slow="$TILE_VIEWS/sdm_tile_slow.lib" VIEWS_TILE_EARLY_slow="$TILE_VIEWS/sdm_tile_slow.lib"
 
+# Check tables cut to their first point. The copies keep the views' file
+# names, because the check finds the view's cell in the library named after
+# its file.
+mkdir -p "$OUT/scalar"
+for view in sdm_top_slow sdm_top_slow_early; do
+    awk '/^ *(rise|fall)_constraint\(check_template\)/ { sub(/check_template/, "scalar"); cut = 1; print; next }
+         cut && /^ *index_1\(/ { next }
+         cut && /^ *values\("/ { sub(/, [^"]*"/, "\""); cut = 0; tables++ }
+         { print }
+         END { if (!tables) exit 1 }' "$VIEWS_TOP/$view.lib" >"$OUT/scalar/$view.lib" \
+        || { echo "FAIL views_fault cannot run: $VIEWS_TOP/$view.lib has no check tables"; exit 1; }
+done
+expect scalar_checks "^VIEWS FAIL slow (sym|s_axi|scan|reset) input setup: .*difference .*  slow-edge$" \
+    VIEWS_CORNERS=slow VIEWS_LIB_slow="$OUT/scalar/sdm_top_slow.lib" VIEWS_EARLY_slow="$OUT/scalar/sdm_top_slow_early.lib"
+
 # LLR ports without output delays
 sed '/^set_output_delay .*\$llr_ports/d' constraints/sdm_top.sdc >"$OUT/no_llr.sdc"
 expect no_llr "^VIEWS FAIL slow llr: no check timed" VIEWS_CORNERS=slow VIEWS_SDC="$OUT/no_llr.sdc"
