@@ -10,6 +10,7 @@ import hashlib
 import os
 import subprocess
 import sys
+import time
 
 
 def committed_files(root):
@@ -60,7 +61,10 @@ def main():
 
     # A file whose content is in the table gets back the date when that content was
     # first seen. A fresh checkout would otherwise make a kept build rerun synthesis.
+    # New content is dated now, not at its checkout, because a build beside an older
+    # checkout can hold results made after that date from other content.
     table = read_table(args.table)
+    now_ns = time.time_ns()
     restored = entered = 0
     for name in committed_files(args.root):
         path = os.path.join(args.root, name)
@@ -74,7 +78,10 @@ def main():
                 os.utime(path, ns=(stat.st_atime_ns, known[1]))
                 restored += 1
         else:
-            table[name] = (digest, os.stat(path).st_mtime_ns)
+            stat = os.stat(path)
+            stamp = max(now_ns, stat.st_mtime_ns)
+            os.utime(path, ns=(stat.st_atime_ns, stamp))
+            table[name] = (digest, stamp)
             entered += 1
     write_table(args.table, table)
     print(f"restamp: {restored} dates restored, {entered} new contents entered", file=sys.stderr)
