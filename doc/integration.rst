@@ -363,8 +363,8 @@ driver. In the slow-edge comparison every data input of both sides gets a
 transition of 150 ps in place of the driver, which tests the check tables
 between their points. A check fails where a port group's worst slack differs
 by more than 10 ps in either comparison. The next table gives the largest
-difference of each kind in ps, for views written from the netlists and SPEF
-of run release-2.
+difference of each kind in ps, for the views of release 1.2 (run
+release-3).
 
 ======= ======= ========== ============ ========== ============= ============
 Level   Corner  Comparison Input setup  Input hold Output setup  Output hold

@@ -166,3 +166,6 @@ comparison by 17.1 to 30.0 ps of input setup and hold, while the plain
 comparison passes, and all six cases failed as they must. The flows of the
 tile and the block, which read the tile's abstract views, were not rerun,
 and ``make views`` was not run as a whole.
+
+The views of release 1.2, written by ``make views`` from the databases of
+run release-3, are identical to these, byte for byte (runs/release_1_2.rst).

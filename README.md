@@ -16,21 +16,21 @@ and the per-bit minima of one symbol every two cycles.
 
 ![sdm_top routed](runs/sdm_top_routed.png)
 
-The picture shows the routed top level of release 1.1: the eight tiles, the
+The picture shows the routed top level of release 1.2: the eight tiles, the
 eight table SRAMs in the band between the tile rows, and the top's cells. The
 routed tile is in [runs/sdm_tile_routed.png](runs/sdm_tile_routed.png).
 
 ## Status
 
-Release 1.1 is the commit tagged `release-1.1`, and every figure in the table
+Release 1.2 is the commit tagged `release-1.2`, and every figure in the table
 below comes from its build. One `make signoff NUM_CORES=8` built both levels
-from an empty `build/` at commit `e963903` (run release-2). A second `make
-signoff` at commit `c5f797f` on the same build found every flow stage up to
-date, signed both levels off again and checked the views
-([runs/release_1_1.rst](runs/release_1_1.rst)). Between those two commits
-only the view writer, the view checks, comments and documents changed. The
-release commit adds documents, run records and the emptied `signoff/pending`
-to `c5f797f`.
+from an empty `build/` at commit `ab1b326` (run release-3) and passed every
+step. A second checkout at `1666b3f` on the same build wrote the hand-off
+views again with their new input transition tables and checked them
+([runs/release_1_2.rst](runs/release_1_2.rst)). Between those two commits
+only the view writer, the view checks, the content stamps and documents
+changed, none of them an input of a flow or sign-off stage. The release
+commit adds documents and run records to `1666b3f`.
 
 - **Tile:** **SIGNOFF PASS** (27 checks), its die-area goal included, and
   `signoff run signoff/sdm_tile.toml --release` gives **SIGNOFF PASS** (28
@@ -48,14 +48,17 @@ to `c5f797f`.
   a compute reset, the workload on RTL and on the final netlist, the
   floorplan and the margin table.
 - **Hand-off views:** `make views` writes every view of both levels, with late
-  and early timing views at each corner. `make check-views` and `make
-  check-tile-views` pass at all three corners, the views agreeing with each
-  level's netlist and SPEF within 5.7 ps (integration notes, section 9).
+  and early timing views at each corner and input checks indexed by the
+  input transition. `make check-views` and `make check-tile-views` pass at
+  all three corners, with the constraints' drivers and with a 150 ps edge at
+  every data input, the views agreeing with each level's netlist and SPEF
+  within 7.5 ps (integration notes, section 9).
 - `signoff/pending` is empty.
 
-The flow is repeatable: release-2 reproduced every sign-off figure of release
-1.0's run (release-1). Release 1.0 (tag `release-1.0`) left the mode-change
-check and the view check failing, and both pass in release 1.1.
+The flow is repeatable: release-3 reproduced every sign-off figure of
+releases 1.0 and 1.1 (runs release-1 and release-2), with the same routing
+guides and final netlists, after the comments of every flow script and
+constraint file had been restyled.
 
 The port registers were the last open cause of closure. The second ECO stage
 used to choose its clock changes on a mix of extracted and estimated
@@ -76,14 +79,13 @@ These items are open:
 - The top's flow reads the tile's abstract views, whose check arcs carry no
   on-chip variation (up to 17.9 ps of input slack at SS). A 50 ps setup
   margin on tile inputs and the flat timing check cover it.
-- The views' input checks are single values, not indexed by slew
-  (integration notes, section 9.1).
+- The views' checks are not indexed by the transition at `clk`, which
+  moves the tile's input checks by about 4 ps (integration notes, section
+  9.1).
 - The SRAM views are typical only, so power and IR drop are estimates.
-- The comments of the flow scripts and constraints were not read against the
-  house style, because any change to a stage input redoes the stage.
 
 The targets of the specification against the measured results are given in
-the next table. Every figure is from run release-2 at commit `e963903`
+the next table. Every figure is from run release-3 at commit `ab1b326`
 unless the source says otherwise.
 
 | Target | Specification | Measured | Source |
@@ -138,7 +140,9 @@ top-level `make` first gives every committed file back the date at which its
 content was first seen (scripts/restamp.py, table in
 `build/stamps/content.tsv`), so a checkout laid anew beside a kept `build/`
 reruns nothing whose inputs are unchanged, as release 1.1's second run
-showed. A new `build/` starts the table.
+showed. Content that the table has not seen is dated when it is first seen,
+so that a checkout made before the build's latest results still redoes what
+its changed files feed. A new `build/` starts the table.
 The tile's stages list their inputs in make; each top stage has a stamp under
 `build/sdm_top/stamps/` that depends on its hook scripts and its sections of
 `flow/sdm_top/config.mk`, and a newer input removes that stage's results, so
