@@ -316,17 +316,26 @@ as follows.
   found again with the 5% derates on: data arrival plus the register's check
   less the clock latency (setup), or latency less arrival plus check (hold),
   the worst over the path ends of one input edge.
-- Input transition. Each check is a table over the transition at the input
-  pin (``constrained_pin_transition``), at the kit's seven points of 5, 10,
-  20, 40, 80, 160 and 320 ps. Each point is found with that transition set
-  at every data input, while ``clk`` keeps an ideal edge.
+- Transitions. Each check is a table over the transition at the input pin
+  (``constrained_pin_transition``) and at ``clk`` (``related_pin_transition``),
+  on the kit's seven points of 5, 10, 20, 40, 80, 160 and 320 ps. The data
+  axis is found with that transition set at every data input and 5 ps at
+  ``clk``, and the clock axis with 5 ps at the inputs. The clock edge moves
+  every register of the tree by the same latency, so each point is the sum
+  of both axes less their common point. The writer also times the far corner
+  (320 ps on both axes) and stops if the sum misses it by more than 1 ps.
 - Reset inputs. Their bound of one compute period counts from the pin with
   the clock latency ignored, so their setup value counts no latency.
-- Clock to output. Each table is moved so that, at the specified load (the
-  pin's capacitance with 10 fF on the LLR outputs and 5 fF on the others), it
-  gives the latest arrival without derates in the late view and the earliest
-  in the early view. The integrating level applies its own derates to these
-  arcs.
+- Clock to output. Each table runs over the transition at ``clk`` and the
+  output load. Each row is moved so that, at the specified load (the pin's
+  capacitance with 10 fF on the LLR outputs and 5 fF on the others), it gives
+  the latest arrival without derates in the late view and the earliest in the
+  early view, for that transition at ``clk``. The integrating level applies
+  its own derates to these arcs.
+- Clock tree. The insertion arcs of ``clk`` (``min_clock_tree_path`` and
+  ``max_clock_tree_path``) are tables over the transition at ``clk``, each
+  point moved by the change of the earliest or latest register arrival from
+  an ideal edge.
 
 The late view serves setup and the early view hold: an integrating level
 reads them with ``read_liberty -max`` and ``read_liberty -min``. In the
@@ -335,14 +344,15 @@ arcs to clock ports only. The AXI ports, which the block times against
 ``axi_clk``, therefore need a two-cycle path at the integrating level (setup
 2, hold 1) when the block is timed from its view.
 
-The check tables give an integrating level the setup and hold of each input
-for the slew of its own driver. A slow edge delays the block's first gate,
-so setup grows and hold shrinks along every table. From 5 to 160 ps the
-setup of a tile input grows by 23 to 39 ps at SS, and that of a block input
-by 12 to 33 ps. Beyond 320 ps the timer extrapolates the last two points.
-The checks are not indexed by the transition at ``clk``, whose tree is timed
-from an ideal edge. A BUFx4 edge at the tile's ``clk`` (20 ps) slows its first
-clock buffer by 4.1 ps at SS, which the view leaves out.
+The tables give an integrating level the setup and hold of each input for
+the slew of its own driver and of its clock. A slow data edge delays the
+block's first gate, so setup grows and hold shrinks along the data axis. From
+5 to 160 ps the setup of a tile input grows by 23 to 39 ps at SS, and that of
+a block input by 12 to 33 ps. A slow clock edge delays the first clock
+buffer and with it every register, so setup shrinks and hold and the
+clock-to-output delay grow along the clock axis, from 5 to 320 ps at SS by
+about 42 ps at the tile and 13 ps at the block, whose first clock buffer is
+larger. Beyond 320 ps the timer extrapolates the last two points.
 
 The top's own flow and its sign-off read the tile's abstract views, which
 ``write_timing_model`` writes without these corrections. On the tile of run
@@ -358,41 +368,53 @@ levels.
 time each level's ports from its late and early views in a one-cell wrapper,
 and from its netlist with the SPEF of the same corner, both under the
 functional constraints with the budgets counted from the clock edge at
-``clk``. In the plain comparison the inputs keep the constraints' BUFx4
-driver. In the slow-edge comparison every data input of both sides gets a
-transition of 150 ps in place of the driver, which tests the check tables
-between their points. A check fails where a port group's worst slack differs
-by more than 10 ps in either comparison. The next table gives the largest
-difference of each kind in ps, for the views of release 1.2 (run
-release-3).
+``clk``. Three comparisons are made. In the plain one every input keeps the
+constraints' BUFx4 driver. In the slow-edge one every data input of both
+sides gets a transition of 150 ps in place of the driver, and in the
+slow-clock one ``clk`` gets 120 ps as well. Both transitions lie between the
+tables' points, so the interpolation is tested too. A check fails where a
+port group's worst slack differs by more than 10 ps in any comparison. The
+next table gives the largest difference of each kind in ps, for views with
+the clock axis written from the databases of run release-3 (runs/views.rst,
+section 6).
 
 ======= ======= ========== ============ ========== ============= ============
 Level   Corner  Comparison Input setup  Input hold Output setup  Output hold
 ======= ======= ========== ============ ========== ============= ============
-block   slow    plain      7.5          6.9        0.0           0.3
-block   typical plain      4.5          2.6        1.6           1.6
-block   fast    plain      3.2          1.8        2.0           1.9
-block   slow    slow edge  0.3          0.1        0.0           0.3
-block   typical slow edge  1.7          1.7        1.6           1.6
-block   fast    slow edge  2.0          2.2        2.0           1.9
-tile    slow    plain      4.5          6.2        5.7           4.3
-tile    typical plain      2.8          3.8        3.5           2.6
-tile    fast    plain      1.9          2.5        2.3           1.7
-tile    slow    slow edge  4.4          5.9        5.7           4.3
-tile    typical slow edge  2.7          3.6        3.5           2.6
-tile    fast    slow edge  1.8          2.4        2.3           1.7
+block   slow    plain      4.4          4.2        4.5           4.4
+block   typical plain      3.5          3.5        3.7           3.5
+block   fast    plain      3.0          3.0        3.2           3.0
+block   slow    slow edge  4.5          4.5        4.5           4.4
+block   typical slow edge  3.7          3.7        3.7           3.5
+block   fast    slow edge  3.1          3.3        3.2           3.0
+block   slow    slow clock 0.5          2.3        2.2           0.5
+block   typical slow clock 0.4          0.4        0.5           0.4
+block   fast    slow clock 0.3          0.4        0.4           0.3
+tile    slow    plain      1.4          0.3        0.6           1.4
+tile    typical plain      1.0          0.3        0.5           1.0
+tile    fast    plain      0.8          0.3        0.4           0.8
+tile    slow    slow edge  1.5          0.6        0.6           1.4
+tile    typical slow edge  1.1          0.5        0.5           1.0
+tile    fast    slow edge  0.8          0.5        0.4           0.8
+tile    slow    slow clock 0.1          0.1        0.1           0.1
+tile    typical slow clock 0.1          0.1        0.1           0.1
+tile    fast    slow clock 0.1          0.1        0.1           0.1
 ======= ======= ========== ============ ========== ============= ============
 
-In the plain comparison the view takes the driver's delay and edge into the
-pin's lumped capacitance, where the netlist has the same driver on the port
-net. The tile's input differences are mostly the clock edge of section 9.1.
-The views of release 1.1, whose input checks are single values, pass the
-plain comparison within 5.3 ps but differ in the slow-edge comparison by up
-to 31.4 ps of input setup and 29.2 ps of input hold at the block, and by up
-to 34.2 ps and 22.4 ps at the tile. The views of release 1.0, written by
-``write_timing_model`` alone, read 23 to 48 ps more input setup slack, 11 to
-27 ps more input hold slack and 10 to 19 ps more output hold slack than the
-netlist, and 312 to 447 ps more on the reset inputs.
+The block's differences with a driver at ``clk`` come from the view's
+lumped pin capacitance. The BUFx4 drives the whole 11.6 fF of the ``clk``
+net at once and gives the view a 41.7 ps edge at SS, while in the netlist the
+wire's resistance shields the driver and the first clock buffer sees a
+faster one. Every path of the block then reads about 4.5 ps later from the
+view. The views of release 1.2, whose tables have no clock axis, differ by
+up to 8.8 ps at the block and 27.1 ps at the tile in the slow-clock
+comparison. The views of release 1.1, whose input checks are single values,
+differ in the slow-edge comparison by up to 31.4 ps of input setup and
+29.2 ps of input hold at the block, and by up to 34.2 ps and 22.4 ps at the
+tile. The views of release 1.0, written by ``write_timing_model`` alone, read
+23 to 48 ps more input setup slack, 11 to 27 ps more input hold slack and 10
+to 19 ps more output hold slack than the netlist, and 312 to 447 ps more on
+the reset inputs.
 
 The SRAM timing views are typical only. Paths through the SRAMs are timed with
 a derate of 10%, and every figure that rests on them is an estimate.
@@ -401,5 +423,4 @@ a derate of 10%, and every figure that rests on them is an estimate.
 =============
 
 The block passes every check of the sign-off, and its views agree with its
-netlist within 7.5 ps. The README lists what is open. The views' checks are
-not indexed by the edge at ``clk`` (section 9.1).
+netlist within 4.5 ps. The README lists what is open.

@@ -169,3 +169,82 @@ and ``make views`` was not run as a whole.
 
 The views of release 1.2, written by ``make views`` from the databases of
 run release-3, are identical to these, byte for byte (runs/release_1_2.rst).
+
+6 Tables on the clock transition
+================================
+
+The views of release 1.2 timed every register from an ideal edge at
+``clk``. Their checks were tables over the data input's transition only, the
+clock-to-output tables ran over the load only, and the clock tree arcs were
+single values. An integrating level delivers ``clk`` with the edge of its
+last clock buffer, which slows the block's first clock buffer and so every
+register behind it. On the tile's slow netlist of release-3 the capture
+latency of the 50 worst setup ends moved by 1.4 ps at a 5 ps edge, 5.6 ps at
+20 ps and 43.2 ps at 320 ps, against an ideal edge, all by the same amount.
+Over all 1,334 registers the spread of the latest clock arrivals stayed at
+20.0 to 20.1 ps. The block's first clock buffer is a BUFx12f, and there the
+latency moved by 13.0 ps from 5 to 320 ps.
+
+The view check gained a slow-clock comparison, with 120 ps at ``clk`` on both
+sides and the 150 ps edge kept at every data input. The views of release 1.2
+fail it at every corner of the tile, by 14.4 to 27.1 ps, as the next lines of
+its report show. At the block they differ by up to 8.8 ps, inside the 10 ps
+tolerance.
+
+::
+
+    slow     static  input hold       -104.40    -131.55      27.15  FAIL  slow-clock
+    slow     result  output setup      288.91     261.95      26.96  FAIL  slow-clock
+    fast     feed    input setup       603.62     618.03     -14.41  FAIL  slow-clock
+
+``flow/timing_view.tcl`` now writes every check as a table over
+``constrained_pin_transition`` and ``related_pin_transition`` on the kit's
+seven points, every clock-to-output delay as a table over the transition at
+``clk`` and the load, and the ``min_clock_tree_path`` and
+``max_clock_tree_path`` arcs as tables over the transition at ``clk``. The
+data axis is timed with 5 ps at ``clk`` and the clock axis with 5 ps at the
+data inputs, and each point is their sum less the common point. Because the
+clock edge moves every register by the same latency, the sum is exact as long
+as that holds, so the writer also times the far corner (320 ps on both axes)
+and stops if any check misses it by more than 1 ps. It missed by at most
+0.08, 0.15 and 0.00 ps at the tile's three corners and by 0.00 ps at the
+block's. The reset inputs, whose bound ignores the latency, have flat clock
+axes.
+
+The views of both levels were written with the new writer from the
+netlists and SPEF of run release-3, on four threads beside the routing of run
+release-4, and checked at every corner. The largest differences in ps are
+given in the next table, for the views of release 1.2 and the new ones.
+
+======= ======= ========== ========== ==========
+Level   Corner  Comparison Old        New
+======= ======= ========== ========== ==========
+block   slow    plain      7.5        4.5
+block   slow    slow edge  0.3        4.5
+block   slow    slow clock 8.8        2.3
+block   typical slow clock 6.0        0.5
+block   fast    slow clock 4.5        0.4
+tile    slow    plain      6.2        1.4
+tile    slow    slow edge  5.8        1.5
+tile    slow    slow clock 27.1       0.1
+tile    typical slow clock 20.9       0.1
+tile    fast    slow clock 16.1       0.1
+======= ======= ========== ========== ==========
+
+The tile now agrees within 1.5 ps in every comparison, its BUFx4 edge at
+``clk`` included. At the block every path reads about 4.5 ps later from the
+view when ``clk`` keeps its driver. The BUFx4 there drives the view pin's
+lumped 11.6 fF and gives a 41.7 ps edge, while in the netlist the resistance
+of the ``clk`` wire shields the driver and the first buffer sees a faster
+edge. The old views' 0.3 ps in the block's slow-edge comparison came from
+two errors that cancelled, the missing clock axis and this lumped load. Both
+views pass the plain and slow-edge comparisons.
+
+Writing the views took 188 to 210 s a corner for the tile and 468 to 576 s
+for the block, about twice the time of the single clock point. The fault test
+gained a case that drops the clock axis from the tile's slow views
+(``tests/views_cut.py``), which fails the slow-clock comparison by 23.1 ps of
+input setup, and its scalar case now cuts the two-axis tables with the same
+script. All seven cases failed as they must on the new views. The flows of
+both levels read the tile's abstract views and were not rerun, and
+``make views`` was not run as a whole.

@@ -48,6 +48,10 @@ VIEWS_TOLERANCE ?= 10
 # interpolation is tested too.
 VIEWS_SLOW_EDGE ?= 150
 
+# Transition at clk in the third comparison, in ps, between the points of 80
+# and 160 ps. The data inputs keep their slow edge.
+VIEWS_SLOW_CLOCK ?= 120
+
 # Flow libraries of a level
 block_libs = $$(cd /tmp && TMPDIR=/tmp $(MAKE) -s --no-print-directory -f $(FLOW_HOME)/Makefile \
              DESIGN_CONFIG=$(abspath $(2)) print-$(1)_LIB_FILES | sed -n 's/^$(1)_LIB_FILES: //p')
@@ -73,7 +77,7 @@ define views_check_recipe
 	    for side in view netlist; do \
 	        echo "check-views: $(1), $$corner corner, $$side side, $$([ $$side = view ] && echo "$$lib $$early" || echo $($(2)_NETLIST) $$spef)"; \
 	        VIEWS_SIDE=$$side VIEWS_CORNER=$$corner VIEWS_BLOCK=$(1) VIEWS_SDC=$($(2)_SDC) VIEWS_GROUPS="$($(2)_GROUPS)" \
-	        VIEWS_SLOW_EDGE=$(VIEWS_SLOW_EDGE) \
+	        VIEWS_SLOW_EDGE=$(VIEWS_SLOW_EDGE) VIEWS_SLOW_CLOCK=$(VIEWS_SLOW_CLOCK) \
 	        VIEWS_LIBS="$$libs" VIEWS_LIB=$$lib VIEWS_EARLY_LIB=$$early VIEWS_NETLIST=$($(2)_NETLIST) VIEWS_SPEF=$$spef \
 	        VIEWS_ROWS=$(3)/$${corner}_$$side.tsv \
 	            $(VIEWS_STA) scripts/views_check.tcl >$(3)/$${corner}_$$side.log 2>&1 \
@@ -82,9 +86,10 @@ define views_check_recipe
 	        grep '^VIEWS ' $(3)/$${corner}_$$side.log; \
 	        test -s $(3)/$${corner}_$$side.tsv || { echo "check-views: $$corner $$side wrote no rows"; exit 1; }; \
 	        test -s $(3)/$${corner}_$${side}_slow_edge.tsv || { echo "check-views: $$corner $$side wrote no slow-edge rows"; exit 1; }; \
+	        test -s $(3)/$${corner}_$${side}_slow_clock.tsv || { echo "check-views: $$corner $$side wrote no slow-clock rows"; exit 1; }; \
 	    done; \
 	done
-	@set -o pipefail; VIEWS_GROUPS="$($(2)_GROUPS)" VIEWS_SLOW_EDGE=$(VIEWS_SLOW_EDGE) tclsh scripts/views_compare.tcl $(VIEWS_TOLERANCE) $(VIEWS_CORNERS) $(3) \
+	@set -o pipefail; VIEWS_GROUPS="$($(2)_GROUPS)" VIEWS_SLOW_EDGE=$(VIEWS_SLOW_EDGE) VIEWS_SLOW_CLOCK=$(VIEWS_SLOW_CLOCK) tclsh scripts/views_compare.tcl $(VIEWS_TOLERANCE) $(VIEWS_CORNERS) $(3) \
 	    | tee $(3)/views.txt
 endef
 

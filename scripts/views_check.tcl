@@ -28,13 +28,17 @@ set block     [setting VIEWS_BLOCK]
 set sdc_file  [readable [setting VIEWS_SDC]]
 set rows_file [setting VIEWS_ROWS]
 set slow_edge [setting VIEWS_SLOW_EDGE]
+set slow_clock [setting VIEWS_SLOW_CLOCK]
 set slow_rows_file [file rootname $rows_file]_slow_edge.tsv
-file delete $rows_file $slow_rows_file
+set clock_rows_file [file rootname $rows_file]_slow_clock.tsv
+file delete $rows_file $slow_rows_file $clock_rows_file
 if {$side ni {view netlist}} {
     stop "VIEWS_SIDE is '$side', not view or netlist"
 }
-if {![string is double -strict $slow_edge] || $slow_edge <= 0} {
-    stop "VIEWS_SLOW_EDGE is '$slow_edge', not a transition in ps"
+foreach {name value} [list VIEWS_SLOW_EDGE $slow_edge VIEWS_SLOW_CLOCK $slow_clock] {
+    if {![string is double -strict $value] || $value <= 0} {
+        stop "$name is '$value', not a transition in ps"
+    }
 }
 
 # ==============================================================================
@@ -289,13 +293,28 @@ foreach port $data_inputs {
 set_input_transition $slow_edge $data_inputs
 
 # Port slews as set
-foreach port $data_inputs {
-    foreach property {slew_max_rise slew_max_fall slew_min_rise slew_min_fall} {
-        set slew [get_property $port $property]
-        if {abs($slew - $slow_edge) > 0.01} {
-            stop "[get_full_name $port] has a $property of $slew ps, not $slow_edge ps"
+proc check_slews {ports transition} {
+    foreach port $ports {
+        foreach property {slew_max_rise slew_max_fall slew_min_rise slew_min_fall} {
+            set slew [get_property $port $property]
+            if {abs($slew - $transition) > 0.01} {
+                stop "[get_full_name $port] has a $property of $slew ps, not $transition ps"
+            }
         }
     }
 }
 
+check_slews $data_inputs $slow_edge
 write_rows $slow_rows_file [group_rows $members $corner $side slow-edge]
+
+# ==============================================================================
+# Slow clock edge
+# ==============================================================================
+
+# The data inputs keep their slow edge, so that both axes of the check tables
+# are read between their points.
+set clock_port [get_ports clk]
+sta::set_drive_cell_cmd NULL NULL $clock_port NULL 0 0 NULL rise_fall all
+set_input_transition $slow_clock $clock_port
+check_slews $clock_port $slow_clock
+write_rows $clock_rows_file [group_rows $members $corner $side slow-clock]

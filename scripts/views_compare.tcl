@@ -11,9 +11,11 @@ if {![info exists env(VIEWS_GROUPS)] || [catch {dict keys $env(VIEWS_GROUPS)} gr
     puts "VIEWS FAIL VIEWS_GROUPS does not name the port groups"
     exit 1
 }
-if {![info exists env(VIEWS_SLOW_EDGE)] || ![string is double -strict $env(VIEWS_SLOW_EDGE)]} {
-    puts "VIEWS FAIL VIEWS_SLOW_EDGE does not give the slow edge's transition"
-    exit 1
+foreach name {VIEWS_SLOW_EDGE VIEWS_SLOW_CLOCK} {
+    if {![info exists env($name)] || ![string is double -strict $env($name)]} {
+        puts "VIEWS FAIL $name does not give a transition"
+        exit 1
+    }
 }
 set checks {"input setup" "input hold" "output setup" "output hold"}
 set failures {}
@@ -56,7 +58,7 @@ proc rows_of {path} {
 puts [format "%-8s %-7s %-13s %10s %10s %10s  %s" Corner Group Check View Netlist Difference Result]
 puts [format "%-8s %-7s %-13s %10s %10s %10s  %s" ------ ----- ----- ---- ------- ---------- ------]
 
-foreach {variant suffix} {{} {} slow-edge _slow_edge} {
+foreach {variant suffix} {{} {} slow-edge _slow_edge slow-clock _slow_clock} {
     set tag [expr {$variant eq "" ? "" : "  $variant"}]
     foreach corner $corners {
         set view [rows_of [file join $folder ${corner}_view$suffix.tsv]]
@@ -107,7 +109,8 @@ foreach {variant suffix} {{} {} slow-edge _slow_edge} {
 # ==============================================================================
 
 puts "Slack in ps, counted from the clock edge at the clk port, tolerance $tolerance ps."
-puts "The slow-edge lines have a transition of $env(VIEWS_SLOW_EDGE) ps at every data input on both sides."
+puts "The slow-edge lines have a transition of $env(VIEWS_SLOW_EDGE) ps at every data input on both sides,"
+puts "and the slow-clock lines have $env(VIEWS_SLOW_CLOCK) ps at clk as well."
 if {[llength $failures]} {
     foreach failure $failures {
         puts "VIEWS FAIL $failure"

@@ -17,6 +17,7 @@ VIEWS_TILE=${VIEWS_TILE:-build/views/sdm_tile}
 TILE_VIEWS=${TILE_VIEWS:-build/sdm_tile/views}
 for input in "$VIEWS_TOP/sdm_top_slow.lib" "$VIEWS_TOP/sdm_top_fast.lib" "$VIEWS_TOP/sdm_top_slow_early.lib" "$VIEWS_TOP/sdm_top.v" \
              "$VIEWS_TOP/sdm_top_slow.spef" "$VIEWS_TOP/sdm_top_fast.spef" \
+             "$VIEWS_TILE/sdm_tile_slow.lib" "$VIEWS_TILE/sdm_tile_slow_early.lib" \
              "$VIEWS_TILE/sdm_tile.v" "$VIEWS_TILE/sdm_tile_slow.spef" "$TILE_VIEWS/sdm_tile_slow.lib"; do
     if [[ ! -f $input ]]; then
         echo "FAIL views_fault cannot run: $input is missing"
@@ -60,20 +61,25 @@ expect late_for_hold "^VIEWS FAIL slow (llr|s_axi|scan|status) output hold: .*di
 TARGET=check-tile-views expect tile_abstract "^VIEWS FAIL slow (feed|static|scan|result) input (setup|hold): .*difference" \
     VIEWS_CORNERS=slow VIEWS_TILE_LIB_slow="$TILE_VIEWS/sdm_tile_slow.lib" VIEWS_TILE_EARLY_slow="$TILE_VIEWS/sdm_tile_slow.lib"
 
-# Check tables cut to their first point. The copies keep the views' file
-# names, because the check finds the view's cell in the library named after
-# its file.
-mkdir -p "$OUT/scalar"
-for view in sdm_top_slow sdm_top_slow_early; do
-    awk '/^ *(rise|fall)_constraint\(check_template\)/ { sub(/check_template/, "scalar"); cut = 1; print; next }
-         cut && /^ *index_1\(/ { next }
-         cut && /^ *values\("/ { sub(/, [^"]*"/, "\""); cut = 0; tables++ }
-         { print }
-         END { if (!tables) exit 1 }' "$VIEWS_TOP/$view.lib" >"$OUT/scalar/$view.lib" \
-        || { echo "FAIL views_fault cannot run: $VIEWS_TOP/$view.lib has no check tables"; exit 1; }
+# Views with their tables cut back. The copies keep the views' file names,
+# because the check finds the view's cell in the library named after its file.
+mkdir -p "$OUT/scalar" "$OUT/no-clock"
+for view in "$VIEWS_TOP/sdm_top_slow" "$VIEWS_TOP/sdm_top_slow_early" "$VIEWS_TILE/sdm_tile_slow" "$VIEWS_TILE/sdm_tile_slow_early"; do
+    for cut in scalar no-clock; do
+        python3 tests/views_cut.py "$view.lib" "$OUT/$cut/$(basename "$view").lib" $cut >/dev/null \
+            || { echo "FAIL views_fault cannot run: $view.lib cannot be cut ($cut)"; exit 1; }
+    done
 done
+
+# Check tables cut to their first point
 expect scalar_checks "^VIEWS FAIL slow (sym|s_axi|scan|reset) input setup: .*difference .*  slow-edge$" \
     VIEWS_CORNERS=slow VIEWS_LIB_slow="$OUT/scalar/sdm_top_slow.lib" VIEWS_EARLY_slow="$OUT/scalar/sdm_top_slow_early.lib"
+
+# Tables without the clock transition axis. The tile's first clock buffer
+# feels the edge at clk most, by about 43 ps from 5 to 320 ps at SS against 13 ps
+# at the block.
+TARGET=check-tile-views expect no_clock_axis "^VIEWS FAIL slow (feed|static|scan|result) (in|out)put (setup|hold): .*difference .*  slow-clock$" \
+    VIEWS_CORNERS=slow VIEWS_TILE_LIB_slow="$OUT/no-clock/sdm_tile_slow.lib" VIEWS_TILE_EARLY_slow="$OUT/no-clock/sdm_tile_slow_early.lib"
 
 # LLR ports without output delays
 sed '/^set_output_delay .*\$llr_ports/d' constraints/sdm_top.sdc >"$OUT/no_llr.sdc"

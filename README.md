@@ -48,11 +48,16 @@ commit adds documents and run records to `1666b3f`.
   a compute reset, the workload on RTL and on the final netlist, the
   floorplan and the margin table.
 - **Hand-off views:** `make views` writes every view of both levels, with late
-  and early timing views at each corner and input checks indexed by the
-  input transition. `make check-views` and `make check-tile-views` pass at
-  all three corners, with the constraints' drivers and with a 150 ps edge at
-  every data input, the views agreeing with each level's netlist and SPEF
-  within 7.5 ps (integration notes, section 9).
+  and early timing views at each corner. Their checks are tables over the
+  transitions at the input and at `clk`, and their clock-to-output delays
+  tables over the transition at `clk` and the load. The clock axis was added
+  after release 1.2, whose views have the input axis only, and the views with
+  it were written from the databases of run release-3
+  ([runs/views.rst](runs/views.rst), section 6). `make check-views` and
+  `make check-tile-views` pass at all three corners with the constraints'
+  drivers, with a 150 ps edge at every data input, and with 120 ps at `clk`
+  as well, the views agreeing with each level's netlist and SPEF within
+  4.5 ps (integration notes, section 9).
 - `signoff/pending` is empty.
 
 The flow is repeatable: release-3 reproduced every sign-off figure of
@@ -79,9 +84,6 @@ These items are open:
 - The top's flow reads the tile's abstract views, whose check arcs carry no
   on-chip variation (up to 17.9 ps of input slack at SS). A 50 ps setup
   margin on tile inputs and the flat timing check cover it.
-- The views' checks are not indexed by the transition at `clk`, which
-  moves the tile's input checks by about 4 ps (integration notes, section
-  9.1).
 - The SRAM views are typical only, so power and IR drop are estimates.
 
 The targets of the specification against the measured results are given in
