@@ -20,7 +20,7 @@ in the Interface Specification.
 
 The figures in these notes come from the run named beside each of them. The
 runs table and records of the repository give the commit of each run, and
-the README gives the status of release 1.1.
+the README gives the status of the current release.
 
 2 Outline and pins
 ==================
@@ -76,10 +76,14 @@ Skew across the block                           78.3 ps    69.9 ps    release-2
 Port registers of clk, worst from their mean    18.4 ps    18.0 ps    release-2
 =============================================== ========== ========== ==========
 
-The specification limits the insertion to 595 ps (714 ps through the divider),
-the skew to 100 ps and the port registers to 30 ps from their mean. The port budgets of section 6 are counted from
-the mean arrival at the port registers, so an integrating level that times
-the block from its netlist and SPEF gets the same figures as sign-off.
+The specification limits the insertion to 595 ps (714 ps through the
+divider), the skew to 100 ps and the port registers to 30 ps from their mean.
+The figures above were taken with a BUFx4 driving the pin. A slower edge at
+the pin delays the block's first clock buffer and every register with it, by
+13 ps at SS from a 5 ps to a 320 ps edge, and the timing views carry that
+dependence (section 9.1). The port budgets of section 6 are counted from the
+mean arrival at the port registers, so an integrating level that times the
+block from its netlist and SPEF gets the same figures as sign-off.
 
 3.2 Divided AXI clock
 ---------------------
