@@ -9,7 +9,9 @@ Release 1.2: Build Record
 Release 1.2 is the block as built by one ``make signoff NUM_CORES=8`` from an
 empty build folder at ``ab1b326``, with its hand-off views written again and
 checked at ``1666b3f`` on the same build. The run is called release-3 in the
-runs table.
+runs table. Run release-4 then built the release commit ``16b14c4`` itself in
+one ``make signoff`` from an empty build folder, views included, with the
+same results (section 10).
 
 1 What changed
 ==============
@@ -195,10 +197,74 @@ corners``.
 =========
 
 The sign-off and the project's checks were not run again at ``1666b3f``,
-because no input of theirs changed. The view fault test (6 cases) ran on
-views written from release-2's netlists and SPEF, which are identical to
-this build's, and not on this build itself. The top's own flow still reads the
+because no input of theirs changed. The view fault test (6 cases) first
+ran on views written from release-2's netlists and SPEF, which are identical
+to this build's. It was later run at ``1666b3f`` on this build itself, and
+all six cases failed as they must. The top's own flow still reads the
 tile's abstract views, which carry no on-chip variation in their check arcs
 (covered by the top's margin on tile inputs and by the flat timing check).
-The views' checks are not indexed by the transition at ``clk``. The
+The views' checks are not indexed by the transition at ``clk``, which was
+added after the release (runs/views.rst, section 6). The
 typical-only SRAM views make the block's power and drop estimates.
+
+10 Run at the release commit
+============================
+
+Run release-4 was made to build the tagged commit as it stands, in one
+command and with no second checkout. The checkout was made at ``16b14c4``
+(``release-1.2``) with ``build/`` linked to an empty folder, and
+``make signoff NUM_CORES=8`` ran from 06:53 to 13:06 UTC without a restart or
+a checkout change. It exited 0. The stages and their wall times are given in
+the next table beside those of release-3, from the file times of the runs'
+logs.
+
+=================================== ========== ==========
+Stage                               release-3  release-4
+=================================== ========== ==========
+Tile synthesis to placement         4.9 min    5.0 min
+Tile clock tree, global route       3.7 min    3.8 min
+Tile detailed route and final       13.3 min   15.9 min
+Tile sign-off                       4.2 min    4.6 min
+Top synthesis to placement          7.6 min    7.5 min
+Top clock tree                      5.8 min    6.4 min
+Top global route                    7.1 min    7.9 min
+Top detailed route and report       49.0 min   53.1 min
+First ECO stage                     48.4 min   54.6 min
+Second ECO stage, round 1           61.9 min   67.5 min
+Second ECO stage, round 2           62.0 min   71.7 min
+Top sign-off                        20.4 min   19.4 min
+Project checks                      26.9 min   26.2 min
+Views                               9.8 min    26.5 min
+View check                          3.1 min    2.7 min
+=================================== ========== ==========
+
+The views took longer because the release commit's writer finds every
+check at seven input transitions, where release-3's own stage still ran the
+writer of release 1.1. The tile's stages and the top's clock tree, global
+route and detailed route shared the machine with the writing and checking of
+views on release-3's databases and with a CI run. Both ECO stages ran alone
+and still took 6 to 10 minutes longer than in release-3.
+
+The tile's sign-off ended in ``SIGNOFF PASS sdm_tile: 27 passed`` and the
+top's in ``SIGNOFF PASS sdm_top: 29 passed``. Every project check passed,
+and both view checks printed ``VIEWS PASS 3 corners``. The results equal
+release-3's.
+
+- The final netlists, routing guides and the SDC written at every stage of
+  both levels are identical to release-3's, byte for byte. The synthesized
+  netlists differ only in the source paths that synthesis writes into
+  attributes.
+- Every line that the sign-off and the project's checks print with PASS
+  equals the same line of release-3's run, once run times and checkout paths
+  are set aside (295 lines).
+- runs/signoff.csv did not change, so every recorded figure of both
+  sign-offs is release-3's.
+- The views of both levels equal those that release-3's second checkout
+  wrote at ``1666b3f``: the Liberty, LEF, netlist and SDC files byte for
+  byte, the SPEF files apart from their date line, and the GDS files apart
+  from the time stamps of their records.
+
+The release runs (``--release``), CI and the view fault test were not run on
+this build. They passed on release-3's build (sections 5, 8 and 9), whose
+netlists, guides and constraints are the same.
+

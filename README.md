@@ -22,15 +22,12 @@ routed tile is in [runs/sdm_tile_routed.png](runs/sdm_tile_routed.png).
 
 ## Status
 
-Release 1.2 is the commit tagged `release-1.2`, and every figure in the table
-below comes from its build. One `make signoff NUM_CORES=8` built both levels
-from an empty `build/` at commit `ab1b326` (run release-3) and passed every
-step. A second checkout at `1666b3f` on the same build wrote the hand-off
-views again with their new input transition tables and checked them
-([runs/release_1_2.rst](runs/release_1_2.rst)). Between those two commits
-only the view writer, the view checks, the content stamps and documents
-changed, none of them an input of a flow or sign-off stage. The release
-commit adds documents and run records to `1666b3f`.
+Release 1.2 is the commit tagged `release-1.2` (`16b14c4`), and every figure
+in the table below comes from its build. One `make signoff NUM_CORES=8` built
+that commit from an empty `build/` (run release-4), views included, and
+passed every step with the results of run release-3, which had built the
+same flow at `ab1b326`
+([runs/release_1_2.rst](runs/release_1_2.rst), section 10).
 
 - **Tile:** **SIGNOFF PASS** (27 checks), its die-area goal included, and
   `signoff run signoff/sdm_tile.toml --release` gives **SIGNOFF PASS** (28
@@ -63,7 +60,7 @@ commit adds documents and run records to `1666b3f`.
 The flow is repeatable: release-3 reproduced every sign-off figure of
 releases 1.0 and 1.1 (runs release-1 and release-2), with the same routing
 guides and final netlists, after the comments of every flow script and
-constraint file had been restyled.
+constraint file had been restyled, and release-4 reproduced release-3.
 
 The port registers were the last open cause of closure. The second ECO stage
 used to choose its clock changes on a mix of extracted and estimated
@@ -87,8 +84,8 @@ These items are open:
 - The SRAM views are typical only, so power and IR drop are estimates.
 
 The targets of the specification against the measured results are given in
-the next table. Every figure is from run release-3 at commit `ab1b326`
-unless the source says otherwise.
+the next table. Every figure is from run release-4 at commit `16b14c4`,
+and equal to that of run release-3, unless the source says otherwise.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
