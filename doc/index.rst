@@ -24,3 +24,10 @@ Rankweil-SDM Design Review            review findings, their fixes and the tests
                                       that cover them
 Rankweil-SDM Integration Notes        views, hookup, port budgets, power, scan
 ===================================== ==========================================
+
+.. toctree::
+
+   specification
+   interface
+   design_review
+   integration

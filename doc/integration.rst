@@ -34,7 +34,8 @@ and gives VDD and VSS as pins on the M9 mesh.
 
 The pins are grouped in the next table. Pins on the west and east edges use
 M4, and pins on the north and south edges use M5. The positions are those of
-run rebuild-5 and are given in full in the LEF view.
+run release-4, unchanged since run rebuild-5, and are given in full in the
+LEF view.
 
 =================================== ======= ===== ===========================================
 Pins                                Edge    Layer Position (um)
@@ -67,23 +68,24 @@ The insertion and skew seen at the block's registers, measured flat across the
 top level and all eight tiles on the final layout and sign-off parasitics, are
 given in the next table.
 
-=============================================== ========== ========== ==========
+=============================================== ========== ========== =============================
 Figure                                          SS         FF         Run
-=============================================== ========== ========== ==========
-Latest clk register after the clk pin           551.9 ps   384.0 ps   release-2
-Latest axi_clk register after the clk pin       556.7 ps   385.3 ps   release-2
-Skew across the block                           78.3 ps    69.9 ps    release-2
-Port registers of clk, worst from their mean    18.4 ps    18.0 ps    release-2
-=============================================== ========== ========== ==========
+=============================================== ========== ========== =============================
+Latest clk register after the clk pin           551.9 ps   384.0 ps   release-2, equal in release-4
+Latest axi_clk register after the clk pin       556.7 ps   385.3 ps   release-2, equal in release-4
+Skew across the block                           78.3 ps    69.9 ps    release-2, equal in release-4
+Port registers of clk, worst from their mean    18.4 ps    18.0 ps    release-2, equal in release-4
+=============================================== ========== ========== =============================
 
 The specification limits the insertion to 595 ps (714 ps through the
 divider), the skew to 100 ps and the port registers to 30 ps from their mean.
 The figures above were taken with a BUFx4 driving the pin. A slower edge at
 the pin delays the block's first clock buffer and every register with it, by
-13 ps at SS from a 5 ps to a 320 ps edge, and the timing views carry that
-dependence (section 9.1). The port budgets of section 6 are counted from the
-mean arrival at the port registers, so an integrating level that times the
-block from its netlist and SPEF gets the same figures as sign-off.
+13 ps at SS from a 5 ps to a 320 ps edge on the netlist of run release-3, and
+the timing views carry that dependence (section 9.1). The port budgets of
+section 6 are counted from the mean arrival at the port registers, so an
+integrating level that times the block from its netlist and SPEF gets the
+same figures as sign-off.
 
 3.2 Divided AXI clock
 ---------------------
@@ -235,14 +237,14 @@ top level's grid takes 2% of it and the tiles' grids 1%, and drop outside the
 block, from the chip's supply to the bumps, is not included. The measured
 figures are given in the next table.
 
-=================================== ============ ===========
+=================================== ============ =============================
 Figure                              Block        Run
-=================================== ============ ===========
-Power, sustained workload, TT       80.5 mW      release-2
-Static IR drop, top-level grid, VDD 1.37%        release-2
-Static IR drop, top-level grid, VSS 1.93%        release-2
-Static IR drop, tile grid           0.076%       release-2
-=================================== ============ ===========
+=================================== ============ =============================
+Power, sustained workload, TT       80.5 mW      release-2, equal in release-4
+Static IR drop, top-level grid, VDD 1.37%        release-2, equal in release-4
+Static IR drop, top-level grid, VSS 1.93%        release-2, equal in release-4
+Static IR drop, tile grid           0.076%       release-2, equal in release-4
+=================================== ============ =============================
 
 The block's power and drop are estimates, because the SRAMs have typical
 timing and power views only. The analysis counts 40 mW for the eight SRAMs.
@@ -271,6 +273,22 @@ shift      1           1         scan shift at 10 ns
 ``clk``. ``scan_en`` is also the test enable of every other clock gate. Only
 the functional and the shift mode are timed, so capture runs at the shift
 clock.
+
+The kit's clock gate (``ICGx1``) conditions its falling clock arc on
+``(ENA) + (!ENA * SE)``. With the test enable held at 1, OpenSTA reads that
+condition as constant and disables the rising arc from CLK to GCLK as well,
+so every register behind a clock gate gets no clock edge, and ``axi_clk``,
+which the shift SDC creates on the divider gate's output, starts there with
+no source latency. Timed flat in this way on the final netlists and SPEF of
+run release-4, the shift mode left 23,912 endpoints unconstrained
+(``check_setup -unconstrained_endpoints``), among them every tile chain
+output, and the AXI registers lost the clock tree up to the gate, which
+``make check-mode-change`` of the same run puts at 332.4 ps at SS. The
+functional mode is not affected. The sign-off timer reads the gate without
+the condition, and ``make top-margins`` removes it from its own Liberty copies
+for the same reason. An integrating level that times the shift mode in
+OpenSTA must do the same, so that every chain is timed with its full clock
+tree.
 
 9 Hand-off views
 ================
@@ -350,20 +368,55 @@ arcs to clock ports only. The AXI ports, which the block times against
 
 The tables give an integrating level the setup and hold of each input for
 the slew of its own driver and of its clock. A slow data edge delays the
-block's first gate, so setup grows and hold shrinks along the data axis. From
-5 to 160 ps the setup of a tile input grows by 23 to 39 ps at SS, and that of
-a block input by 12 to 33 ps. A slow clock edge delays the first clock
-buffer and with it every register, so setup shrinks and hold and the
-clock-to-output delay grow along the clock axis, from 5 to 320 ps at SS by
-about 42 ps at the tile and 13 ps at the block, whose first clock buffer is
-larger. Beyond 320 ps the timer extrapolates the last two points.
+block's first gate, so setup grows and hold shrinks along the data axis. In
+the views of run release-4, the setup of a tile input grows by 23 to 39 ps at
+SS from 5 to 160 ps, and that of a block input by 12 to 33 ps. A slow clock
+edge delays the first clock buffer and with it every register, so setup
+shrinks and hold and the clock-to-output delay grow along the clock axis. On
+the netlists of run release-3 an edge of 320 ps moved the registers by about
+42 ps at the tile against 5 ps at SS, and by only 13 ps at the block, whose
+first clock buffer is larger (Timing Views Against the Netlist, section 6).
+Beyond 320 ps the timer extrapolates the last two points.
 
-The top's own flow and its sign-off read the tile's abstract views, which
-``write_timing_model`` writes without these corrections. On the tile of run
-release-1 they read up to 17.9 ps more input slack than the tile's netlist at
-SS. The top covers that with 50 ps of extra setup margin on paths into the
-tiles in its second ECO stage and with the flat timing check across both
+The tile inside the block is timed through the tile's abstract views
+(``build/sdm_tile/views``), which ``write_timing_model`` writes without these
+corrections. They are read by the top's flow and its sign-off, by the
+session that writes the block's timing views and by the netlist side of
+``make check-views``. Their check arcs carry no on-chip variation and were
+found at a sharp input edge. On the database of run rebuild, a path from
+``scan_in[3]`` into tile 0, whose tile pin sees 145 ps of slew, read 43.7 ps
+more setup slack through the abstract than flat (Second ECO Stage, section 1).
+At a sharp edge the error is smaller, and on the tile of run release-1 the
+abstract read up to 17.9 ps more input setup slack than the tile's netlist at
+SS. The top covers the error with 50 ps of extra setup margin on paths into
+the tiles in its second ECO stage and with the flat timing check across both
 levels.
+
+The error also reaches the block's timing views on the ports that are wired
+to tile pins through a port buffer alone, ``scan_in[0]`` to ``scan_in[31]``
+and ``scan_out[0]`` to ``scan_out[31]``. Their checks and clock-to-output
+delays are found through the abstract, so they carry its error. No other
+port reaches a tile before a register of the top level. The worst slack of
+these 64 ports in the functional mode, timed on the final netlists and SPEF
+of run release-4 once through the abstract and once flat with the tile's
+netlist and SPEF in each instance, differs as given in the next table in ps.
+A negative figure means that the abstract is optimistic.
+
+================ ======== ======== ========= ========
+Ports            Check    SS       TT        FF
+================ ======== ======== ========= ========
+scan_in[0:31]    setup    -27.3    -17.7     -12.8
+scan_in[0:31]    hold     -7.5     -5.1      -4.3
+scan_out[0:31]   setup    -4.3     -3.2      -3.0
+scan_out[0:31]   hold     -14.8    -10.3     -7.7
+================ ======== ======== ========= ========
+
+Every other port agreed within 0.01 ps. Without derates on either side, about
+15 ps of the input figures at SS goes away, which is the on-chip variation
+that the abstract's checks lack. The output hold error stays, because the
+abstract has one clock-to-output table, which is too late for the early
+path. Timed through the tile's own hand-off views instead, read late and
+early, every one of the 64 ports lay within 5.6 ps of flat.
 
 9.2 View check
 --------------
@@ -379,8 +432,8 @@ slow-clock one ``clk`` gets 120 ps as well. Both transitions lie between the
 tables' points, so the interpolation is tested too. A check fails where a
 port group's worst slack differs by more than 10 ps in any comparison. The
 next table gives the largest difference of each kind in ps, for views with
-the clock axis written from the databases of run release-3 (runs/views.rst,
-section 6).
+the clock axis written from the databases of run release-3 (Timing Views
+Against the Netlist, section 6).
 
 ======= ======= ========== ============ ========== ============= ============
 Level   Corner  Comparison Input setup  Input hold Output setup  Output hold
@@ -420,11 +473,20 @@ tile. The views of release 1.0, written by ``write_timing_model`` alone, read
 to 19 ps more output hold slack than the netlist, and 312 to 447 ps more on
 the reset inputs.
 
+Both sides of ``make check-views`` time the tiles through the tile's abstract
+views (section 9.1), so the block's check cannot see the abstract's error on
+the ports wired to tile pins, ``scan_in[0]`` to ``scan_in[31]`` and
+``scan_out[0]`` to ``scan_out[31]``. ``make check-tile-views`` compares the
+tile's hand-off views with its netlist and does not read the abstract.
+
 The SRAM timing views are typical only. Paths through the SRAMs are timed with
 a derate of 10%, and every figure that rests on them is an estimate.
 
 10 Open items
 =============
 
-The block passes every check of the sign-off, and its views agree with its
-netlist within 4.5 ps. The README lists what is open.
+The block passes every check of the sign-off in release 1.2 (run release-4).
+The views written at ``706e5bc`` from the databases of run release-3 agree
+with each level's netlist within 4.5 ps, while the views of release 1.2
+differ by up to 27.1 ps at the tile in the slow-clock comparison. The README
+lists what is open.

@@ -253,20 +253,16 @@ cycle with ``axi_phase`` high, and the testbench checks in every run that the
 AXI output registers change only there. The reset state is timed by
 ``make check-mode-change`` on the top's sign-off layout and parasitics, with
 ``axi_clk`` at the ``clk`` period (constraints/sdm_top_reset.sdc). Its worst
-slacks on the database of run rebuild-4 are given in the next table.
+slacks on the database of run release-4 are given in the next table.
 
 =============================================== ========== ========== ==========
 Paths                                           Setup SS   Hold SS    Hold FF
 =============================================== ========== ========== ==========
-Reset held, into the reset registers            +611.95 ps +28.46 ps  +7.74 ps
-Entry edge, rst to the reset registers          +183.88 ps +62.86 ps  +14.89 ps
-Entry edge, rst to the gate enable              +167.90 ps +510.29 ps +281.67 ps
-Entry edge, every AXI reset source              +183.88 ps +47.71 ps  +14.89 ps
+Reset held, into the reset registers            constant   constant   constant
+Entry edge, rst to the reset registers          +209.96 ps +93.42 ps  +66.95 ps
+Entry edge, rst to the gate enable              +393.70 ps +313.76 ps +182.12 ps
+Entry edge, every AXI reset source              +209.96 ps +65.96 ps  +30.33 ps
 =============================================== ========== ========== ==========
-
-The check passed again at SS and FF on the third ECO round of run rebuild-5,
-with every reset AXI register held at its reset value, +109.30 ps of setup
-from ``rst`` at SS and +46.24 ps of hold at SS.
 
 4 Datapath arithmetic
 =====================
@@ -558,20 +554,20 @@ uncertainty.
 ============================= ============ ========== ==================================
 Path                          Estimate     Budget     Measured
 ============================= ============ ========== ==================================
-Running-minimum loop          about 310 ps 862 ps     slack +194.28 ps flat, all eight
-                                                      tiles, run rebuild-5
+Running-minimum loop          about 310 ps 862 ps     slack +194.56 ps flat, all eight
+                                                      tiles, run release-4
 SRAM read with 10% derate     218 ps       862 ps     not measured on its own
 Clock insertion, far tile     about 410 ps 595 ps     latest register of the block
-                                                      580.1 ps flat, run rebuild-5
+                                                      551.9 ps flat, run release-4
 ============================= ============ ========== ==================================
 
-In its sign-off run (tile-1) the routed tile has a worst setup slack of +3.3
-ps at SS, from ``scan_en`` into the SE pins of the tree registers, and a worst
-hold slack of +8.7 ps at FF. Register to register, the flow's report of the
-same layout gives +78.4 ps. Every later rebuild up to rebuild-5 uses a tile
-with these same figures. Flat timing across tile and top, on the third ECO
-round of run rebuild-5, gives a setup slack of +61.80 ps at SS and a hold
-slack of -2.34 ps at SS and -0.60 ps at FF, so hold is not yet met.
+In the sign-off of run release-4 the routed tile has a worst setup slack of
++29.7 ps at SS, from ``scan_en`` into the SE pin of a register, and a worst
+hold slack of +9.0 ps at FF, from ``scale`` into its capture register. Flat
+timing across tile and top on the same run gives a setup slack of +58.46 ps
+at SS and a hold slack of +28.24 ps at SS and +9.33 ps at FF. The paths into
+the running-minimum registers of every tile keep at least +13.20 ps of hold
+at FF.
 
 6 Memories
 ==========
@@ -648,8 +644,10 @@ Die side T                         58.32 um
 
 The planning estimate was a side of about 70 um, from 22,000 cells at about
 0.13 um2 each. The RTL synthesizes to fewer cells, at about 0.125 um2 a cell.
-With its clock tree and repair buffers the routed tile holds 15,252 cells and
-1,952.9 um2, which is 61.9% of the core (run tile-1, sign-off).
+With its clock tree, lockup latch and repair buffers the routed tile holds
+15,192 cells and 1,954.4 um2 in the sign-off of run release-4. The first
+routed tile (run tile-1) held 15,252 cells and 1,952.9 um2, which was 61.9% of
+the core.
 
 7.2 Tile pins
 -------------
@@ -750,8 +748,9 @@ side.
     H_core = sqrt(A_core / 1.2), rounded up to 2.16 um
     W_die  = W_core + 4.32 um,   H_die = H_core + 4.32 um
 
-The derivation of run rebuild-5, on the routed tile of run rebuild-4, is given
-in the next table.
+The derivation was made for run rebuild-5, on the routed tile of run
+rebuild-4, and every later run up to release-4 has the same outline. It is
+given in the next table.
 
 =================================================== ==========================
 Item                                                Value
@@ -786,15 +785,15 @@ Figure                          Planning estimate     Measured              Run
 Tile cells                      22,000                13,917                tile-1
 Tile cell area after scan       about 2,860 um2       1,830.1 um2           tile-1
 Tile side T                     about 70 um           58.32 um              tile-1
-Top-level cells                 12,000                26,965                top-A
-Top-level registers             not estimated         5,086, 44 clock gates top-A
-Top-level cell area             about 1,900 um2       3,464.6 um2           top-A
+Top-level cells                 12,000                27,142                release-4
+Top-level registers             not estimated         5,086, 44 clock gates release-4
+Top-level cell area             about 1,900 um2       3,469.2 um2           release-4
 SRAM LEF outlines               16,790 um2            16,790 um2
-Block cells                     188,000               about 138,300         tile-1, top-A
-Die outline                     about 366 x 305 um    336.96 x 280.80 um    rebuild-5
+Block cells                     188,000               138,478               release-4
+Die outline                     about 366 x 305 um    336.96 x 280.80 um    release-4
 =============================== ===================== ===================== ===========
 
-The block count is eight tiles of 13,917 cells and the top level's 26,965. It
+The block count is eight tiles of 13,917 cells and the top level's 27,142. It
 falls short of the estimate at either candidate rate, and N = 12 comes nearest
 (a tile has 11,173 cells at N = 8, Sizing at the First Synthesis), so
 ``CANDIDATES_PER_CYCLE`` is 12. The estimate is not reached by adding logic.
@@ -829,7 +828,8 @@ The band also carries the symbol bus from the west edge and the LLR bus to the
 east edge. Its standard-cell rows above and below the SRAMs hold all
 top-level logic, and the AXI4-Lite registers sit at its west end. Rows
 narrower than 14 um are removed, so the channels between tiles carry routing
-only. The placement of run rebuild-5 is given in the next table, in um.
+only. The placement of run release-4, unchanged since run rebuild-5, is given
+in the next table, in um.
 
 =============================== ====== ========= ========= ========= =========
 Instance                        Orient x0        y0        x1        y1
@@ -865,8 +865,9 @@ positions. The clock pin sits at the south-west corner, where the clock spine
 of the DSP ends beside carrier recovery. Pins use M4 on the west and east edges
 and M5 on the north and south edges. Each tile's four chains leave at the die
 edge beside its own row, in the margin or channel west of its column, so that
-no chain of a north tile crosses the band. The pins of run rebuild-5 are given
-in the next table, where the chains of tile t are scan bits 4t to 4t+3.
+no chain of a north tile crosses the band. The pins of run release-4,
+unchanged since run rebuild-5, are given in the next table, where the chains
+of tile t are scan bits 4t to 4t+3.
 
 =================================== ======= ==========================================
 Pins                                Edge    Position (um)
@@ -927,12 +928,12 @@ Skew across the block                           100 ps
 Port registers of one clock from their mean     30 ps
 =============================================== ===================
 
-In the sign-off of run release-1 the tile's mean insertion delay at the slow
-corner is 189.4 ps and its skew 19.6 ps. Across the block, measured flat on
-the same run, the latest register is clocked at 551.9 ps at the slow corner
-and the skew is 78.3 ps. In the top's sign-off of that run the port
-registers of clk lie up to 18.8 ps from their mean (TT), within the 30 ps
-above.
+In the sign-off of run release-1, and equally in release-4, the tile's mean
+insertion delay at the slow corner is 189.4 ps and its skew 19.6 ps. Across
+the block, measured flat on the same runs, the latest register is clocked at
+551.9 ps at the slow corner and the skew is 78.3 ps. In the top's sign-off of
+these runs the port registers of clk lie up to 18.8 ps from their mean (TT),
+within the 30 ps above.
 
 9 Power and layers
 ==================
@@ -986,7 +987,8 @@ The sign-off configuration takes the bumps as its sources. Both arrays are
 centered on the die, VDD with as many columns and rows as fit with 7 um between
 a pad and the die edge, and VSS with one fewer of each, half a pitch away. Each
 line is moved to the nearest strap of its net, at most 5 um. The arrays on the
-die of run rebuild-5 are given in the next table.
+die of run release-4, unchanged since run rebuild-5, are given in the next
+table.
 
 ===== ============================ ============================ =====
 Rail  x (um)                       y (um)                       Bumps
@@ -1002,10 +1004,11 @@ The static IR-drop limit of 3% per rail is shared between the levels, because
 their drops add. The top level is allowed 2% and the tile 1%. The power
 analysis counts 6 mW for each 256x256 macro and 4 mW for each 256x128 macro,
 40 mW for all eight, and takes the cell activity from the sustained workload of
-the testbench. The measured figures are given in the next table.
+the testbench. The figures measured in run release-1, and equally in
+release-4, are given in the next table.
 
 =================================== ====================== ======================
-Figure                              Tile (release-1)       Block (release-1)
+Figure                              Tile                   Block
 =================================== ====================== ======================
 Power, workload, typical corner     0.97 mW                80.5 mW
 Static IR drop, VDD                 0.076%                 1.37%
@@ -1014,10 +1017,11 @@ Static IR drop, VSS                 0.057%                 1.93%
 
 The block's figures are estimates, because the SRAMs have typical views only.
 The top's drop peaks at buffers of the clock tree, on VDD at a tap in the
-band and on VSS at a buffer of the trunk near the south-west corner (run
-release-1), in the lower grid rather than in the mesh. Widening the M8 and M9 straps to
-2.0 um, the layers' maximum width, lowered it only from 1.85% to 1.76% on the
-same database (Rebuild 5: The Top at Its Specified Outline, section 2).
+band and on VSS at a buffer of the trunk near the south-west corner (runs
+release-1 and release-4), in the lower grid rather than in the mesh. On the
+database of run rebuild-5, widening the M8 and M9 straps to 2.0 um, the
+layers' maximum width, lowered it only from 1.85% to 1.76% (Rebuild 5: The
+Top at Its Specified Outline, section 2).
 
 10 Test
 =======
@@ -1063,8 +1067,8 @@ shift     10 ns         1           1         setup SS, hold SS and FF
 ========= ============= =========== ========= ===========================
 
 SLVT cells make up at most 25% of all cells. LVT is the main threshold and is
-not restricted. The routed tile has 12.39% SLVT cells (tile-1, sign-off), and
-the routed block 12.05% of its 161,799 cells (rebuild-5, third ECO round).
+not restricted. In run release-4 the routed tile has 12.41% SLVT cells (1,885
+of 15,192), and the routed block 12.33% of its 157,798 cells.
 
 11 Verification
 ===============
@@ -1101,8 +1105,8 @@ The testbench prints the figures ``candidates_per_cycle``, ``symbols_per_kcycle`
 rate no more than one symbol per 1,000 cycles below 8000 N / 24 symbols per
 1,000 cycles, a latency of at most 24 cycles and no spread between the smallest
 and the largest latency. The testbench always runs on the whole block, and
-the figures measured in the sign-off runs of the tile (tile-1) and of the
-block (rebuild-5) are given in the next table.
+the figures measured in the sign-off runs of tile and block in run release-4
+are given in the next table.
 
 =================================== ====================== ======================
 Figure                              Required               Measured

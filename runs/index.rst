@@ -309,9 +309,14 @@ estimated parasitics. The record of each run follows the table.
      - 36,262
      - 4,769.2
 
-Cells and area of the top are its own standard cells after synthesis, without
-tiles and tables. The figures of tile-1 at sign-off come from
-``signoff run signoff/sdm_tile.toml``, recorded in runs/signoff.csv.
+Cells and area of the top are its own standard cells, without tiles and
+tables. The rows of top-A and top-B count them after synthesis. From top-D on,
+the counts are those of the routed database, with scan, clock tree, hold and
+repair buffers. The 36,262 cells of release-1 to release-4 are the placed
+cells that sign-off counts in the final database, against 27,142 after
+synthesis. The record of top-C does not say at which stage its count was
+taken. The figures of tile-1 at sign-off come from ``signoff run
+signoff/sdm_tile.toml``, recorded in runs/signoff.csv.
 
 2 Records
 =========

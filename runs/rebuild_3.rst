@@ -21,14 +21,14 @@ stages. The top's stages followed the flow's own make, which does not track
 the project's hook scripts, so the changed ``clock_align.tcl`` and
 ``cts_post.tcl`` left rebuild-2's tree in place. That make was stopped at
 once. Commit ``e5d4392`` gives each top stage a stamp that depends on its hook
-scripts and config sections (README, section "Use"), and CI tests the stamps
-with ``tests/stage_stamp_test.sh``. The clone was brought to that commit. The
-stamps of synthesis, floorplan and placement were written directly, since
-those stages' inputs were unchanged from rebuild-2. The clock tree's stamp was
-left out, so ``make signoff`` removed the tree's results and redid the tree
-and every later stage. The tile and the top up to placement are thus
-rebuild-2's, which came from a clean checkout at ``09d49e1`` with the same
-inputs.
+scripts and config sections (README, section "Use"), and CI tested the stamps
+with ``tests/stage_stamp_test.sh`` (removed since, in ``d054b8c``). The clone
+was brought to that commit. The stamps of synthesis, floorplan and placement
+were written directly, since those stages' inputs were unchanged from
+rebuild-2. The clock tree's stamp was left out, so ``make signoff`` removed
+the tree's results and redid the tree and every later stage. The tile and
+the top up to placement are thus rebuild-2's, which came from a clean
+checkout at ``09d49e1`` with the same inputs.
 
 While the detailed route ran, the clone was brought to ``eec0388``, which
 changes only ``flow/sdm_top/eco2.tcl``. The second ECO stage ran with it.

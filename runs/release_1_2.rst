@@ -91,8 +91,8 @@ the same inputs, most of it in detailed routing.
 The flow is repeatable. The routing guides of both levels and the SDC
 written at each stage are identical to those of release-2, byte for byte,
 and every figure of both sign-offs equals release-2's (runs/signoff.csv is
-unchanged). The netlists differ from release-2's only in the source paths
-that synthesis writes into attributes.
+unchanged). The synthesized netlists differ from release-2's only in the
+source paths that synthesis writes into attributes.
 
 4 Sign-off
 ==========
@@ -143,7 +143,8 @@ make check-slvt                 PASS     12.33% of 157,798 cells are SLVT (limit
 make check-reset-xstate         PASS     0 unknown of 368 control output samples
 make check-scan-tile            PASS     1,333 scan flops on 4 chains, shifted through
 make check-scan-top             PASS     15,747 scan flops on 40 chains, shifted through
-make check-flat-timing          PASS     loop +194.56 ps setup at SS in all eight tiles
+make check-flat-timing          PASS     loop +194.56 ps setup at SS in all eight tiles,
+                                         and at least +13.20 ps hold at FF into the loop
 make check-flat-clock           PASS     insertion 551.9 ps, skew 78.3 ps at SS
 make check-mode-change          PASS     342 reset registers held, 2 lockup latches drive scan inputs only
 make check-workload             PASS     22 cycles, 4,000 symbols per kcycle, RTL and netlist
@@ -151,9 +152,10 @@ make check-floorplan-top        PASS     52.02% of the core, channels 11.952 um
 make top-margins                PASS     setup 58.46 ps, hold 13.43 ps, slew 46.1 ps
 =============================== ======== ===================================================
 
-Every line that the sign-off and the project's checks print with PASS equals
-the same line of release-2's run, once run times and checkout paths are set
-aside (288 lines).
+The flat hold figure is read from the log of run release-4, whose PASS lines
+equal this run's (section 10). Every line that the sign-off and the project's
+checks print with PASS equals the same line of release-2's run, once run
+times and checkout paths are set aside (288 lines).
 
 7 Views
 =======
@@ -243,7 +245,8 @@ check at seven input transitions, where release-3's own stage still ran the
 writer of release 1.1. The tile's stages and the top's clock tree, global
 route and detailed route shared the machine with the writing and checking of
 views on release-3's databases and with a CI run. Both ECO stages ran alone
-and still took 6 to 10 minutes longer than in release-3.
+and still took 5.6 to 9.7 minutes longer per stage or round than in
+release-3.
 
 The tile's sign-off ended in ``SIGNOFF PASS sdm_tile: 27 passed`` and the
 top's in ``SIGNOFF PASS sdm_top: 29 passed``. Every project check passed,
@@ -256,7 +259,9 @@ release-3's.
   attributes.
 - Every line that the sign-off and the project's checks print with PASS
   equals the same line of release-3's run, once run times and checkout paths
-  are set aside (295 lines).
+  are set aside (295 lines). These lines are those of each run's own
+  ``make signoff`` log, and the view checks that release-3's second checkout
+  made at ``1666b3f`` are not among them.
 - runs/signoff.csv did not change, so every recorded figure of both
   sign-offs is release-3's.
 - The views of both levels equal those that release-3's second checkout

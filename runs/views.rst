@@ -225,7 +225,7 @@ block   slow    slow clock 8.8        2.3
 block   typical slow clock 6.0        0.5
 block   fast    slow clock 4.5        0.4
 tile    slow    plain      6.2        1.4
-tile    slow    slow edge  5.8        1.5
+tile    slow    slow edge  5.9        1.5
 tile    slow    slow clock 27.1       0.1
 tile    typical slow clock 20.9       0.1
 tile    fast    slow clock 16.1       0.1
@@ -240,11 +240,11 @@ edge. The old views' 0.3 ps in the block's slow-edge comparison came from
 two errors that cancelled, the missing clock axis and this lumped load. Both
 views pass the plain and slow-edge comparisons.
 
-Writing the views took 188 to 210 s a corner for the tile and 468 to 576 s
-for the block, about twice the time of the single clock point. The fault test
-gained a case that drops the clock axis from the tile's slow views
-(``tests/views_cut.py``), which fails the slow-clock comparison by 23.1 ps of
-input setup, and its scalar case now cuts the two-axis tables with the same
-script. All seven cases failed as they must on the new views. The flows of
-both levels read the tile's abstract views and were not rerun, and
+Writing the views on four threads took 188 to 210 s a corner for the tile
+and 468 to 576 s for the block, about twice the time of the single clock
+point. The fault test gained a case that drops the clock axis from the tile's
+slow views (``tests/views_cut.py``), which fails the slow-clock comparison by
+23.1 ps of input setup, and its scalar case now cuts the two-axis tables with
+the same script. All seven cases failed as they must on the new views. The
+flows of both levels read the tile's abstract views and were not rerun, and
 ``make views`` was not run as a whole.

@@ -76,7 +76,7 @@ expect scalar_checks "^VIEWS FAIL slow (sym|s_axi|scan|reset) input setup: .*dif
     VIEWS_CORNERS=slow VIEWS_LIB_slow="$OUT/scalar/sdm_top_slow.lib" VIEWS_EARLY_slow="$OUT/scalar/sdm_top_slow_early.lib"
 
 # Tables without the clock transition axis. The tile's first clock buffer
-# feels the edge at clk most, by about 43 ps from 5 to 320 ps at SS against 13 ps
+# feels the edge at clk most, by about 42 ps from 5 to 320 ps at SS against 13 ps
 # at the block.
 TARGET=check-tile-views expect no_clock_axis "^VIEWS FAIL slow (feed|static|scan|result) (in|out)put (setup|hold): .*difference .*  slow-clock$" \
     VIEWS_CORNERS=slow VIEWS_TILE_LIB_slow="$OUT/no-clock/sdm_tile_slow.lib" VIEWS_TILE_EARLY_slow="$OUT/no-clock/sdm_tile_slow_early.lib"

@@ -16,8 +16,9 @@ and the per-bit minima of one symbol every two cycles.
 
 ![sdm_top routed](runs/sdm_top_routed.png)
 
-The picture shows the routed top level of release 1.2: the eight tiles, the
-eight table SRAMs in the band between the tile rows, and the top's cells. The
+The picture shows the routed top level, drawn from the GDS of run release-1,
+which every later release reproduced: the eight tiles, the eight table SRAMs
+in the band between the tile rows, and the top's cells. The
 routed tile is in [runs/sdm_tile_routed.png](runs/sdm_tile_routed.png).
 
 ## Status
@@ -31,14 +32,15 @@ same flow at `ab1b326`
 
 - **Tile:** **SIGNOFF PASS** (27 checks), its die-area goal included, and
   `signoff run signoff/sdm_tile.toml --release` gives **SIGNOFF PASS** (28
-  checks, the recorded figures included).
+  checks, the recorded figures included) on the databases of run release-3
+  ([runs/release_1_2.rst](runs/release_1_2.rst), section 5).
 - **Top:** **SIGNOFF PASS** (29 checks) on the specified outline of
   336.96 x 280.80 um, with setup +58.5 ps and hold +13.4 ps. The port
   registers of clk stand within 18.8 ps of their mean, and the worst slew is
   274 ps. IR drop is 1.37% on VDD and 1.93% on VSS, and power is 80.5 mW.
   DRC, LVS, gate-level simulation and the die-area goal pass.
   `signoff run signoff/sdm_top.toml --release` gives **SIGNOFF PASS** (30
-  checks, the recorded figures included).
+  checks, the recorded figures included) on the same databases.
 - **Project checks:** all pass. They cover flat timing across tile and top
   with the loop in all eight tiles, flat clock insertion and skew, SLVT share,
   scan shift through all 40 chains, four-state reset, the mode change during
@@ -78,9 +80,19 @@ These items are open:
 - The corrected estimate of the port alignment underestimates the resize of
   a buffer high in the clock tree by a factor of about 2.7 (runs/port_model.rst,
   section 5). The error lay on the safe side, and the stage was not changed.
-- The top's flow reads the tile's abstract views, whose check arcs carry no
-  on-chip variation (up to 17.9 ps of input slack at SS). A 50 ps setup
-  margin on tile inputs and the flat timing check cover it.
+- The top's flow and sign-off read the tile's abstract views, whose check
+  arcs carry no on-chip variation and whose clock-to-output delay has one
+  table. A 50 ps setup margin on tile inputs and the flat timing check cover
+  it inside the block. The block's timing views are written through the same
+  abstract, so at the 64 ports wired to tile pins (`scan_in[0]` to
+  `scan_in[31]`, `scan_out[0]` to `scan_out[31]`) they read up to 27.3 ps
+  more setup slack and 14.8 ps more hold slack at SS than flat timing on the
+  netlists and SPEF of run release-4 (integration notes, section 9.1). The
+  block's view check reads the abstract on both sides and cannot see this.
+- Timed in OpenSTA with the kit's Liberty as shipped, the shift mode leaves
+  every register behind a clock gate without a clock edge, because the
+  gate's test enable is held. The sign-off timer is not affected, and the
+  integration notes (section 8) say how an integrating level avoids it.
 - The SRAM views are typical only, so power and IR drop are estimates.
 
 The targets of the specification against the measured results are given in
@@ -91,7 +103,7 @@ and equal to that of run release-3, unless the source says otherwise.
 |---|---|---|---|
 | Compute clock, setup at SS with OCV | 889 ps | tile +29.7 ps; top +58.5 ps | tile and top sign-off |
 | Hold at FF | met | tile +9.0 ps; top +13.4 ps | tile and top sign-off |
-| Running-minimum loop, flat, all 8 tiles | one cycle | +194.56 ps setup at SS and at least +13.20 ps hold in each tile | make check-flat-timing |
+| Running-minimum loop, flat, all 8 tiles | one cycle | +194.56 ps setup at SS and at least +13.20 ps hold at FF in each tile | make check-flat-timing |
 | Throughput | 8N/24 symbols a cycle | 4,000 symbols per kcycle at N = 12, RTL and final netlist | sign-off bench; make check-workload |
 | Latency | at most 24 cycles, constant | 22 cycles, minimum equal to maximum, RTL and final netlist | sign-off bench; make check-workload |
 | Candidates per cycle | 8 to 12 | 12 | sign-off goals |
@@ -119,15 +131,17 @@ with `read_slang`, Verilator, Python 3 and GNU make. The test command, which
 
 It runs the model tests, `signoff run --only lock,design,bench,coverage,mutants`
 on the top and `--only lock,design,bench,coverage` on the tile, the tile's
-flow through global placement with the floorplan and placement gates, and the
-early sign-off of both levels. The flow stages are make targets per level
+flow through global placement with the floorplan and placement gates and
+their fault tests (`check-faults`), the top's synthesis on a port-only tile
+model, and the early sign-off of both levels. The flow stages are make targets per level
 (`tile-synth` to `tile-final` and `tile-abstract`, `top-synth` to `top-final`,
 `top-eco` and `top-eco2`), with outputs under `build/`. `make signoff` builds both levels
 from a clean checkout to GDS, signs them off and runs the project's own
 checks, writes the hand-off views of both levels and runs `make
 check-views` (the block) and `make check-tile-views` (the tile). The own
 checks run even when the top's sign-off fails, and the target then fails
-with that status. Each sign-off run of `make signoff` records its figures in
+with that status. A failing tile sign-off stops `make signoff` before the
+top. Each sign-off run of `make signoff` records its figures in
 `runs/signoff.csv` (`SIGNOFF_FLAGS=` leaves the file alone). `make views`
 writes the hand-off views alone. An integrating level reads each corner's
 late view (`sdm_top_slow.lib`) with `read_liberty -max` and its early view
@@ -141,7 +155,9 @@ content was first seen (scripts/restamp.py, table in
 reruns nothing whose inputs are unchanged, as release 1.1's second run
 showed. Content that the table has not seen is dated when it is first seen,
 so that a checkout made before the build's latest results still redoes what
-its changed files feed. A new `build/` starts the table.
+its changed files feed. A new `build/` starts the table. If restamp.py
+fails, make warns and the files keep their checkout dates, so stages may run
+again.
 The tile's stages list their inputs in make; each top stage has a stamp under
 `build/sdm_top/stamps/` that depends on its hook scripts and its sections of
 `flow/sdm_top/config.mk`, and a newer input removes that stage's results, so
