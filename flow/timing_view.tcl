@@ -447,11 +447,31 @@ file mkdir $folder
 
 # Libraries and netlist
 suppress_msg 1212 198
+set partition [expr {[info exists ::env(VIEW_PARTITION)] ? [string trim $::env(VIEW_PARTITION)] : ""}]
 foreach library [::timing_view::setting VIEW_LIBS] {
+    if {$partition ne "" && [string match ${partition}_* [file tail $library]]} {
+        puts "TIMING VIEW leaves out $library, an abstract of $partition"
+        continue
+    }
     read_liberty [::timing_view::readable $library]
+}
+
+# Hand-off views of the partition, late and early. The flow's abstract is left
+# out above, because its checks carry no on-chip variation and it has a single
+# clock-to-output table, which is too late for hold.
+if {$partition ne ""} {
+    read_liberty -max [::timing_view::readable [::timing_view::setting VIEW_PARTITION_LATE]]
+    read_liberty -min [::timing_view::readable [::timing_view::setting VIEW_PARTITION_EARLY]]
+    set cells [get_lib_cells -quiet */$partition]
+    if {[llength $cells] != 2} {
+        ::timing_view::stop "the libraries hold [llength $cells] cells $partition, not its late and early views"
+    }
 }
 read_verilog $netlist
 link_design $block
+if {$partition ne "" && ![llength [get_cells -quiet -filter "ref_name == $partition" *]]} {
+    ::timing_view::stop "$block holds no instance of $partition"
+}
 
 # Sign-off parasitics of the corner
 read_spef $spef

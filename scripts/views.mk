@@ -24,7 +24,12 @@ VIEWS_SPEF_typical  ?= $(VIEWS_TOP)/sdm_top_typical.spef
 VIEWS_SPEF_fast     ?= $(VIEWS_TOP)/sdm_top_fast.spef
 VIEWS_NETLIST       ?= $(VIEWS_TOP)/sdm_top.v
 VIEWS_CONFIG        := flow/sdm_top/config.mk
-VIEWS_GROUPS        := sym {sym_*} llr {llr_*} s_axi {s_axi_*} scan {scan_* test_mode} \
+
+# The tile chains (ports 0 to 31, wired to tile pins through one buffer) form
+# their own group, because the top's eight chains would hide them in one worst.
+VIEWS_GROUPS        := sym {sym_*} llr {llr_*} s_axi {s_axi_*} \
+                       scan {scan_en test_mode scan_*[[]3[2-9]]} \
+                       tile_scan {scan_*[[][0-9]] scan_*[[][12][0-9]] scan_*[[]3[01]]} \
                        reset {rst_n axi_rst_n} status {axi_phase axi_in_reset}
 
 # Tile hand-off views
@@ -37,6 +42,12 @@ $(foreach corner,slow typical fast,$(eval VIEWS_TILE_SPEF_$(corner)  ?= $(VIEWS_
 VIEWS_TILE_NETLIST  ?= $(VIEWS_TILE)/sdm_tile.v
 VIEWS_TILE_CONFIG   := flow/sdm_tile/config.mk
 VIEWS_TILE_GROUPS   := feed {in_*} static {rst scale*} scan {scan_*} result {out_*}
+
+# The block's netlist side is flat, with the tile netlist and its SPEF on every
+# tile instance in place of the tile's abstract.
+VIEWS_PARTITION           := sdm_tile
+VIEWS_PARTITION_NETLIST   ?= $(VIEWS_TILE_NETLIST)
+$(foreach corner,slow typical fast,$(eval VIEWS_PARTITION_SPEF_$(corner) ?= $(VIEWS_TILE_SPEF_$(corner))))
 
 # A group passes when the view's slack is within this many ps of the netlist's.
 # Port loads and table interpolation move a path by a few ps, while a missing
@@ -74,11 +85,18 @@ define views_check_recipe
 	        *)       echo "check-views: no corner $$corner"; exit 1;; \
 	    esac; \
 	    test -n "$$libs" || { echo "check-views: no libraries for $$corner"; exit 1; }; \
+	    case $$corner in \
+	        slow)    partition_spef=$($(2)_PARTITION_SPEF_slow);; \
+	        typical) partition_spef=$($(2)_PARTITION_SPEF_typical);; \
+	        fast)    partition_spef=$($(2)_PARTITION_SPEF_fast);; \
+	    esac; \
 	    for side in view netlist; do \
-	        echo "check-views: $(1), $$corner corner, $$side side, $$([ $$side = view ] && echo "$$lib $$early" || echo $($(2)_NETLIST) $$spef)"; \
+	        echo "check-views: $(1), $$corner corner, $$side side, $$([ $$side = view ] && echo "$$lib $$early" || \
+	            echo $($(2)_NETLIST) $$spef $(if $($(2)_PARTITION),$($(2)_PARTITION_NETLIST) $$partition_spef))"; \
 	        VIEWS_SIDE=$$side VIEWS_CORNER=$$corner VIEWS_BLOCK=$(1) VIEWS_SDC=$($(2)_SDC) VIEWS_GROUPS="$($(2)_GROUPS)" \
 	        VIEWS_SLOW_EDGE=$(VIEWS_SLOW_EDGE) VIEWS_SLOW_CLOCK=$(VIEWS_SLOW_CLOCK) \
 	        VIEWS_LIBS="$$libs" VIEWS_LIB=$$lib VIEWS_EARLY_LIB=$$early VIEWS_NETLIST=$($(2)_NETLIST) VIEWS_SPEF=$$spef \
+	        VIEWS_PARTITION=$($(2)_PARTITION) VIEWS_PARTITION_NETLIST=$($(2)_PARTITION_NETLIST) VIEWS_PARTITION_SPEF=$$partition_spef \
 	        VIEWS_ROWS=$(3)/$${corner}_$$side.tsv \
 	            $(VIEWS_STA) scripts/views_check.tcl >$(3)/$${corner}_$$side.log 2>&1 \
 	            || { grep -E '^(VIEWS|Error)' $(3)/$${corner}_$$side.log; \

@@ -53,7 +53,14 @@ if {[info commands suppress_msg] ne ""} {
     suppress_message STA 198
 }
 
+# The netlist side leaves out the partition's abstract, because a library cell
+# takes the place of the partition's netlist at link.
+set partition [expr {[info exists ::env(VIEWS_PARTITION)] ? [string trim $::env(VIEWS_PARTITION)] : ""}]
 foreach library [setting VIEWS_LIBS] {
+    if {$side eq "netlist" && $partition ne "" && [string match ${partition}_* [file tail $library]]} {
+        puts "VIEWS netlist side leaves out $library, an abstract of $partition"
+        continue
+    }
     read_liberty [readable $library]
 }
 
@@ -98,8 +105,28 @@ if {$side eq "view"} {
     read_verilog $wrapper
     link_design ${block}_view
 } else {
+    if {$partition ne ""} {
+        if {[llength [get_lib_cells -quiet */$partition]]} {
+            stop "a library cell $partition would take the place of its netlist"
+        }
+        read_verilog [readable [setting VIEWS_PARTITION_NETLIST]]
+    }
     read_verilog [readable [setting VIEWS_NETLIST]]
     link_design $block
+}
+
+# Partition instances, timed flat
+set instances {}
+if {$side eq "netlist" && $partition ne ""} {
+    foreach instance [get_cells -quiet -filter "ref_name == $partition" *] {
+        if {![get_property $instance is_hierarchical]} {
+            stop "[get_full_name $instance] is not linked to the netlist of $partition"
+        }
+        lappend instances [get_full_name $instance]
+    }
+    if {![llength $instances]} {
+        stop "$block holds no instance of $partition"
+    }
 }
 puts "VIEWS $side session, $corner corner"
 
@@ -114,15 +141,37 @@ if {$side eq "netlist"} {
     set spef [readable [setting VIEWS_SPEF]]
     read_spef $spef
 
-    # Every driver with a load must be annotated. A driver without one, such
-    # as a tree's dummy load, has nothing to annotate.
+    # Partition SPEF on each instance, with the divider that it declares. It
+    # is read after the block's and only once, because the block's SPEF cuts a
+    # net that crosses into a partition at the partition pin, and a second
+    # read of the partition's SPEF adds its capacitance again.
+    if {[llength $instances]} {
+        set partition_spef [readable [setting VIEWS_PARTITION_SPEF]]
+        set divider [lindex [exec grep -m1 {^\*DIVIDER} $partition_spef] 1]
+        if {$divider eq ""} {
+            stop "$partition_spef declares no divider"
+        }
+        foreach instance $instances {
+            sta::set_path_divider $divider
+            read_spef -path $instance $partition_spef
+            sta::set_path_divider /
+        }
+        puts "VIEWS $partition_spef read on [llength $instances] instances of $partition"
+    }
+
+    # Every driver with a load must be annotated, in the block and in each
+    # partition instance. A driver without one, such as a tree's dummy load,
+    # has nothing to annotate.
     sta::redirect_string_begin
     report_parasitic_annotation -report_unannotated
     set text [sta::redirect_string_end]
     if {[regexp -all {Found \d+ (?:partially )?unannotated drivers} $text] != 2} {
         stop "unparsed parasitic annotation report: $text"
     }
-    set bare 0
+    set bare [dict create $block 0]
+    foreach instance $instances {
+        dict set bare $instance 0
+    }
     foreach line [split $text "\n"] {
         set name [string trim $line]
         if {$name eq "" || [string match "Found *" $name] || [string match "  *" $line]} {
@@ -137,11 +186,15 @@ if {$side eq "netlist"} {
         }
         set net [get_nets -quiet -of_objects $pin]
         if {$net ni {"" NULL} && [llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] > 1} {
-            incr bare
+            set level [lindex [split $name /] 0]
+            dict incr bare [expr {$level in $instances ? $level : $block}]
         }
     }
-    if {$bare} {
-        stop "$bare drivers with loads are not annotated by $spef"
+    puts "VIEWS loaded drivers without parasitics: [join [lmap {level count} $bare {format {%s %d} $level $count}] {, }]"
+    dict for {level count} $bare {
+        if {$count} {
+            stop "$count drivers with loads in $level are not annotated"
+        }
     }
 }
 
@@ -185,9 +238,6 @@ if {[info exists axi_inputs]} {
     }
 }
 
-if {$side eq "netlist"} {
-    read_spef $spef
-}
 set sta_recovery_removal_checks_enabled 1
 
 # ==============================================================================
@@ -266,7 +316,7 @@ proc group_rows {members corner side variant} {
                 report_checks $direction $ports_of -path_delay min_max -fields {slew cap input_pins} -digits 2
             }
         }
-        puts "VIEWS [format {%-7s %-7s %-6s %3d in %3d out  input setup %8s hold %8s  output setup %8s hold %8s} \
+        puts "VIEWS [format {%-7s %-7s %-9s %3d in %3d out  input setup %8s hold %8s  output setup %8s hold %8s} \
             $corner $side $group {*}$figures][expr {$variant eq "" ? "" : "  $variant"}]"
     }
     return $rows

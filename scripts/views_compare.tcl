@@ -55,8 +55,8 @@ proc rows_of {path} {
 # Comparison
 # ==============================================================================
 
-puts [format "%-8s %-7s %-13s %10s %10s %10s  %s" Corner Group Check View Netlist Difference Result]
-puts [format "%-8s %-7s %-13s %10s %10s %10s  %s" ------ ----- ----- ---- ------- ---------- ------]
+puts [format "%-8s %-9s %-13s %10s %10s %10s  %s" Corner Group Check View Netlist Difference Result]
+puts [format "%-8s %-9s %-13s %10s %10s %10s  %s" ------ ----- ----- ---- ------- ---------- ------]
 
 foreach {variant suffix} {{} {} slow-edge _slow_edge slow-clock _slow_clock} {
     set tag [expr {$variant eq "" ? "" : "  $variant"}]
@@ -81,12 +81,12 @@ foreach {variant suffix} {{} {} slow-edge _slow_edge slow-clock _slow_clock} {
                     continue
                 }
                 if {$a eq "none" && $b eq "none"} {
-                    puts [format "%-8s %-7s %-13s %10s %10s %10s  %s" $corner $group $check none none "" "not timed on either side"]$tag
+                    puts [format "%-8s %-9s %-13s %10s %10s %10s  %s" $corner $group $check none none "" "not timed on either side"]$tag
                     continue
                 }
                 if {![string is double -strict $a] || ![string is double -strict $b]} {
                     fail "$corner $group $check: view $a, netlist $b"
-                    puts [format "%-8s %-7s %-13s %10s %10s %10s  %s" $corner $group $check $a $b "" FAIL]$tag
+                    puts [format "%-8s %-9s %-13s %10s %10s %10s  %s" $corner $group $check $a $b "" FAIL]$tag
                     continue
                 }
                 incr timed
@@ -95,7 +95,7 @@ foreach {variant suffix} {{} {} slow-edge _slow_edge slow-clock _slow_clock} {
                 if {$result eq "FAIL"} {
                     fail "$corner $group $check: view $a ps, netlist $b ps, difference [format %.2f $difference] ps"
                 }
-                puts [format "%-8s %-7s %-13s %10.2f %10.2f %10.2f  %s" $corner $group $check $a $b $difference $result]$tag
+                puts [format "%-8s %-9s %-13s %10.2f %10.2f %10.2f  %s" $corner $group $check $a $b $difference $result]$tag
             }
             if {!$timed} {
                 fail "$corner $group: no check timed on either side"

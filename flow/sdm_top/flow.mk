@@ -194,9 +194,10 @@ $(TOP_LEF_VIEW): $(TOP_HANDOFF_SOURCE)/6_final.odb flow/sdm_top/abstract.tcl
 	    TOP_HANDOFF=$(abspath $(TOP_HANDOFF)) 2>&1 | tee $(TOP_HANDOFF_WORK)/top-views-lef.log
 
 # One session a corner, because a session with several corners gives the fast
-# view the slow clock-to-output and hides hold misses.
+# view the slow clock-to-output and hides hold misses. The tiles are timed
+# through their own hand-off views, not through the abstract that the flow reads.
 $(TOP_LIB_VIEWS) &: $(TOP_SPEF_VIEWS) $(TOP_HANDOFF)/sdm_top.v constraints/sdm_top.sdc flow/timing_view.tcl \
-                    $(foreach corner,$(TOP_CORNERS),$(TILE_VIEWS)/sdm_tile_$(corner).lib)
+                    $(TILE_LIB_VIEWS)
 	@mkdir -p $(TOP_HANDOFF) $(TOP_HANDOFF_WORK)
 	set -o pipefail; for corner in $(TOP_CORNERS); do \
 	    rm -f $(TOP_HANDOFF)/sdm_top_$$corner.lib $(TOP_HANDOFF)/sdm_top_$${corner}_early.lib; \
@@ -206,8 +207,12 @@ $(TOP_LIB_VIEWS) &: $(TOP_SPEF_VIEWS) $(TOP_HANDOFF)/sdm_top.v constraints/sdm_t
 	        fast)    libs="$(call views_libs,FAST)";; \
 	    esac; \
 	    test -n "$$libs" || { echo "top-views: no libraries for $$corner"; exit 1; }; \
+	    late=$(TILE_HANDOFF)/sdm_tile_$$corner.lib; \
+	    early=$(TILE_HANDOFF)/sdm_tile_$${corner}_early.lib; \
+	    test -s $$late -a -s $$early || { echo "top-views: no tile hand-off views $$late and $$early"; exit 1; }; \
 	    VIEW_BLOCK=sdm_top VIEW_CORNER=$$corner VIEW_OUT=$(TOP_HANDOFF) VIEW_NETLIST=$(TOP_HANDOFF)/sdm_top.v \
 	    VIEW_SPEF=$(TOP_HANDOFF)/sdm_top_$$corner.spef VIEW_SDC=constraints/sdm_top.sdc VIEW_LIBS="$$libs" \
+	    VIEW_PARTITION=sdm_tile VIEW_PARTITION_LATE=$$late VIEW_PARTITION_EARLY=$$early \
 	        sta -no_splash -threads $(NUM_CORES) -exit flow/timing_view.tcl \
 	        2>&1 | tee $(TOP_HANDOFF_WORK)/top-views-$$corner.log || exit 1; \
 	    test -s $(TOP_HANDOFF)/sdm_top_$$corner.lib -a -s $(TOP_HANDOFF)/sdm_top_$${corner}_early.lib || exit 1; \
