@@ -15,8 +15,9 @@ case shows were kept. Findings R1 to R9 came from that review, and C1 to C3
 from a second reading of the specification against the requirements.
 Findings L1 to L5 came from a reading of the signed-off layout of run
 rebuild-4 and its reports, and V1 from the gate-level simulation of run
-rebuild-5. Each finding, its fix and the test or run that
-covers it are given in the next table.
+rebuild-5. H1 and H2 came from timing the hand-off views and constraints of
+release 1.2 flat against the final netlists of run release-4. Each finding,
+its fix and the test or run that covers it are given in the next table.
 
 .. list-table::
    :header-rows: 1
@@ -198,3 +199,27 @@ covers it are given in the next table.
        acted, as every other port check is, and a response with no access
        waiting is reported as a fault.
      - sign-off gatesim with seeds 1 to 3, and the RTL bench with seed 13
+   * - H1
+     - The block's timing views were written through the tile's abstract,
+       and the block's view check read the same abstract. At the 64 ports
+       wired to tile pins (scan_in and scan_out 0 to 31) the views read up
+       to 27.3 ps more input setup slack and 14.8 ps more output hold slack
+       at SS than flat timing, and the check passed.
+     - moderate
+     - The block's views are written through the tile's late and early
+       hand-off views. The check's netlist side times the tiles flat from
+       their netlist and SPEF, and the tile chain ports form their own
+       group.
+     - make check-views (within 5.64 ps), make check-views-fault (case
+       tile_abstract_in_block fails by 32.8 ps)
+   * - H2
+     - With the kit's Liberty as shipped, OpenSTA disables the clock gates'
+       rising arc when their test enable is held, so the shift SDC leaves
+       23,912 endpoints unclocked in a flat analysis and starts axi_clk at
+       the divider gate with no latency.
+     - minor
+     - None in the design. The sign-off timer reads the gate without the
+       arc's condition. The integration notes give the same change for an
+       integrating level, as make top-margins makes it in its own shift
+       session.
+     - integration notes, section 8; make top-margins (shift hold at FF)

@@ -378,29 +378,29 @@ the netlists of run release-3 an edge of 320 ps moved the registers by about
 first clock buffer is larger (Timing Views Against the Netlist, section 6).
 Beyond 320 ps the timer extrapolates the last two points.
 
-The tile inside the block is timed through the tile's abstract views
-(``build/sdm_tile/views``), which ``write_timing_model`` writes without these
-corrections. They are read by the top's flow and its sign-off, by the
-session that writes the block's timing views and by the netlist side of
-``make check-views``. Their check arcs carry no on-chip variation and were
-found at a sharp input edge. On the database of run rebuild, a path from
-``scan_in[3]`` into tile 0, whose tile pin sees 145 ps of slew, read 43.7 ps
-more setup slack through the abstract than flat (Second ECO Stage, section 1).
-At a sharp edge the error is smaller, and on the tile of run release-1 the
-abstract read up to 17.9 ps more input setup slack than the tile's netlist at
-SS. The top covers the error with 50 ps of extra setup margin on paths into
-the tiles in its second ECO stage and with the flat timing check across both
-levels.
+The top's own flow and its sign-off time each tile through the tile's
+abstract views (``build/sdm_tile/views``), which ``write_timing_model``
+writes without these corrections. Their check arcs carry no on-chip
+variation, and their clock-to-output delay has one table for both analyses.
+On the database of run rebuild, a path from ``scan_in[3]`` into tile 0,
+whose tile pin sees 145 ps of slew, read 43.7 ps more setup slack through the
+abstract than flat (Second ECO Stage, section 1), and on the tile of run
+release-1 the abstract read up to 17.9 ps more input setup slack than the
+tile's netlist at SS at a sharp edge. The top covers the error with 50 ps of
+extra setup margin on paths into the tiles in its second ECO stage and with
+the flat timing check across both levels.
 
-The error also reaches the block's timing views on the ports that are wired
-to tile pins through a port buffer alone, ``scan_in[0]`` to ``scan_in[31]``
-and ``scan_out[0]`` to ``scan_out[31]``. Their checks and clock-to-output
-delays are found through the abstract, so they carry its error. No other
-port reaches a tile before a register of the top level. The worst slack of
-these 64 ports in the functional mode, timed on the final netlists and SPEF
-of run release-4 once through the abstract and once flat with the tile's
-netlist and SPEF in each instance, differs as given in the next table in ps.
-A negative figure means that the abstract is optimistic.
+The block's timing views are written with the tile's own hand-off views in
+place of each tile, the late view read for the late analysis and the early
+view for the early one. This matters at the ports wired to tile pins through
+a port buffer alone, ``scan_in[0]`` to ``scan_in[31]`` and ``scan_out[0]``
+to ``scan_out[31]``. No other port reaches a tile before a register of the
+top level. The views of release 1.3 and earlier were written through the
+abstract instead, and their figures at these 64 ports are optimistic. Timed
+in the functional mode on the final netlists and SPEF of run release-4, once
+through the abstract and once flat, the worst slack of these ports differs
+as given in the next table in ps, where a negative figure means that the
+abstract is optimistic.
 
 ================ ======== ======== ========= ========
 Ports            Check    SS       TT        FF
@@ -411,12 +411,11 @@ scan_out[0:31]   setup    -4.3     -3.2      -3.0
 scan_out[0:31]   hold     -14.8    -10.3     -7.7
 ================ ======== ======== ========= ========
 
-Every other port agreed within 0.01 ps. Without derates on either side, about
-15 ps of the input figures at SS goes away, which is the on-chip variation
-that the abstract's checks lack. The output hold error stays, because the
-abstract has one clock-to-output table, which is too late for the early
-path. Timed through the tile's own hand-off views instead, read late and
-early, every one of the 64 ports lay within 5.6 ps of flat.
+Every other port agreed within 0.01 ps. An integrating level that reads the
+views of release 1.3 or earlier must allow these figures on the tile chain
+ports. Written through the tile's hand-off views from the same databases,
+the block's views agree with flat timing within 5.64 ps at these ports
+(Timing Views Against the Netlist, section 7).
 
 9.2 View check
 --------------
@@ -431,22 +430,23 @@ sides gets a transition of 150 ps in place of the driver, and in the
 slow-clock one ``clk`` gets 120 ps as well. Both transitions lie between the
 tables' points, so the interpolation is tested too. A check fails where a
 port group's worst slack differs by more than 10 ps in any comparison. The
-next table gives the largest difference of each kind in ps, for views with
-the clock axis written from the databases of run release-3 (Timing Views
-Against the Netlist, section 6).
+next table gives the largest difference of each kind in ps, for the tile's
+views with the clock axis, written from the databases of run release-3, and
+the block's views written through them from those of run release-4, which
+are identical (Timing Views Against the Netlist, sections 6 and 7).
 
 ======= ======= ========== ============ ========== ============= ============
 Level   Corner  Comparison Input setup  Input hold Output setup  Output hold
 ======= ======= ========== ============ ========== ============= ============
-block   slow    plain      4.4          4.2        4.5           4.4
-block   typical plain      3.5          3.5        3.7           3.5
-block   fast    plain      3.0          3.0        3.2           3.0
-block   slow    slow edge  4.5          4.5        4.5           4.4
-block   typical slow edge  3.7          3.7        3.7           3.5
-block   fast    slow edge  3.1          3.3        3.2           3.0
-block   slow    slow clock 0.5          2.3        2.2           0.5
+block   slow    plain      4.4          4.2        4.8           5.6
+block   typical plain      3.5          3.5        3.8           3.8
+block   fast    plain      3.0          3.0        3.2           3.3
+block   slow    slow edge  5.3          4.6        4.8           5.6
+block   typical slow edge  4.3          3.8        3.8           3.8
+block   fast    slow edge  3.6          3.3        3.2           3.3
+block   slow    slow clock 0.5          2.3        2.2           0.7
 block   typical slow clock 0.4          0.4        0.5           0.4
-block   fast    slow clock 0.3          0.4        0.4           0.3
+block   fast    slow clock 0.3          0.4        0.8           0.3
 tile    slow    plain      1.4          0.3        0.6           1.4
 tile    typical plain      1.0          0.3        0.5           1.0
 tile    fast    plain      0.8          0.3        0.4           0.8
@@ -463,7 +463,8 @@ lumped pin capacitance. The BUFx4 drives the whole 11.6 fF of the ``clk``
 net at once and gives the view a 41.7 ps edge at SS, while in the netlist the
 wire's resistance shields the driver and the first clock buffer sees a
 faster one. Every path of the block then reads about 4.5 ps later from the
-view. The views of release 1.2, whose tables have no clock axis, differ by
+view, and the tile chain ports, whose tile views add up to 1.5 ps, up to
+5.6 ps. The views of release 1.2, whose tables have no clock axis, differ by
 up to 8.8 ps at the block and 27.1 ps at the tile in the slow-clock
 comparison. The views of release 1.1, whose input checks are single values,
 differ in the slow-edge comparison by up to 31.4 ps of input setup and
@@ -473,11 +474,13 @@ tile. The views of release 1.0, written by ``write_timing_model`` alone, read
 to 19 ps more output hold slack than the netlist, and 312 to 447 ps more on
 the reset inputs.
 
-Both sides of ``make check-views`` time the tiles through the tile's abstract
-views (section 9.1), so the block's check cannot see the abstract's error on
-the ports wired to tile pins, ``scan_in[0]`` to ``scan_in[31]`` and
-``scan_out[0]`` to ``scan_out[31]``. ``make check-tile-views`` compares the
-tile's hand-off views with its netlist and does not read the abstract.
+The netlist side of ``make check-views`` times the block flat, with the tile
+netlist and the tile's SPEF of the corner in each of the eight instances, so
+the check covers the paths through the tiles as well. The tile chain ports
+form a group of their own (``tile_scan``), apart from the top level's chains.
+Through the abstract, that group fails the check at SS by up to 32.8 ps,
+which the view fault test confirms in every run. Up to release 1.3 the
+netlist side read the abstract as well and could not see this error.
 
 The SRAM timing views are typical only. Paths through the SRAMs are timed with
 a derate of 10%, and every figure that rests on them is an estimate.

@@ -248,3 +248,78 @@ slow views (``tests/views_cut.py``), which fails the slow-clock comparison by
 the same script. All seven cases failed as they must on the new views. The
 flows of both levels read the tile's abstract views and were not rerun, and
 ``make views`` was not run as a whole.
+
+7 Tiles inside the block's views
+================================
+
+The block's timing views were written with the tile's abstract views in
+place of each tile, and the block's view check read the same abstract on its
+netlist side, so it compared the writer with itself wherever a path crossed
+a tile. Every other path of the block starts or ends at a top-level
+register, but ``scan_in[0]`` to ``scan_in[31]`` and ``scan_out[0]`` to
+``scan_out[31]`` reach the tiles' chain pins through one port buffer each.
+Timed in the functional mode on the final netlists and SPEF of run
+release-4, once through the abstract and once flat with the tile netlist and
+SPEF in all eight instances, those 64 ports read up to 27.3 ps more input
+setup slack and 14.8 ps more output hold slack at SS through the abstract,
+while every other port agreed within 0.01 ps. About 15 ps of the input figure
+went away with the derates removed on both sides, which is the on-chip
+variation that the abstract's checks lack. The output hold error stayed, as
+the abstract has one clock-to-output table for both analyses. The check had
+not seen this, because its scan group also held the eight top-level chains,
+whose slack is worse.
+
+The writer now reads the tile's hand-off views in place of the abstract,
+the late view with ``read_liberty -max`` and the early view with ``-min``,
+and stops unless both are loaded and the block holds the tile. The top's
+flow and sign-off still read the abstract. The netlist side of the block's
+check now times the block flat: the tile netlist is read ahead of the
+block's, the abstract is left out (OpenSTA links a library cell ahead of a
+module of the same name, so the side stops if any tile is not linked to its
+netlist), and the tile's SPEF of the corner is read onto every instance
+after the block's SPEF. The annotation check counts the block and each tile
+apart. The tile chains form their own group, ``tile_scan``.
+
+The old netlist side read the block's SPEF twice, once before and once after
+the constraints. On the flat design a second read cut the nets that cross
+into a tile at the tile pin (1,538 partly annotated drivers), and a second
+read of the tile SPEF added its capacitance again, which put ``tile_scan``
+121.6 ps off without tripping the annotation check. Each SPEF is now read
+once, before the constraints, and the figures of the top-only groups did not
+change.
+
+The block's views were written with the new writer from the netlist and
+SPEF of run release-4 and the tile's clock-axis views of section 6, and
+checked at every corner. The largest difference of each group in ps is
+given in the next table, with views through the abstract checked the same
+way, at SS only, as the fault test does.
+
+============ ========= ========= ========= ========== ====================
+Group        SS        TT        FF        At SS in   Through the abstract
+============ ========= ========= ========= ========== ====================
+tile_scan    5.64      4.32      3.63      slow-edge  32.84 (FAIL)
+scan         4.50      3.69      3.18      slow-edge  4.50
+sym          4.55      3.74      3.30      slow-edge  4.55
+llr          4.48      3.68      3.17      plain      4.48
+s_axi        4.49      3.70      3.34      slow-edge  4.49
+reset        0.27      0.21      0.20      plain      0.27
+status       4.49      3.70      3.18      plain      4.49
+============ ========= ========= ========= ========== ====================
+
+The new views pass every comparison within 5.64 ps. Through the abstract,
+``tile_scan`` fails every comparison at SS, by 26.69 ps (plain), 32.84 ps
+(slow edge) and 27.94 ps (slow clock) of input setup and by 19.24 ps and
+14.33 ps of output hold, and every other group passes with the same figures
+as the new views. The flat ``tile_scan`` slacks equal those of the
+functional-mode study above to the hundredth. The offset of about 4.5 ps on
+the top-only groups is the lumped ``clk`` pin load of section 6 and was
+there before. ``make check-tile-views`` passed unchanged, within 1.46 ps.
+
+The fault test gained a case that writes the slow views through the abstract
+and expects ``tile_scan`` to fail, and all eight cases failed as they must.
+The block's views took 5.9 to 6.4 minutes a corner on four threads, and the check 3.3 minutes for three corners, each flat
+netlist session 51 to 66 s. The runs used make with every other prerequisite
+held old, so ``make views`` and ``make signoff`` were not run as a whole,
+and CI was not run. The flat comparison above was made with an OpenSTA
+session of its own that is not part of the repository, and the new check
+repeats its ``tile_scan`` figures.

@@ -49,14 +49,17 @@ same flow at `ab1b326`
 - **Hand-off views:** `make views` writes every view of both levels, with late
   and early timing views at each corner. Their checks are tables over the
   transitions at the input and at `clk`, and their clock-to-output delays
-  tables over the transition at `clk` and the load. The clock axis was added
-  after release 1.2, whose views have the input axis only, and the views with
-  it were written from the databases of run release-3
-  ([runs/views.rst](runs/views.rst), section 6). `make check-views` and
-  `make check-tile-views` pass at all three corners with the constraints'
-  drivers, with a 150 ps edge at every data input, and with 120 ps at `clk`
-  as well, the views agreeing with each level's netlist and SPEF within
-  4.5 ps (integration notes, section 9).
+  tables over the transition at `clk` and the load. The block's views are
+  written with the tile's own hand-off views in place of each tile. Both
+  changes came after release 1.2, whose views have the input axis only and
+  time the tiles through the flow's abstract, and the new views were written
+  from the databases of runs release-3 and release-4, which are identical
+  ([runs/views.rst](runs/views.rst), sections 6 and 7). `make check-views`,
+  whose netlist side times the tiles flat, and `make check-tile-views` pass
+  at all three corners with the constraints' drivers, with a 150 ps edge at
+  every data input, and with 120 ps at `clk` as well, the views agreeing with
+  each level's netlist and SPEF within 5.64 ps (integration notes,
+  section 9).
 - `signoff/pending` is empty.
 
 The flow is repeatable: release-3 reproduced every sign-off figure of
@@ -83,12 +86,11 @@ These items are open:
 - The top's flow and sign-off read the tile's abstract views, whose check
   arcs carry no on-chip variation and whose clock-to-output delay has one
   table. A 50 ps setup margin on tile inputs and the flat timing check cover
-  it inside the block. The block's timing views are written through the same
-  abstract, so at the 64 ports wired to tile pins (`scan_in[0]` to
+  it inside the block. The block's views of release 1.2 were written through
+  the same abstract, so at the 64 ports wired to tile pins (`scan_in[0]` to
   `scan_in[31]`, `scan_out[0]` to `scan_out[31]`) they read up to 27.3 ps
-  more setup slack and 14.8 ps more hold slack at SS than flat timing on the
-  netlists and SPEF of run release-4 (integration notes, section 9.1). The
-  block's view check reads the abstract on both sides and cannot see this.
+  more setup slack and 14.8 ps more hold slack at SS than flat timing
+  (integration notes, section 9.1). The writer on main no longer does.
 - Timed in OpenSTA with the kit's Liberty as shipped, the shift mode leaves
   every register behind a clock gate without a clock edge, because the
   gate's test enable is held. The sign-off timer is not affected, and the
