@@ -395,7 +395,7 @@ place of each tile, the late view read for the late analysis and the early
 view for the early one. This matters at the ports wired to tile pins through
 a port buffer alone, ``scan_in[0]`` to ``scan_in[31]`` and ``scan_out[0]``
 to ``scan_out[31]``. No other port reaches a tile before a register of the
-top level. The views of release 1.3 and earlier were written through the
+top level. The views of release 1.2 and earlier were written through the
 abstract instead, and their figures at these 64 ports are optimistic. Timed
 in the functional mode on the final netlists and SPEF of run release-4, once
 through the abstract and once flat, the worst slack of these ports differs
@@ -412,7 +412,7 @@ scan_out[0:31]   hold     -14.8    -10.3     -7.7
 ================ ======== ======== ========= ========
 
 Every other port agreed within 0.01 ps. An integrating level that reads the
-views of release 1.3 or earlier must allow these figures on the tile chain
+views of release 1.2 or earlier must allow these figures on the tile chain
 ports. Written through the tile's hand-off views from the same databases,
 the block's views agree with flat timing within 5.64 ps at these ports
 (Timing Views Against the Netlist, section 7).
@@ -479,7 +479,7 @@ netlist and the tile's SPEF of the corner in each of the eight instances, so
 the check covers the paths through the tiles as well. The tile chain ports
 form a group of their own (``tile_scan``), apart from the top level's chains.
 Through the abstract, that group fails the check at SS by up to 32.8 ps,
-which the view fault test confirms in every run. Up to release 1.3 the
+which the view fault test confirms in every run. Up to release 1.2 the
 netlist side read the abstract as well and could not see this error.
 
 The SRAM timing views are typical only. Paths through the SRAMs are timed with
@@ -488,8 +488,7 @@ a derate of 10%, and every figure that rests on them is an estimate.
 10 Open items
 =============
 
-The block passes every check of the sign-off in release 1.2 (run release-4).
-The views written at ``706e5bc`` from the databases of run release-3 agree
-with each level's netlist within 4.5 ps, while the views of release 1.2
-differ by up to 27.1 ps at the tile in the slow-clock comparison. The README
-lists what is open.
+The block passes every check of the sign-off in release 1.3 (run release-5).
+The views of release 1.3 agree with each level's netlist and SPEF within
+5.64 ps in every comparison, the block's timed flat with its tiles
+(section 9.2). The README lists what is open.

@@ -23,17 +23,19 @@ routed tile is in [runs/sdm_tile_routed.png](runs/sdm_tile_routed.png).
 
 ## Status
 
-Release 1.2 is the commit tagged `release-1.2` (`16b14c4`), and every figure
-in the table below comes from its build. One `make signoff NUM_CORES=8` built
-that commit from an empty `build/` (run release-4), views included, and
-passed every step with the results of run release-3, which had built the
-same flow at `ab1b326`
-([runs/release_1_2.rst](runs/release_1_2.rst), section 10).
+Release 1.3 is the commit tagged `release-1.3`, and every figure in the
+table below comes from its build. One `make signoff NUM_CORES=8` built
+`e76aa89` from an empty `build/` (run release-5) and passed every step with
+the results of runs release-3 and release-4, and the timing views of both
+levels were then written again and checked at `29e7440` on the same build.
+Between the two commits only the view writer, the view checks, their fault
+test and documents changed
+([runs/release_1_3.rst](runs/release_1_3.rst)).
 
 - **Tile:** **SIGNOFF PASS** (27 checks), its die-area goal included, and
   `signoff run signoff/sdm_tile.toml --release` gives **SIGNOFF PASS** (28
-  checks, the recorded figures included) on the databases of run release-3
-  ([runs/release_1_2.rst](runs/release_1_2.rst), section 5).
+  checks, the recorded figures included) on the databases of run release-5
+  ([runs/release_1_3.rst](runs/release_1_3.rst), section 5).
 - **Top:** **SIGNOFF PASS** (29 checks) on the specified outline of
   336.96 x 280.80 um, with setup +58.5 ps and hold +13.4 ps. The port
   registers of clk stand within 18.8 ps of their mean, and the worst slew is
@@ -51,21 +53,23 @@ same flow at `ab1b326`
   transitions at the input and at `clk`, and their clock-to-output delays
   tables over the transition at `clk` and the load. The block's views are
   written with the tile's own hand-off views in place of each tile. Both
-  changes came after release 1.2, whose views have the input axis only and
-  time the tiles through the flow's abstract, and the new views were written
-  from the databases of runs release-3 and release-4, which are identical
-  ([runs/views.rst](runs/views.rst), sections 6 and 7). `make check-views`,
+  changes came after release 1.2, and release 1.3's views were written at
+  `29e7440` on the build of run release-5
+  ([runs/release_1_3.rst](runs/release_1_3.rst), section 6;
+  [runs/views.rst](runs/views.rst), sections 6 and 7). `make check-views`,
   whose netlist side times the tiles flat, and `make check-tile-views` pass
   at all three corners with the constraints' drivers, with a 150 ps edge at
   every data input, and with 120 ps at `clk` as well, the views agreeing with
   each level's netlist and SPEF within 5.64 ps (integration notes,
-  section 9).
+  section 9). The view fault test fails in all eight of its cases, as it
+  must.
 - `signoff/pending` is empty.
 
 The flow is repeatable: release-3 reproduced every sign-off figure of
 releases 1.0 and 1.1 (runs release-1 and release-2), with the same routing
 guides and final netlists, after the comments of every flow script and
-constraint file had been restyled, and release-4 reproduced release-3.
+constraint file had been restyled, and releases 4 and 5 reproduced release-3
+in turn.
 
 The port registers were the last open cause of closure. The second ECO stage
 used to choose its clock changes on a mix of extracted and estimated
@@ -90,7 +94,8 @@ These items are open:
   the same abstract, so at the 64 ports wired to tile pins (`scan_in[0]` to
   `scan_in[31]`, `scan_out[0]` to `scan_out[31]`) they read up to 27.3 ps
   more setup slack and 14.8 ps more hold slack at SS than flat timing
-  (integration notes, section 9.1). The writer on main no longer does.
+  (integration notes, section 9.1). The views of release 1.3 are written
+  through the tile's hand-off views and agree with flat timing there.
 - Timed in OpenSTA with the kit's Liberty as shipped, the shift mode leaves
   every register behind a clock gate without a clock edge, because the
   gate's test enable is held. The sign-off timer is not affected, and the
@@ -98,8 +103,9 @@ These items are open:
 - The SRAM views are typical only, so power and IR drop are estimates.
 
 The targets of the specification against the measured results are given in
-the next table. Every figure is from run release-4 at commit `16b14c4`,
-and equal to that of run release-3, unless the source says otherwise.
+the next table. Every figure is from run release-5 at commit `e76aa89`,
+and equal to those of runs release-3 and release-4, unless the source says
+otherwise.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
