@@ -117,9 +117,9 @@ Specification, section 8, gives the cycle-exact rules.
 ========
 
 ``rst_n`` and ``axi_rst_n`` are active low and connect at the south-west
-corner. Each passes a two-stage synchronizer inside, and both are timed as
-synchronous inputs, ``rst_n`` against ``clk`` and ``axi_rst_n`` against
-``axi_clk``. The compute reset clears the pipeline, the tiles, the registers
+corner. Each passes a two-stage synchronizer inside and is timed as an
+asynchronous input, with at most 889 ps from the pin to the first stage and
+no hold check. The compute reset clears the pipeline, the tiles, the registers
 and the divider, and holds the AXI side in reset too. The AXI reset alone
 clears the AXI side and the table loader and leaves the symbol stream, the
 scales and the drop counter untouched. The tables keep their contents through
@@ -167,7 +167,8 @@ The budgets of the ports are given in the next table. Each delay is the part
 of the clock period used outside the block, counted from the mean clock
 arrival at the block's port registers. The block was timed with every input
 driven by a ``BUFx4_ASAP7_75t_L`` and with 5 fF on every output, or 10 fF on
-the LLR outputs.
+the LLR outputs. The two resets are bounded from the pin inside the block
+instead.
 
 .. list-table::
    :header-rows: 1
@@ -200,14 +201,14 @@ the LLR outputs.
      - half the clk period
    * - rst_n
      - clk
-     - 445 ps
+     - asynchronous, 889 ps from the pin to the synchronizer
      -
-     - half the clk period
+     - two-stage synchronizer inside, no hold check
    * - axi_rst_n
      - axi_clk
-     - 445 ps
+     - asynchronous, 889 ps from the pin to the synchronizer
      -
-     - half the clk period
+     - two-stage synchronizer inside, no hold check
    * - test_mode, scan_en, scan_in, scan_out
      - clk
      - 445 ps
@@ -286,6 +287,9 @@ shift      1           1         scan shift at 10 ns
 ``clk``. ``scan_en`` is also the test enable of every other clock gate. Only
 the functional and the shift mode are timed, so capture runs at the shift
 clock.
+
+Scan shift and capture change every register and can write the tables, so
+both resets are applied and the tables loaded again after scan.
 
 The kit's clock gate (``ICGx1``) conditions its falling clock arc on
 ``(ENA) + (!ENA * SE)``. With the test enable held at 1, OpenSTA reads that

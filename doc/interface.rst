@@ -149,14 +149,15 @@ all times, and ``sym_data`` is then not read.
 ----------------
 
 The slave runs on ``axi_clk`` and serves one transaction at a time, from its
-address handshake to its response handshake. It raises ``s_axi_awready`` and
-``s_axi_wready`` together, for one cycle, once ``s_axi_awvalid`` and
-``s_axi_wvalid`` are both high. A master must therefore present the write
-address and data without waiting for either ready, as the AXI protocol
-requires. A read is accepted when ``s_axi_arvalid`` is high and no write is
-waiting. When a write (address and data both valid) and a read wait in the same
-cycle, the write is served first, and the read is accepted only after the write
-response handshake.
+address handshake to its response handshake. At each ``axi_clk`` edge at which
+no transaction is open, the slave samples the valids. If ``s_axi_awvalid`` and
+``s_axi_wvalid`` are both high, it raises ``s_axi_awready`` and ``s_axi_wready``
+for the next ``axi_clk`` cycle. Otherwise, if ``s_axi_arvalid`` is high, it raises
+``s_axi_arready`` for that cycle. A write that becomes valid while
+``s_axi_arready`` is high is served after that read. The edge of a response
+handshake still counts as open, so the first sampling edge after it is the
+next one. A master must present the write address and data without waiting
+for either ready, as the AXI protocol requires.
 
 A write takes effect at the ``axi_clk`` edge at which ``s_axi_bvalid`` rises, which
 is also the edge of its address handshake. A TABLE_CMD write that executes is
@@ -247,7 +248,8 @@ A write to SCALE0 or SCALE1 is applied only if IDLE is 1, else it is answered
 with SLVERR. A write to TABLE_CMD executes the command with the register value
 after the strobes are applied, and it does so only if IDLE is 1. Otherwise it
 is answered with SLVERR, and neither the register nor any table changes. IDLE
-is taken at the edge of the write's address handshake. A TABLE_CMD write with
+is that of the ``clk`` cycle that ends at the edge of the write's address
+handshake. A TABLE_CMD write with
 no strobe set executes the stored command again.
 
 7 Loading and reading the tables
@@ -342,8 +344,10 @@ The master uses it as follows:
 -----------------------------
 
 The cycle-exact effect of each reset is given below for inputs driven at the
-clock edges of their own clock, as their constraints require. Let T be the
-edge at which a reset input falls and R the edge at which it rises again.
+clock edges of their own clock. A reset input that reaches its synchronizer
+one edge of its clock later moves each figure of its table one period of that
+clock later. Let T be the edge at which a reset input falls and R the edge at
+which it rises again.
 
 The compute reset (``rst_n`` low for R - T of at least 4 clk cycles) has the
 following effect at the ports:
@@ -411,8 +415,8 @@ resource is given in the next table. W is the first ``clk`` cycle in which
 | cycle of a drop or an accept       | data edge. The change shows in the next read.      |
 +------------------------------------+----------------------------------------------------+
 | AXI read and write of one register | the write is served first, and the read returns    |
-| waiting in the same cycle          | the value after the write (the old value if the    |
-|                                    | write was refused)                                 |
+| both valid at the edge at which    | the value after the write (the old value if the    |
+| the slave chooses                  | write was refused)                                 |
 +------------------------------------+----------------------------------------------------+
 | TABLE_CMD write while an earlier   | cannot happen, because the command is complete     |
 | command runs                       | before its response and the slave serves one       |
