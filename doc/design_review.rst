@@ -239,7 +239,7 @@ table.
        configurations take power and drop over it. The top's grid was
        designed again from the measured drop (P3, specification section
        9.4).
-     - runs stream-1 and grid-1, top sign-off power and ir
+     - runs stream-1, grid-1 and release-6, top sign-off power and ir
    * - P2
      - The documents counted 40 mW for the eight SRAMs. The sign-off adds the
        fixed 6 mW and 4 mW to each SRAM's own Liberty power, so at the
@@ -322,5 +322,7 @@ table.
        (501.5 ps), where M7 at 5.4 um also moved them (529.9 ps). The drop
        study reads 1.58% on VDD and 1.75% on VSS on release 1.3's placement.
      - run grid-1 (make check-flat-clock, top sign-off clocks); placement
-       and tree probes (Power at the Sustained Stream, section 6); the next
-       release run
+       and tree probes (Power at the Sustained Stream, section 6); run
+       release-6, in which the tree aligned at about 501.5 ps, flat insertion
+       was 553.4 ps, flat skew 75.2 ps and the port registers of clk 24.3 ps
+       from their mean, with drop 1.64% VDD and 1.80% VSS

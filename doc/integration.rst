@@ -68,14 +68,14 @@ The insertion and skew seen at the block's registers, measured flat across the
 top level and all eight tiles on the final layout and sign-off parasitics, are
 given in the next table.
 
-=============================================== ========== ========== =============================
+=============================================== ========== ========== ==========
 Figure                                          SS         FF         Run
-=============================================== ========== ========== =============================
-Latest clk register after the clk pin           551.9 ps   384.0 ps   release-2, equal in release-4
-Latest axi_clk register after the clk pin       556.7 ps   385.3 ps   release-2, equal in release-4
-Skew across the block                           78.3 ps    69.9 ps    release-2, equal in release-4
-Port registers of clk, worst from their mean    18.4 ps    18.0 ps    release-2, equal in release-4
-=============================================== ========== ========== =============================
+=============================================== ========== ========== ==========
+Latest clk register after the clk pin           553.4 ps   382.6 ps   release-6
+Latest axi_clk register after the clk pin       553.7 ps   382.4 ps   release-6
+Skew across the block                           75.2 ps    65.5 ps    release-6
+Port registers of clk, worst from their mean    24.3 ps    17.8 ps    release-6
+=============================================== ========== ========== ==========
 
 The specification limits the insertion to 595 ps (714 ps through the
 divider), the skew to 100 ps and the port registers to 30 ps from their mean.
@@ -246,18 +246,19 @@ the stream. The measured figures are given in the next table.
 =================================== ============ ================================
 Figure                              Block        Run
 =================================== ============ ================================
-Power, stream window, TT            167.5 mW     grid-1
-Static IR drop, top-level grid, VDD 1.04%        grid-1
-Static IR drop, top-level grid, VSS 1.01%        grid-1
-Static IR drop, tile grid, VDD      0.234%       stream-1 and grid-1
-Static IR drop, tile grid, VSS      0.199%       stream-1 and grid-1
+Power, stream window, TT            166.8 mW     release-6 (release 1.4)
+Static IR drop, top-level grid, VDD 1.64%        release-6 (release 1.4)
+Static IR drop, top-level grid, VSS 1.80%        release-6 (release 1.4)
+Static IR drop, tile grid, VDD      0.234%       stream-1 and release-6
+Static IR drop, tile grid, VSS      0.199%       stream-1 and release-6
 =================================== ============ ================================
 
-Of the 167.5 mW, the eight tiles draw 63.9 mW, the eight SRAMs 65.9 mW and
-the top's own cells 37.7 mW. On release 1.3's layout the top's VSS drop was
-2.61% at the stream's power (run stream-1), over its 2% share. Run grid-1
-built a first new grid, which met the drop but moved the clock tree, and
-release 1.4 will carry the grid of specification section 9.2.
+Of the 166.8 mW, the eight tiles draw 63.9 mW, the eight SRAMs 65.9 mW and
+the top's own cells 37.0 mW (clock 10.8, sequential 11.3, combinational
+14.9, with 1.1 mW of leakage among them). Both top rails are within the 2%
+share; VSS is 0.10% over the aim of 1.7% that the specification (section
+9.4) sets for the typical-only SRAM views. On release 1.3's layout the top's
+VSS drop was 2.61% at the stream's power (run stream-1).
 
 The block's power and drop are estimates, because the SRAMs have typical
 timing and power views only. Over the whole workload run, most of which is
@@ -505,7 +506,7 @@ a derate of 10%, and every figure that rests on them is an estimate.
 10 Open items
 =============
 
-The block passes every check of the sign-off in release 1.3 (run release-5).
-The views of release 1.3 agree with each level's netlist and SPEF within
+The block passes every check of the sign-off in release 1.4 (run release-6),
+whose view checks pass at all three corners. The views of release 1.3 agree with each level's netlist and SPEF within
 5.64 ps in every comparison, the block's timed flat with its tiles
 (section 9.2). The README lists what is open.

@@ -1079,19 +1079,24 @@ grid of run grid-1 the VDD peak stays in that column (clkload2 at 50.3,
 164.4 um), 0.906%, and the VSS peak moves to the supply pins of tile 0,
 0.995%. The figures measured by the sign-off are given in the next table.
 
-=================================== ======== ================ ================
-Figure                              Tile     Block, stream-1  Block, grid-1
-=================================== ======== ================ ================
-Power, stream window, typical       7.99 mW  166.2 mW         167.5 mW
-Static IR drop, VDD                 0.234%   1.97%            1.04%
-Static IR drop, VSS                 0.199%   2.61%            1.01%
-=================================== ======== ================ ================
+=================================== ======== ============ ============ ============
+Figure                              Tile     Block,       Block,       Block,
+                                             stream-1     grid-1       release-6
+=================================== ======== ============ ============ ============
+Power, stream window, typical       7.99 mW  166.2 mW     167.5 mW     166.8 mW
+Static IR drop, VDD                 0.234%   1.97%        1.04%        1.64%
+Static IR drop, VSS                 0.199%   2.61%        1.01%        1.80%
+=================================== ======== ============ ============ ============
 
 Run stream-1 timed release 1.3's layout, whose VSS drop exceeds the top's
-share. Run grid-1 built the new grid, and both of its peaks lie at
-clkbuf_leaf_1_clk (50.4, 165.0 um) in lane 0's column between the SRAMs. Of
-its 167.5 mW, 63.9 mW are in the eight tiles, 65.9 mW in the eight SRAMs and
-37.7 mW in the top's own cells (10.9 mW clock, 11.3 mW sequential, 15.5 mW
+share. Run grid-1 built a first new grid, with M5 at 2.7 um, and both of its
+peaks lie at clkbuf_leaf_1_clk (50.4, 165.0 um) in lane 0's column between
+the SRAMs. Run release-6 built release 1.4 with the grid as given in section
+9.2. Its peaks lie in the same column, at wire11911 (50.4, 158.5 um) on VDD
+and u_lane0/delaybuf_67_clk (50.4, 164.2 um) on VSS. Both rails are within
+the 2% share, and VSS stands 0.10% over the aim of 1.7%. Of release-6's
+166.8 mW, 63.9 mW are in the eight tiles, 65.9 mW in the eight SRAMs and
+37.0 mW in the top's own cells (10.8 mW clock, 11.3 mW sequential, 14.9 mW
 combinational, with 1.1 mW of leakage among them).
 
 The block's figures are estimates, because the SRAMs have typical views only.

@@ -344,11 +344,30 @@ estimated parasitics. The record of each run follows the table.
      - 0
      - 37,301
      - 4,874.3
+   * - release-6
+     - tile, routed, sign-off PASS
+     - +29.7
+     - 0
+     - +9.0
+     - 0
+     - 0
+     - 15,192
+     - 1,954.4
+   * - release-6
+     - ECO stage 2, round 2 (full route), sign-off PASS
+     - +29.9
+     - 0
+     - +13.2
+     - 0
+     - 0
+     - 37,032
+     - 4,843.7
 
 Cells and area of the top are its own standard cells, without tiles and
 tables. The rows of top-A and top-B count them after synthesis. From top-D on,
 the counts are those of the routed database, with scan, clock tree, hold and
-repair buffers. The 36,262 cells of release-1 to release-5 are the placed
+repair buffers. The 36,262 cells of release-1 to release-5 (37,032 in
+release-6) are the placed
 cells that sign-off counts in the final database, against 27,142 after
 synthesis. The record of top-C does not say at which stage its count was
 taken. The figures of tile-1 at sign-off come from ``signoff run
@@ -380,4 +399,5 @@ signoff/sdm_tile.toml``, recorded in runs/signoff.csv.
    release_1_2
    release_1_3
    power_stream
+   release_1_4
    rtl_freeze

@@ -16,83 +16,48 @@ and the per-bit minima of one symbol every two cycles.
 
 ![sdm_top routed](runs/sdm_top_routed.png)
 
-The picture shows the routed top level, drawn from the GDS of run release-1,
-which every later release reproduced: the eight tiles, the eight table SRAMs
-in the band between the tile rows, and the top's cells. The
-routed tile is in [runs/sdm_tile_routed.png](runs/sdm_tile_routed.png).
+The picture shows the routed top level of release 1.4, drawn from the GDS of
+run release-6 with the script of `make top-picture`: the eight tiles, the eight table SRAMs in
+the band between the tile rows, and the top's cells. The routed tile, drawn
+from the GDS of run release-1, which every later release reproduced, is in
+[runs/sdm_tile_routed.png](runs/sdm_tile_routed.png).
 
 ## Status
 
-Power and static IR drop are now taken over the sustained symbol stream, the
-bench's throughput window, since `3d261d5`. Release 1.3 took them over the
-whole workload run, most of which is the table load with every tile idle.
-Over the stream, on release 1.3's layout (run stream-1), the block draws
-166.2 mW instead of 80.5 mW, and the top's VSS drop is 2.61%, over its 2%
-share (VDD 1.97%). **The block is not signed off at the stream's power**:
-release 1.3's layout fails it, and no release has been built with a new
-grid yet.
-
-The top's grid was designed again from the measured drop (`3353eae`: via
-stacks on the rails beside the tiles, M5 straps at 2.7 um, M8 and M9 at
-1.5 um on 5 um, of which the M5 change was taken back after run grid-1).
-Its first build, run grid-1 at `75bd85f` on a kept build, halved the drop to 1.04% on VDD and 1.01% on VSS at 167.5 mW, but the M5
-straps moved the placement and the clock tree came out about 52 ps later.
-Flat clock insertion reached 651.9 ps (limit 595 ps), flat skew 120.5 ps
-(limit 100 ps), and the port registers of clk 39.0 ps from their mean
-(limit 30 ps), against 551.9 ps, 78.3 ps and 18.4 ps in release 1.3. Setup
-(+39.0 ps) and hold (+6.2 ps) were met, and the top's sign-off failed only
-on the pending row that the new grid had made stale
-([runs/power_stream.rst](runs/power_stream.rst), section 6). The grid now
-keeps the rail taps and the wider mesh with M5 to M7 as in release 1.3. With
-it the top's placement and tree step equal release-5's cell for cell, and
-the drop study reads 1.58% on VDD and 1.75% on VSS on that placement; no
-sign-off has measured this grid yet. Release 1.4 will be one `make signoff`
-from an empty `build/` at one commit.
-
-Release 1.3 is the commit tagged `release-1.3`, and every other figure in
-the table below comes from its build. One `make signoff NUM_CORES=8` built
-`e76aa89` from an empty `build/` (run release-5) and passed every step with
-the results of runs release-3 and release-4, and the timing views of both
-levels were then written again and checked at `29e7440` on the same build.
-Between the two commits only the view writer, the view checks, their fault
-test and documents changed
-([runs/release_1_3.rst](runs/release_1_3.rst)).
+Release 1.4 is the block as built by one `make signoff NUM_CORES=8` from an
+empty `build/` at `4b71fcf` (run release-6), and the tag `release-1.4` marks
+the commit that records it; the commits between change documents and
+records only ([runs/release_1_4.rst](runs/release_1_4.rst)). It is the first
+release whose power and static IR drop are signed off over the sustained
+symbol stream, the bench's throughput window of 1,998 cycles, and the first
+built with the top grid of specification section 9.2 (via stacks on the rails
+beside the tiles, M8 and M9 straps of 1.5 um at 5 um). Release 1.3 took power
+and drop over the whole workload run, most of which is the table load with
+every tile idle; over the stream its layout drew 166.2 mW and its VSS drop
+was 2.61%, over the 2% share (run stream-1,
+[runs/power_stream.rst](runs/power_stream.rst)).
 
 - **Tile:** **SIGNOFF PASS** (27 checks), its die-area goal included, and
   `signoff run signoff/sdm_tile.toml --release` gives **SIGNOFF PASS** (28
-  checks, the recorded figures included) on the databases of run release-5
-  ([runs/release_1_3.rst](runs/release_1_3.rst), section 5).
+  checks, the recorded figures included) on the run's databases. Over the
+  stream the tile draws 7.99 mW, with 0.234% drop on VDD and 0.199% on VSS.
 - **Top:** **SIGNOFF PASS** (29 checks) on the specified outline of
-  336.96 x 280.80 um, with setup +58.5 ps and hold +13.4 ps. The port
-  registers of clk stand within 18.8 ps of their mean, and the worst slew is
-  274 ps. Over the whole workload run, IR drop was 1.37% on VDD and 1.93% on
-  VSS, and power 80.5 mW.
-  DRC, LVS, gate-level simulation and the die-area goal pass.
+  336.96 x 280.80 um, with setup +29.9 ps and hold +13.2 ps. The port
+  registers of clk stand within 24.3 ps of their mean at SS. Over the stream
+  the block draws 166.8 mW at the typical corner, and the top's static IR
+  drop is 1.64% on VDD and 1.80% on VSS. DRC, LVS, gate-level simulation and
+  the die-area goal pass.
   `signoff run signoff/sdm_top.toml --release` gives **SIGNOFF PASS** (30
   checks, the recorded figures included) on the same databases.
 - **Project checks:** all pass. They cover flat timing across tile and top
   with the loop in all eight tiles, flat clock insertion and skew, SLVT share,
   scan shift through all 40 chains, four-state reset, the mode change during
   a compute reset, the workload on RTL and on the final netlist, the
-  floorplan and the margin table.
-- **Hand-off views:** `make views` writes every view of both levels, with late
-  and early timing views at each corner. Their checks are tables over the
-  transitions at the input and at `clk`, and their clock-to-output delays
-  tables over the transition at `clk` and the load. The block's views are
-  written with the tile's own hand-off views in place of each tile. Both
-  changes came after release 1.2, and release 1.3's views were written at
-  `29e7440` on the build of run release-5
-  ([runs/release_1_3.rst](runs/release_1_3.rst), section 6;
-  [runs/views.rst](runs/views.rst), sections 6 and 7). `make check-views`,
-  whose netlist side times the tiles flat, and `make check-tile-views` pass
-  at all three corners with the constraints' drivers, with a 150 ps edge at
-  every data input, and with 120 ps at `clk` as well, the views agreeing with
-  each level's netlist and SPEF within 5.64 ps (integration notes,
-  section 9). The view fault test fails in all eight of its cases, as it
-  must.
-- `signoff/pending` was empty for release 1.3, and is empty again: the row
-  for the top's VSS drop on release 1.3's layout was removed once run grid-1
-  met the drop with the new grid.
+  floorplan with its rail taps and bump sources, and the margin table.
+- **Hand-off views:** `make views` wrote every view of both levels in run
+  release-6, and `make check-views` and `make check-tile-views` printed
+  `VIEWS PASS 3 corners`. The view fault test was not run on this build.
+- `signoff/pending` is empty.
 
 The flow is repeatable: release-3 reproduced every sign-off figure of
 releases 1.0 and 1.1 (runs release-1 and release-2), with the same routing
@@ -104,8 +69,8 @@ The port registers were the last open cause of closure. The second ECO stage
 used to choose its clock changes on a mix of extracted and estimated
 parasitics, and its predictions missed the routed result by up to 40.6 ps.
 On one corrected estimate the same changes are predicted within 4.1 ps
-([runs/port_model.rst](runs/port_model.rst)). The worst port register stands
-18.8 ps from the mean after the route. Ordering the scan chains by clock
+([runs/port_model.rst](runs/port_model.rst)). In release 1.4 the worst port
+register of clk stands 24.3 ps from the mean at SS after the route. Ordering the scan chains by clock
 branch after the tree, with lockup latches, cut the top's hold buffers from
 8,156 (rebuild-5) to 4,272 (release-1) and the shift-path ones from 5,129 to
 1,177. The RTL is frozen at commit `457901c`
@@ -113,15 +78,16 @@ branch after the tree, with lockup latches, cut the top's hold buffers from
 
 These items are open:
 
-- The block is not signed off at the stream's power: on release 1.3's layout
-  the top's VSS drop is 2.61% against its 2% share (run stream-1). The new
-  grid's first build (run grid-1) met the drop but missed the clock targets
-  (flat insertion 651.9 ps, flat skew 120.5 ps, port registers 39.0 ps)
-  because its M5 straps moved the placement. The grid as now set keeps
-  release 1.3's placement and tree and is measured only by the drop study
-  (1.58% VDD, 1.75% VSS). Release 1.4 is still to be built from an empty
-  `build/` at one commit.
-
+- The top's VSS drop over the stream, 1.80%, is within its 2% share but
+  0.10% over the aim of 1.7% that the specification (section 9.4) sets,
+  because the SRAM currents rest on typical-only views. The peaks of both
+  rails lie in lane 0's column of rows between its two SRAMs. The M5 straps
+  that halved the lower grid's drop in run grid-1 moved the placement and
+  the clock tree, and were left out.
+- Setup slack at the top fell from +58.5 ps (release 1.3) to +29.9 ps, on a
+  path from the register slave into lane 0's index SRAM address; the routed
+  result differs from release 1.3's, and at which stage the builds part was
+  not traced.
 - The corrected estimate of the port alignment underestimates the resize of
   a buffer high in the clock tree by a factor of about 2.7 (runs/port_model.rst,
   section 5). The error lay on the safe side, and the stage was not changed.
@@ -141,30 +107,29 @@ These items are open:
 - The SRAM views are typical only, so power and IR drop are estimates.
 
 The targets of the specification against the measured results are given in
-the next table. Every figure is from run release-5 at commit `e76aa89`,
-and equal to those of runs release-3 and release-4, unless the source says
-otherwise.
+the next table. Every figure is from run release-6 at commit `4b71fcf`
+unless the source says otherwise.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Compute clock, setup at SS with OCV | 889 ps | tile +29.7 ps; top +58.5 ps | tile and top sign-off |
-| Hold at FF | met | tile +9.0 ps; top +13.4 ps | tile and top sign-off |
+| Compute clock, setup at SS with OCV | 889 ps | tile +29.7 ps; top +29.9 ps | tile and top sign-off |
+| Hold at FF | met | tile +9.0 ps; top +13.2 ps | tile and top sign-off |
 | Running-minimum loop, flat, all 8 tiles | one cycle | +194.56 ps setup at SS and at least +13.20 ps hold at FF in each tile | make check-flat-timing |
 | Throughput | 8N/24 symbols a cycle | 4,000 symbols per kcycle at N = 12, RTL and final netlist | sign-off bench; make check-workload |
 | Latency | at most 24 cycles, constant | 22 cycles, minimum equal to maximum, RTL and final netlist | sign-off bench; make check-workload |
 | Candidates per cycle | 8 to 12 | 12 | sign-off goals |
-| Clock insertion, flat | at most 595 ps (714 through the divider) | 551.9 ps clk, 556.7 ps axi_clk at SS | make check-flat-clock |
-| Clock skew, flat | at most 100 ps | 78.3 ps at SS, 69.9 ps at FF | make check-flat-clock |
-| Port registers from their clock's mean | 30 ps | clk 18.4 ps SS, 18.8 ps TT, 18.0 ps FF; axi_clk 17.0 ps SS | top sign-off clocks |
-| SLVT share | at most 25% of cells | 12.33% of 157,798 cells | make check-slvt |
-| Power, sustained stream | none | tile 7.99 mW; block 166.2 mW at the typical corner (estimate, typical-only SRAM views) | run stream-1, sign-off power |
-| Static IR drop, sustained stream | 1% tile, 2% top | tile 0.234% VDD, 0.199% VSS; top 1.97% VDD, **2.61% VSS, over** on release 1.3's layout; 1.04% VDD, 1.01% VSS with the new grid in run grid-1, which missed the clock targets (estimates, typical-only SRAM power) | runs stream-1 and grid-1, sign-off ir |
+| Clock insertion, flat | at most 595 ps (714 through the divider) | 553.4 ps clk, 553.7 ps axi_clk at SS | make check-flat-clock |
+| Clock skew, flat | at most 100 ps | 75.2 ps at SS, 65.5 ps at FF | make check-flat-clock |
+| Port registers from their clock's mean | 30 ps | clk 24.3 ps SS, 18.6 ps TT, 17.8 ps FF; axi_clk 17.5 ps SS | top sign-off clocks |
+| SLVT share | at most 25% of cells | 12.28% of 158,568 cells | make check-slvt |
+| Power, sustained stream | none | tile 7.99 mW; block 166.8 mW at the typical corner: tiles 63.9, SRAMs 65.9, top cells 37.0 (estimate, typical-only SRAM views) | tile and top sign-off power |
+| Static IR drop, sustained stream | 1% tile, 2% top | tile 0.234% VDD, 0.199% VSS; top 1.64% VDD, 1.80% VSS (estimates, typical-only SRAM power; release 1.3's layout read 2.61% on VSS, run stream-1) | tile and top sign-off ir |
 | Tile outline | square, 58% starting utilization | 58.32 um, 58.03% at the floorplan | tile-1 |
 | Die outline | about 1.2:1, 52% of the core counting tiles and SRAMs at their outlines | 336.96 x 280.80 um (1.200:1, 94,618 um2), 52.02% at the floorplan | check_floorplan, sign-off goals |
 | Channels between tiles | at most 12 um | 11.952 um | make check-floorplan-top |
 | Routing layers | tile M1-M6, top M1-M7, power M8-M9 | both pass the sign-off routing check | sign-off routing |
 | Full scan | every register but divider toggle and synchronizer first stages | 15,747 scan flops on 40 chains (tile chains of 334 or 331, top chains of 636 or 631), shifted through at the slow corner | make check-scan-top |
-| Cells | about 188,000 (estimate) | 157,798 in the block | make check-slvt |
+| Cells | about 188,000 (estimate) | 158,568 in the block | make check-slvt |
 
 ## Use
 
